@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and bus behaviour
+.. ===========================================================================
+
+=============================
+Tallapoosa-SRE interface
+=============================
+
+Tallapoosa-SRE is a hard macro with one pixel input interface for each of
+the two TDI arrays, one filtered output interface, an AXI4-Lite slave for
+configuration and status, an interrupt, and scan access. Timing in this
+document is counted in cycles of the core clock ``clk`` (9.71 ns) unless a
+rule names ``axi_clk`` (19.42 ns). The behaviour of the pixel path is given
+in the Tallapoosa-SRE specification; this document gives what is seen at the
+ports and registers.
+
+1 Ports
+=======
+
+The ports are listed in the following table. Every input is registered at
+its edge before any logic, except ``s_axi_bready`` and ``s_axi_rready``
+(section 3.4), and every output is driven directly by a register.
+
+=====================  =====  ====  =========  ==========================================
+Port                   Dir    Bits  Clock      Description
+=====================  =====  ====  =========  ==========================================
+``clk``                in     1     -          core clock, 103 MHz
+``axi_clk``            in     1     -          register clock, ``clk`` divided by 2
+``rst_n``              in     1     clk        core reset, active low
+``axi_rst_n``          in     1     axi_clk    register reset, active low
+``pix_trail_valid``    in     1     clk        trailing array sample valid
+``pix_trail_sol``      in     1     clk        trailing array start of line
+``pix_trail_gain``     in     3     clk        trailing array gain code
+``pix_trail_data``     in     14    clk        trailing array sample, unsigned
+``pix_lead_valid``     in     1     clk        leading array sample valid
+``pix_lead_sol``       in     1     clk        leading array start of line
+``pix_lead_gain``      in     3     clk        leading array gain code
+``pix_lead_data``      in     14    clk        leading array sample, unsigned
+``out_valid``          out    1     clk        output pair valid
+``out_sol``            out    1     clk        first pair of an output line
+``out_data``           out    28    clk        {odd sample, even sample}
+``s_axi_awaddr``       in     12    axi_clk    write address
+``s_axi_awvalid``      in     1     axi_clk
+``s_axi_awready``      out    1     axi_clk
+``s_axi_wdata``        in     32    axi_clk
+``s_axi_wstrb``        in     4     axi_clk
+``s_axi_wvalid``       in     1     axi_clk
+``s_axi_wready``       out    1     axi_clk
+``s_axi_bresp``        out    2     axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_bvalid``       out    1     axi_clk
+``s_axi_bready``       in     1     axi_clk
+``s_axi_araddr``       in     12    axi_clk    read address
+``s_axi_arvalid``      in     1     axi_clk
+``s_axi_arready``      out    1     axi_clk
+``s_axi_rdata``        out    32    axi_clk
+``s_axi_rresp``        out    2     axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_rvalid``       out    1     axi_clk
+``s_axi_rready``       in     1     axi_clk
+``irq``                out    1     axi_clk    error interrupt, active high, level
+``scan_en``            in     1     -          scan shift enable
+``test_mode``          in     1     -          test mode, static
+``scan_in``            in     8     -          scan chain inputs
+``scan_out``           out    8     -          scan chain outputs
+=====================  =====  ====  =========  ==========================================
+
+``out_data[13:0]`` is the even interleaved position, whose center sample is
+trailing, and ``out_data[27:14]`` the odd position, whose center sample is
+leading. ``out_sol`` and ``out_data`` are zero whenever ``out_valid`` is low.
+``scan_out`` is low in functional mode. ``scan_en`` and ``test_mode`` must be
+low in functional operation.
+
+2 Clocks and resets
+===================
+
+``axi_clk`` is ``clk`` divided by two outside the block. Its rising edges
+coincide with every second rising edge of ``clk``, within a port skew of at
+most 100 ps in either direction. Chip integration must hold the skew between
+the two clock ports to this figure, because the block times the two clocks
+as one synchronous pair and allows for exactly this skew in its constraints.
+
+Both resets are asserted asynchronously and are released synchronously
+inside the block. The table gives the minimum length of each reset.
+
+===============  ==============================  ===========================
+Reset            Minimum low time                Clears
+===============  ==============================  ===========================
+``rst_n``        4 ``clk`` cycles                datapath, framing checks,
+                                                 history count, status,
+                                                 active coefficient sets
+                                                 (marked for reload)
+``axi_rst_n``    4 ``axi_clk`` cycles            register file, shadow
+                                                 sets, AXI handshakes
+===============  ==============================  ===========================
+
+A core reset alone keeps every register of the register file and the shadow
+coefficient sets. It marks a commit pending, so the first line pair after it
+is filtered with the shadow sets. A register reset alone returns the
+register file and the shadow sets to their reset values. The core keeps
+running with the delay, shifts and enable that it sampled for the current
+line pair, takes the reset values from the next line pair, and keeps its
+active coefficient sets until the next commit.
+
+While either reset is asserted, and for the synchronization delay after it
+is released, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
+low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While ``rst_n`` is
+asserted the pixel inputs are ignored and ``out_valid`` is low. The first
+access after a reset ends is accepted no later than 4 ``axi_clk`` cycles
+after the later of the two resets is released.
+
+3 AXI4-Lite slave
+=================
+
+3.1 Transfers
+-------------
+
+The slave implements AXI4-Lite with a 12-bit byte address and 32-bit data.
+Address bits [1:0] are ignored. AxPROT is not implemented. Every access
+completes with OKAY or SLVERR. ``s_axi_wstrb`` selects the bytes that a write
+changes, as given for each register; a field that spans a byte lane not
+enabled keeps those bits. A write with ``s_axi_wstrb`` equal to zero changes
+nothing and returns OKAY, except where a rule below returns SLVERR.
+
+3.2 Writes
+----------
+
+The slave accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid``
+are high, no write response is waiting, and neither reset is active. It
+then raises ``s_axi_awready`` and ``s_axi_wready`` together for exactly one
+cycle, so both channels transfer on the same edge. Address and data must
+therefore both be offered, in either order, before the write is taken. The
+write takes effect at the ``axi_clk`` edge that raises ``s_axi_bvalid``,
+which is the second edge after the transfer. Only one write is outstanding.
+
+3.3 Reads
+---------
+
+The slave accepts a read when ``s_axi_arvalid`` is high, no read response
+is waiting, and neither reset is active, and raises ``s_axi_arready`` for
+one cycle. ``s_axi_rdata`` is sampled from the registers at the edge that
+raises ``s_axi_rvalid``, the second edge after the transfer. ``s_axi_rdata``
+is zero with SLVERR.
+
+3.4 Responses
+-------------
+
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall on the first edge at which the
+matching ready is high. ``s_axi_bready`` and ``s_axi_rready`` drive the next
+state of the response registers directly, without an input register, so a
+response is given exactly once whether the master holds ready high or
+raises it late.
+
+3.5 Requests that meet
+----------------------
+
+The table gives the outcome wherever two requests meet on one register or
+resource.
+
+===============================================  ======================================================
+Case                                             Outcome
+===============================================  ======================================================
+read and write offered in the same cycle         Both are accepted independently. If the write takes
+                                                 effect on the edge that samples the read data, the
+                                                 read returns the value before the write.
+write to STATUS (W1C) and a new error on         The error wins: the bit stays set.
+the same bit in the same ``clk`` cycle
+write to CONFIG or CTRL on the ``clk`` edge      The core samples the value before that edge. The
+that samples them at a first sol                 new value applies from the next line pair.
+shadow coefficient write while a commit is       SLVERR, the shadow set is unchanged.
+pending from a COMMIT write
+shadow coefficient write while a commit is       OKAY. The copy takes the shadow sets as they stand
+pending from a core reset                        on the edge of the copy.
+COMMIT write while a commit is pending           OKAY, no second copy is made.
+copy of the shadow sets against a line pair      The pair whose opening ``sol`` is in the input
+                                                 register on the ``clk`` edge of the copy uses the
+                                                 new sets.
+access during either reset                       Not accepted: ready stays low (section 2).
+===============================================  ======================================================
+
+4 Registers
+===========
+
+The register map is given in the following table. Reset values apply at
+``axi_rst_n``, except STATUS, which is cleared by ``rst_n``. Any address not
+listed returns SLVERR for both reads and writes, and a write to it changes
+nothing. Reserved bits read as zero and ignore writes.
+
+=========  ==============  ======  ============  ==========================================
+Offset     Name            Access  Reset         Description
+=========  ==============  ======  ============  ==========================================
+0x000      ID              RO      0x53524501    block identifier
+0x004      CTRL            RW      0x00000000    [0] ENABLE, [1] IRQ_ENABLE
+0x008      CONFIG          RW      0x00000000    [1:0] DELAY d, [6:4] SHIFT_TRAIL,
+                                                 [10:8] SHIFT_LEAD
+0x00C      COMMIT          RW      0x00000000    write [0] = 1: request a commit;
+                                                 read [0]: a COMMIT write is pending
+0x010      STATUS          RW1C    0x00000000    sticky framing errors, history count
+0x014      PARAM           RO      COEFF_SETS    [3:0] number of coefficient sets
+0x100 +    COEFF[s][i]     RW      see below     shadow coefficient i of set s,
+0x40*s +                                         [9:0] two's complement, 8 fractional
+4*i                                              bits; i from 0 to 8, s below COEFF_SETS
+=========  ==============  ======  ============  ==========================================
+
+CTRL, CONFIG and COMMIT take byte lane 0 for bits [7:0] and lane 1 for
+bits [15:8]. A CONFIG write is checked as a whole after the byte lanes are
+merged: a DELAY above 2 or a shift above 4 returns SLVERR and changes
+nothing. COEFF takes lanes 0 and 1 for bits [9:0], and returns SLVERR
+while a COMMIT write is pending. Addresses 0x100 + 0x40*s + 4*i with i
+above 8, or with s at or above COEFF_SETS, are unmapped.
+
+Coefficient i applies to the samples at row distance ``|dy| = i / 3`` and
+column distance ``|dx| = i mod 3`` from the window center. After
+``axi_rst_n`` every set is the identity kernel: coefficient 0 is 256 and the
+others are 0.
+
+STATUS holds the framing errors of the specification, section 5, in the
+bits below. Writing 1 to an error bit clears it. Bits [18:16] read the
+history count, the number of complete line pairs held, from 0 to 6.
+
+=====  ==============  ================================================
+Bit    Name            Set when
+=====  ==============  ================================================
+0      TRAIL_SHORT     trailing ``valid`` low in an open line
+1      TRAIL_LONG      trailing ``valid`` in the cycle after sample 2,047
+2      TRAIL_STRAY     trailing ``valid`` without an open line
+3      TRAIL_EARLY     trailing ``sol`` under 2,144 cycles after the last
+4      LEAD_SHORT      as bit 0, leading array
+5      LEAD_LONG       as bit 1, leading array
+6      LEAD_STRAY      as bit 2, leading array
+7      LEAD_EARLY      as bit 3, leading array
+8      SKEW            the two ``sol`` of a pair more than 4 cycles apart
+=====  ==============  ================================================
+
+``irq`` is a register on ``axi_clk``. It is high in the cycle after any of
+STATUS[8:0] is set while CTRL.IRQ_ENABLE is 1, and stays high until the
+bits are cleared or IRQ_ENABLE is cleared.
+
+5 Commit
+========
+
+A write of 1 to COMMIT[0] sets the commit request. The core copies every
+shadow set into its active sets at the next line start, and then clears the
+request. A line start is the ``clk`` edge on which the ``sol`` that opens a
+line pair (specification, section 2.2) is in the input register; pairs open
+whether or not the core is enabled. While the core is disabled (the ENABLE that it
+sampled for the last line pair is 0, as after a core reset), the copy is
+made on the next ``clk`` edge instead. COMMIT[0] reads 1 from the write
+until the copy, and shadow writes in that time return SLVERR. A register
+reset clears the request. A core reset
+marks a commit pending in the core, which is copied at the next line start
+and does not block shadow writes. A line start always lies more than 80
+cycles after the last pair of the previous output line has left the
+multipliers and at least 2 cycles before the first pair of its own line
+reaches them, so every output line is filtered by one complete kernel.

@@ -1,0 +1,310 @@
+.. ===========================================================================
+.. spec.rst  Tallapoosa-SRE specification
+.. ===========================================================================
+
+==============================
+Tallapoosa-SRE specification
+==============================
+
+1 Design
+========
+
+Tallapoosa-SRE combines the two staggered TDI arrays of one detector module
+into a super-resolved line of 4,096 samples and filters it with a 5-by-5
+restoration kernel. Each array has 2,048 pixels. The leading array is
+offset half a pixel across-track and two and a half lines along-track from
+the trailing array. The block is a flat IHP SG13G2 hard macro clocked at
+103 MHz (9.71 ns), with five 1024x64 single-port SRAMs that hold the line
+history. Configuration is written over an AXI4-Lite port clocked at
+51.5 MHz. Ports, registers and bus behaviour are given in the
+Tallapoosa-SRE interface document; this document gives the pixel path, the
+errors, the timing and the implementation.
+
+The parameter ``COEFF_SETS`` (4 to 8) sets the number of coefficient sets.
+The block is built with ``COEFF_SETS`` = 8.
+
+2 Normal operation
+==================
+
+2.1 Input lines
+---------------
+
+Each array delivers a line as 2,048 consecutive samples with ``valid`` high
+in every cycle. ``sol`` is high with the first sample (sample 0), and the
+gain code is taken with ``sol`` and holds for the line. The next ``sol`` of
+the same array comes at least 2,144 cycles after the previous one. The two
+``sol`` of a line pair lie at most 4 cycles apart, in either order. There
+is no backpressure.
+
+In this document a cycle is named by the ``clk`` cycle in which an input is
+at its port. Every input is in the input register (stage S0) one cycle
+later. ``P_T`` and ``P_L`` are the cycles in which the trailing and the
+leading ``sol`` are at their ports.
+
+2.2 Line pairs and configuration
+--------------------------------
+
+The first ``sol`` of either array that arrives while no pair is open opens
+a line pair. The other array's ``sol`` joins it if it arrives within 4
+cycles. When a pair opens, the core samples CTRL.ENABLE, the delay ``d``
+and the shifts ``s_T`` and ``s_L`` from the register file, and these values
+hold for every row of that pair's output line. A pair opened while ENABLE
+is 0 is ignored: no framing check is made, no output is produced, and the
+history count is set to 0.
+
+2.3 Registration and interleave
+-------------------------------
+
+The registration maps each array X of a line to the registered line
+
+    R_X[j] = X[min(max(j - s_X, 0), 2047)]
+
+so the first ``s_X`` columns repeat sample 0 and the last ``s_X`` samples
+are dropped. The interleaved line has 4,096 positions:
+
+    I[2j] = R_T[j],    I[2j+1] = R_L[j]
+
+and a window sample at position p reads I[min(max(p, 0), 4095)]. Positions
+left of 0 therefore repeat the trailing sample R_T[0], and positions right
+of 4095 repeat the leading sample R_L[2047].
+
+2.4 Window rows
+---------------
+
+Let ``n`` be the index of the current line pair, counted in accepted pairs.
+Window row ``dy`` (from -2, the oldest, to +2, the newest) interleaves
+trailing line ``n - 2 + dy`` with leading line ``n - d - 2 + dy``, both
+registered with the current pair's shifts. The newest trailing row is the
+live trailing line. The newest leading row is the live leading line when
+``d`` = 0 and a stored line otherwise. The line store holds unshifted
+lines, so a change of shift applies to the stored rows too.
+
+2.5 Output lines
+----------------
+
+The history count is the number of complete line pairs received since the
+last core reset, ignored pair or framing error, up to 6. A pair is complete
+when both its lines have delivered 2,048 samples without a framing error.
+An accepted pair produces an output line when the history count at its
+opening is at least ``4 + d``. Otherwise ``out_valid`` stays low for that
+pair.
+
+An output line has 2,048 pairs. Pair ``j`` holds output position ``2j`` in
+``out_data[13:0]`` and ``2j + 1`` in ``out_data[27:14]``. ``out_sol`` is high
+with pair 0. The pairs leave in 2,048 consecutive cycles.
+
+3 Arithmetic
+============
+
+The kernel has fourfold symmetry. Coefficient ``c_i``, with
+``i = 3 |dy| + |dx|``, applies to every window sample at row distance
+``|dy|`` and column distance ``|dx|`` from the center. For output position
+``p`` the lane forms nine unsigned sums
+
+    S_i = sum of I_dy[p + dx] over all (dy, dx) with 3 |dy| + |dx| = i
+
+where ``I_dy`` is the interleaved line of row ``dy``. The center sum has
+one sample, the four axis sums two, and the four diagonal sums four, so
+every sum fits in 16 bits. Each sum is zero-extended to a 17-bit signed
+operand and multiplied by its signed 10-bit coefficient (8 fractional
+bits). The nine products are added exactly:
+
+    A = sum over i of c_i * S_i
+
+and the output sample is
+
+    Y = min(max((A + 128) >>> 8, 0), 16383)
+
+where ``>>>`` is an arithmetic shift, so the result is rounded half up and
+saturated to 14 bits.
+
+Each lane takes its coefficient set from the gain code ``g`` of its own
+center line: lane 0 (even positions) from trailing line ``n - 2`` and lane 1
+(odd positions) from leading line ``n - d - 2``. The set is
+
+    set = (g * COEFF_SETS) >> 3
+
+so with 8 sets the set is the gain code, and with 4 the codes are paired.
+The active sets used by an output line are those in force at the ``clk``
+edge on which its first pair is multiplied; the commit rule of the
+interface document places every copy outside an output line.
+
+4 Timing of the pixel path
+==========================
+
+4.1 Time base
+-------------
+
+The live rows of a pair are the trailing line, and the leading line when
+``d`` = 0. The time base of the pair is
+
+    P = max over the live arrays X of (P_X + max(1 - s_X, 0))
+
+Pair ``j`` of the output line is at the output ports in cycle
+``P + j + 6``.
+
+4.2 Latency
+-----------
+
+Latency is counted from the cycle in which the newest window sample of a
+pair is in its input register to the cycle in which the pair is in the
+output register. The newest sample of pair ``j`` is the latest sample
+``X[min(max(j + 1 - s_X, 0), 2047)]`` of a live array X. In the middle of a
+line the latency is
+
+    L = 4 + P - max over the live arrays X of (P_X - s_X)
+
+The first pairs of a line with a shift above 1, and the last pair, take up
+to one cycle more because their newest sample is an edge copy. Over every
+legal skew, shift and delay the largest latency is 9 cycles, against the
+limit of 10.
+
+4.3 Throughput
+--------------
+
+One output line leaves for every accepted input line pair, so at the
+shortest line period the block emits one output line every 2,144 cycles.
+
+5 Framing errors
+================
+
+5.1 Checks
+----------
+
+Each array's framing checks arm at its first ``sol`` of an accepted pair
+after a core reset, an ignored pair or a framing error. ``valid`` before
+that is ignored without an error. An armed array has an open line from its
+``sol`` until its 2,048th sample. The checks are made on the input register
+in each cycle, and each check sets its STATUS bit (interface document,
+section 4).
+
+=========  ==============================================================
+Error      Condition, in the cycle that the input register holds
+=========  ==============================================================
+SHORT      ``valid`` low while the line is open
+LONG       ``valid`` high without ``sol`` in the cycle after sample 2,047
+STRAY      ``valid`` high without ``sol`` in any other cycle with no open
+           line
+EARLY      ``sol`` with ``valid`` less than 2,144 cycles after the array's
+           previous ``sol``
+SKEW       the fifth cycle after a pair's first ``sol`` without the other
+           array's ``sol``
+=========  ==============================================================
+
+A ``sol`` that arrives while the line is still open sets only EARLY.
+
+5.2 Detection and recovery
+--------------------------
+
+An error is detected in the cycle after the input register holds the
+offending input. With ``c`` the port cycle of that input, detection is in
+port cycle ``D = c + 2``. For SKEW, ``c`` is ``P_first + 5``, where
+``P_first`` is the port cycle of the pair's first ``sol``.
+
+On detection the core does the following:
+
+* it sets the STATUS bit, and ``irq`` when CTRL.IRQ_ENABLE is 1;
+* it sets the history count to 0;
+* pairs that would be at the output ports in cycle ``D + 1`` or later are
+  dropped, and pairs up to cycle ``D`` stand;
+* both arrays are disarmed, and each re-arms at its next ``sol`` after
+  ``D``, which opens a new pair.
+
+Because a long line is visible only at its 2,049th sample, most of its
+output has already left the block when the error is detected.
+
+6 Resets and enable
+===================
+
+The reset behaviour and minimum lengths are given in the interface
+document, section 2. After a core reset, the core is disabled until it
+opens a pair with ENABLE set, and the history count is 0. A core reset
+released in the middle of a line ignores the rest of that line without an
+error, because the checks arm only at the next ``sol``.
+
+7 Implementation
+================
+
+7.1 Units
+---------
+
+The RTL has one module per file. The units are listed in the following
+table in their order along the data flow.
+
+===================  =========================================================  ==========
+Unit                 Function                                                   Clock
+===================  =========================================================  ==========
+sre_input            input registers, framing checks, live-row delay lines,     clk
+                     gain capture
+sre_line_strip       one SRAM: write packing, read capture at the macro pins,   clk
+                     unpacking, offset selection for its two lines
+sre_line_store       five strips, trailing cascade T0 to T1, leading cascade    clk
+                     L0 to L1 to L2, access schedule
+sre_align            leading line select by d, interleave, edge replication,    clk
+                     5 x 6 window register
+sre_coeff_bank       active coefficient sets, copy, set select per lane         clk
+sre_mac_lane         pre-adders, nine multipliers, sum, round, saturate         clk
+sre_control          line pairing, time base, history count, priming, status    clk
+sre_output           output registers                                           clk
+sre_axi_regs         AXI4-Lite slave, register file, shadow sets, interrupt     axi_clk
+sre_sram_1024x64     wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist                clk
+sre_clock_gate       wrapper of sg13g2_slgcp_1                                  any
+sre_reset_sync       reset synchronizer, bypassed by ``test_mode``              any
+===================  =========================================================  ==========
+
+7.2 Pipeline
+------------
+
+The following table gives the stages of the pixel path. Stage S1 of pair
+``j`` is loaded at the end of port cycle ``P + j + 1``.
+
+=====  ======================  ===================================================
+Stage  Register                Work before it
+=====  ======================  ===================================================
+S0     input register          port
+S1     window                  delay line tap, offset select, interleave, edges
+S2     pre-add sums            two levels of addition
+S3     products                nine 17 x 10 signed multiplies per lane
+S4     partial sums            first adder levels
+S5     output register         final add, round, saturate
+=====  ======================  ===================================================
+
+Each live row passes through a delay line of 8 registers behind S0. The
+tap of array X is ``P - P_X - 1 + s_X`` registers, from 0 to 8, so sample
+``X[k]`` leaves the tap in the cycle in which column ``k + s_X`` of the
+registered line is due. The first sample of each live line is also held in
+a register, which supplies the columns left of ``s_X``.
+
+7.3 Line store
+--------------
+
+Each SRAM holds two lines at four samples a word, in bits [55:0]; bits
+[63:56] are written as zero. The line with index ``k`` lies in the half
+``k mod 2`` (address bit 9), at word address ``k mod 2 * 512 + w`` for
+samples ``4w`` to ``4w + 3``.
+
+=====  ========================  =====================
+Strip  Lines held                Written from
+=====  ========================  =====================
+T0     trailing n-1, n-2         live trailing line
+T1     trailing n-3, n-4         T0 read of n-2
+L0     leading n-1, n-2          live leading line
+L1     leading n-3, n-4          L0 read of n-2
+L2     leading n-5, n-6          L1 read of n-4
+=====  ========================  =====================
+
+The strips run one schedule in groups of four cycles from the pair's time
+base. In each group every strip reads one word of each of its two lines and
+writes one word over the older line, so each macro is busy three cycles in
+four and idle in the line gap. A strip writes a word only after the read of
+that address in the older line. Words 0 and 1 of both lines of every strip
+are read in the line gap, after the previous line's last write, and held,
+so the first columns of every history row are ready when the first live
+column arrives. Reads run ahead of use, so a stored row is never the
+newest window sample.
+
+``A_DOUT`` is captured by a register at the macro pins with no logic in
+between, because the clock-to-output delay is about 7.3 ns at the slow
+corner. The word is unpacked in the next cycle, and each strip selects its
+two 14-bit row samples at its own pin edge, so sample streams rather than
+words cross the channel.
