@@ -66,8 +66,9 @@ Port                   Dir    Bits  Clock      Description
 ``out_data[13:0]`` is the even interleaved position, whose center sample is
 trailing, and ``out_data[27:14]`` the odd position, whose center sample is
 leading. ``out_sol`` and ``out_data`` are zero whenever ``out_valid`` is low.
-``scan_out`` is low in functional mode. ``scan_en`` and ``test_mode`` must be
-low in functional operation.
+``scan_out[i]`` is driven by the last register of scan chain ``i`` and has
+no function outside test. ``scan_en`` and ``test_mode`` must be low in
+functional operation.
 
 2 Clocks and resets
 ===================
@@ -161,8 +162,10 @@ Case                                             Outcome
 read and write offered in the same cycle         Both are accepted independently. If the write takes
                                                  effect on the edge that samples the read data, the
                                                  read returns the value before the write.
-write to STATUS (W1C) and a new error on         The error wins: the bit stays set.
-the same bit in the same ``clk`` cycle
+write to STATUS (W1C) and a new error on         The error wins: the bit stays set. The clear acts on
+the same bit in the same ``clk`` cycle           the first ``clk`` edge at which the write takes
+                                                 effect, so an error detected after that edge stays
+                                                 set.
 write to CONFIG or CTRL on the ``clk`` edge      The core samples the value before that edge. The
 that samples them at a first sol                 new value applies from the next line pair.
 shadow coefficient write while a commit is       SLVERR, the shadow set is unchanged.

@@ -46,7 +46,9 @@ leading ``sol`` are at their ports.
 
 The first ``sol`` of either array that arrives while no pair is open opens
 a line pair. The other array's ``sol`` joins it if it arrives within 4
-cycles. When a pair opens, the core samples CTRL.ENABLE, the delay ``d``
+cycles, that is through the fourth cycle after the first ``sol``. A ``sol``
+in the fifth cycle opens no pair of its own, and the SKEW check ends the
+pair. When a pair opens, the core samples CTRL.ENABLE, the delay ``d``
 and the shifts ``s_T`` and ``s_L`` from the register file, and these values
 hold for every row of that pair's output line. A pair opened while ENABLE
 is 0 is ignored: no framing check is made, no output is produced, and the
@@ -87,7 +89,8 @@ last core reset, ignored pair or framing error, up to 6. A pair is complete
 when both its lines have delivered 2,048 samples without a framing error.
 An accepted pair produces an output line when the history count at its
 opening is at least ``4 + d``. Otherwise ``out_valid`` stays low for that
-pair.
+pair. An ignored pair disarms the framing checks of both arrays from its
+opening cycle.
 
 An output line has 2,048 pairs. Pair ``j`` holds output position ``2j`` in
 ``out_data[13:0]`` and ``2j + 1`` in ``out_data[27:14]``. ``out_sol`` is high
@@ -191,7 +194,8 @@ SKEW       the fifth cycle after a pair's first ``sol`` without the other
            array's ``sol``
 =========  ==============================================================
 
-A ``sol`` that arrives while the line is still open sets only EARLY.
+A ``sol`` that arrives while the line is still open sets only EARLY. The
+``sol`` that arms an array is not checked for EARLY.
 
 5.2 Detection and recovery
 --------------------------
@@ -207,8 +211,13 @@ On detection the core does the following:
 * it sets the history count to 0;
 * pairs that would be at the output ports in cycle ``D + 1`` or later are
   dropped, and pairs up to cycle ``D`` stand;
-* both arrays are disarmed, and each re-arms at its next ``sol`` after
-  ``D``, which opens a new pair.
+* both arrays are disarmed; inputs at port cycles ``D - 1`` and ``D`` are
+  neither checked nor paired, and each array re-arms at its first ``sol``
+  at a port cycle after ``D``, which opens a new pair;
+* the pair open at ``D`` never counts as complete.
+
+The STATUS bit and the cleared history count are visible to a read from
+cycle ``D + 1``.
 
 Because a long line is visible only at its 2,049th sample, most of its
 output has already left the block when the error is detected.
