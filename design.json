@@ -1,0 +1,41 @@
+{
+  "top": "tallapoosa_sre",
+  "files": [
+    "rtl/sre_reset_sync.sv",
+    "rtl/sre_clock_gate.sv",
+    "rtl/sre_sram_1024x64.sv",
+    "rtl/sre_input.sv",
+    "rtl/sre_line_strip.sv",
+    "rtl/sre_line_store.sv",
+    "rtl/sre_align.sv",
+    "rtl/sre_coeff_bank.sv",
+    "rtl/sre_mac_lane.sv",
+    "rtl/sre_control.sv",
+    "rtl/sre_output.sv",
+    "rtl/sre_axi_regs.sv",
+    "rtl/tallapoosa_sre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.71, "target_ns": 9.71},
+    {"port": "axi_clk", "period_ns": 19.42, "target_ns": 19.42}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tallapoosa_sre_tb",
+    "files": ["tb/sre_tb_pkg.sv", "tb/tallapoosa_sre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sre_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

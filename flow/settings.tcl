@@ -1,0 +1,119 @@
+# ===========================================================================
+# settings.tcl  Layout settings of Tallapoosa-SRE by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------------------
+
+set top_name      tallapoosa_sre
+set threads       $::env(THREADS)
+set pnr_dir       $::env(PNR_DIR)
+
+set tech_lef      $::env(TECH_LEF)
+set cell_lefs     [list $::env(STDCELL_LEF) $::env(SRAM_LEF)]
+set slow_libs     [list $::env(STDCELL_SLOW_LIB) $::env(SRAM_SLOW_LIB)]
+set rc_script     $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set site_name     CoreSite
+set sram_master   RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Strip of an SRAM by its instance path, such as u_line_store.u_trail0 for
+# T0 or u_lead2 for L2: the first letter and the digit name the strip
+set strip_pattern {(?:^|[./])(?:u_)?(?:strip_?)?(t|l)(?:rail|ead)?_?([0-2])(?:[./]|$)}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Standard cells and macros over the core, keep-out included
+set core_utilization  0.46
+set core_aspect       1.6
+
+# Die margin for the pins, in whole sites and rows
+set margin_sites      21
+set margin_rows       3
+
+# North-east keep-out, as a share of the die height
+set keepout_share     0.25
+
+# Routing tracks of the signal layers: the cells' site and row pitches
+set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set macro_halo        10.0
+set macro_spacing     4.8
+
+# Below this gap between L1 and L2 the south pins lose their room, and L2
+# moves under the keep-out
+set south_gap_min     120.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_layers_h      {Metal3}
+set pin_layers_v      {Metal2 Metal4}
+set pin_edge_clear    5.0
+
+set west_pins         {pix_*}
+set east_pins         {out_*}
+set south_pins        {s_axi_* irq clk axi_clk rst_n axi_rst_n scan_* test_mode}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width        0.44
+set m5_strap_width    1.8
+set m5_strap_pitch    30.24
+
+# Metal5 straps run along the middle of a row, clear of the rails' via
+# stacks, which would short a strap of the other net lying over a rail
+set m5_strap_offset   5.67
+set tm1_strap_width   4.0
+set tm1_strap_pitch   75.6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains       8
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Scan enable tree: fanout, and buffers that drive buffers or pins
+set scan_enable_fanout   8
+set scan_enable_trunk    sg13g2_buf_8
+set scan_enable_leaf     sg13g2_buf_4
+set scan_enable_inverter sg13g2_inv_4
+
+# Height of the bands along which the chains snake
+set scan_band         40.0
+
+# Resets whose synchronizers keep their first stage out of the chains
+set sync_reset_ports  {rst_n axi_rst_n}
+
+# Plain flop and its scan twin
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal2-Metal5
+set place_density     0.62
+set setup_margin      0.0
+set repair_buffer_max 20
