@@ -3,7 +3,7 @@
 # ===========================================================================
 
 TOP        := tallapoosa_sre
-COEFF_SETS ?= 8
+COEFF_SETS ?= 4
 THREADS    := 8
 
 BUILD := build

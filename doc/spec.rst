@@ -21,7 +21,9 @@ Tallapoosa-SRE interface document; this document gives the pixel path, the
 errors, the timing and the implementation.
 
 The parameter ``COEFF_SETS`` (4 to 8) sets the number of coefficient sets.
-The block is built with ``COEFF_SETS`` = 8.
+The block is built with ``COEFF_SETS`` = 4, so the gain codes are paired.
+This value comes nearest the planned 32,000 placed cells (run record
+``001-coeff-sets``).
 
 2 Normal operation
 ==================

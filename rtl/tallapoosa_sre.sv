@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module tallapoosa_sre #(
-  parameter int COEFF_SETS = 8
+  parameter int COEFF_SETS = 4
 ) (
   input  logic        clk,
   input  logic        axi_clk,
