@@ -101,9 +101,11 @@ running with the delay, shifts and enable that it sampled for the current
 line pair, takes the reset values from the next line pair, and keeps its
 active coefficient sets until the next commit.
 
-While either reset is asserted, and for the synchronization delay after it
-is released, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While ``rst_n`` is
+From at most 3 ``clk`` cycles after either reset is asserted until the
+synchronization delay after it is released, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low while ``axi_rst_n`` is asserted. A transfer accepted
+before ``rst_n`` is asserted completes normally. While ``rst_n`` is
 asserted the pixel inputs are ignored and ``out_valid`` is low. The first
 access after a reset ends is accepted no later than 4 ``axi_clk`` cycles
 after the later of the two resets is released.
@@ -131,6 +133,7 @@ cycle, so both channels transfer on the same edge. Address and data must
 therefore both be offered, in either order, before the write is taken. The
 write takes effect at the ``axi_clk`` edge that raises ``s_axi_bvalid``,
 which is the second edge after the transfer. Only one write is outstanding.
+A STATUS clear acts on the next ``clk`` edge after that.
 
 3.3 Reads
 ---------
@@ -185,7 +188,8 @@ access during either reset                       Not accepted: ready stays low (
 The register map is given in the following table. Reset values apply at
 ``axi_rst_n``, except STATUS, which is cleared by ``rst_n``. Any address not
 listed returns SLVERR for both reads and writes, and a write to it changes
-nothing. Reserved bits read as zero and ignore writes.
+nothing. Reserved bits read as zero and ignore writes. A write to ID or
+PARAM changes nothing and returns OKAY.
 
 =========  ==============  ======  ============  ==========================================
 Offset     Name            Access  Reset         Description

@@ -469,14 +469,10 @@ module sre_control (
     end
   end
 
-  // Raised with the core reset, released one edge after the synchronous
-  // reset, so the bus accepts nothing while the core is held.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      core_in_reset <= 1'b1;
-    end else begin
-      core_in_reset <= ~sync_reset_n;
-    end
+  // Read on axi_clk, so it follows the synchronous reset chain and has no
+  // asynchronous clear: every path from it into the bus is timed.
+  always_ff @(posedge clk) begin
+    core_in_reset <= ~sync_reset_n;
   end
 
 endmodule
