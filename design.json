@@ -17,25 +17,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.71, "target_ns": 9.71},
-    {"port": "axi_clk", "period_ns": 19.42, "target_ns": 19.42}
+    {
+      "port": "clk",
+      "period_ns": 9.71,
+      "target_ns": 9.71
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 19.42,
+      "target_ns": 19.42
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tallapoosa_sre_tb",
-    "files": ["tb/sre_tb_pkg.sv", "tb/tallapoosa_sre_tb.sv"],
+    "files": [
+      "tb/sre_tb_pkg.sv",
+      "tb/tallapoosa_sre_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=geometry +seed=2",
+      "+test=commit +seed=3",
+      "+test=fullscale +seed=4",
+      "+test=framing_trail +seed=5",
+      "+test=framing_lead +seed=6",
+      "+test=axi +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset +seed=9 +variant=1",
+      "+test=golden"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sre_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -24,26 +24,26 @@ The first table lists the findings of the first round.
 =====  ========  ====================================================  ==============================================  ==============================
 ID     Severity  Failing case                                          Fix                                             Covered by
 =====  ========  ====================================================  ==============================================  ==============================
-R1     high      ``axi_rst_n`` asserted just before the ``clk`` edge   Registers read by the other domain take a       ``+test=resets``; timing
+R1     high      ``axi_rst_n`` asserted just before the ``clk`` edge   Registers read by the other domain take a       ``+test=reset +variant=1``;
                  that samples the configuration lets an asynchronous   synchronous reset of their own domain, so       between ``clk`` and
                  clear reach the core untimed; the mirror case holds   every path between the clocks stays timed       ``axi_clk`` in sign-off
                  for status read on ``axi_clk``                        (interface, section 2)
 R2     medium    d = 0 with both shifts at 2 needs a register after    A delay line of 0 to 8 registers on each live   every run prints
                  S0 for both arrays; the first latency rule was        row, with the time base and latency rule of     ``latency_cycles``;
-                 wrong in 66 of 450 legal combinations                 the specification, sections 4.1 and 4.2         ``+test=shifts``, ``+test=skew``
+                 wrong in 66 of 450 legal combinations                 the specification, sections 4.1 and 4.2         ``+test=geometry``
 R3     medium    a 90-bit coefficient set needs three or more writes,  Shadow sets with a commit at the next line      ``+test=commit``
                  and a line start between them mixes two kernels       start (interface, section 5)
-R4     medium    a duplicated sample makes a line long only at its     Pairs after the detection cycle are dropped,    ``+test=framing``
+R4     medium    a duplicated sample makes a line long only at its     Pairs after the detection cycle are dropped,    ``+test=framing_trail``, ``+test=framing_lead``, ``+test=golden``
                  2,049th sample, after most of its output has left     earlier pairs stand (specification, 5.2)
-R5     medium    a status read is answered from core logic held in     Readies stay low while either domain is in      ``+test=resets``
+R5     medium    a status read is answered from core logic held in     Readies stay low while either domain is in      ``+test=reset``
                  reset                                                 reset (interface, section 2)
-R6     medium    a flat field of 8192 with c(0,0) = 192 and            Sums are zero-extended to 17-bit signed         ``+test=flat``
+R6     medium    a flat field of 8192 with c(0,0) = 192 and            Sums are zero-extended to 17-bit signed         ``+test=fullscale``, ``+test=golden``
                  c(1,1) = 16 overflows a signed 16-bit diagonal sum    operands (specification, section 3)
-R7     medium    s = 4 and d = 2 need history columns -1 to 1 one      Words 0 and 1 of both lines of every strip are  ``+test=gap``
+R7     medium    s = 4 and d = 2 need history columns -1 to 1 one      Words 0 and 1 of both lines of every strip are  ``+test=fullscale``
                  cycle after the first live sample                     read in the gap and held (specification, 7.3)
-R8     low       a shift written between the two ``sol`` of a pair     The line store holds unshifted lines and the    ``+test=config``
+R8     low       a shift written between the two ``sol`` of a pair     The line store holds unshifted lines and the    ``+test=geometry``, ``+test=commit``
                  registers half a leading line with each value         settings are sampled once when a pair opens
-R9     low       ``rst_n`` released in mid-line raised a framing       Checks arm at each array's first ``sol``        ``+test=resets``
+R9     low       ``rst_n`` released in mid-line raised a framing       Checks arm at each array's first ``sol``        ``+test=reset``
                  error after almost every start-up                     (specification, section 5.1)
 R10    low       the south gap between L1 and L2 was misstated         Gap is W - 3 x 784.48 um, measured between      floorplan check script
                                                                        macro edges; fallback below 120 um
@@ -62,7 +62,7 @@ C2     medium    a registered BREADY or RREADY gives two responses     BREADY an
                  to a master that holds ready high, or none to one     registers' next state directly (interface,
                  that lowers it                                        section 3.4)
 C3     medium    a synchronous reset driven from an asynchronously     Each domain also has a reset chain of two       sign-off timing of the reset
-                 asserted synchronizer output clears some bits of a    flops without clear, for assertion and          chain; ``+test=resets``
+                 asserted synchronizer output clears some bits of a    flops without clear, for assertion and          chain; ``+test=reset``
                  configuration field on one edge and others on the     release, that drives every register read by
                  next                                                  the other domain
 C4     medium    the skew between the two clock ports is in no         The port skew is fixed at 100 ps and added to   sign-off timing with the

@@ -59,12 +59,12 @@ history count is set to 0.
 2.3 Registration and interleave
 -------------------------------
 
-The registration maps each array X of a line to the registered line
+The registration maps each array X of a line to the registered line::
 
     R_X[j] = X[min(max(j - s_X, 0), 2047)]
 
 so the first ``s_X`` columns repeat sample 0 and the last ``s_X`` samples
-are dropped. The interleaved line has 4,096 positions:
+are dropped. The interleaved line has 4,096 positions::
 
     I[2j] = R_T[j],    I[2j+1] = R_L[j]
 
@@ -87,7 +87,9 @@ lines, so a change of shift applies to the stored rows too.
 ----------------
 
 The history count is the number of complete line pairs received since the
-last core reset, ignored pair or framing error, up to 6. A pair is complete
+last core reset, ignored pair or framing error, up to 6. It is updated
+within 16 cycles after the last sample of a pair, and STATUS shows the new
+count from then on. A pair is complete
 when both its lines have delivered 2,048 samples without a framing error.
 An accepted pair produces an output line when the history count at its
 opening is at least ``4 + d``. Otherwise ``out_valid`` stays low for that
@@ -104,7 +106,7 @@ with pair 0. The pairs leave in 2,048 consecutive cycles.
 The kernel has fourfold symmetry. Coefficient ``c_i``, with
 ``i = 3 |dy| + |dx|``, applies to every window sample at row distance
 ``|dy|`` and column distance ``|dx|`` from the center. For output position
-``p`` the lane forms nine unsigned sums
+``p`` the lane forms nine unsigned sums::
 
     S_i = sum of I_dy[p + dx] over all (dy, dx) with 3 |dy| + |dx| = i
 
@@ -112,11 +114,11 @@ where ``I_dy`` is the interleaved line of row ``dy``. The center sum has
 one sample, the four axis sums two, and the four diagonal sums four, so
 every sum fits in 16 bits. Each sum is zero-extended to a 17-bit signed
 operand and multiplied by its signed 10-bit coefficient (8 fractional
-bits). The nine products are added exactly:
+bits). The nine products are added exactly::
 
     A = sum over i of c_i * S_i
 
-and the output sample is
+and the output sample is::
 
     Y = min(max((A + 128) >>> 8, 0), 16383)
 
@@ -125,7 +127,7 @@ saturated to 14 bits.
 
 Each lane takes its coefficient set from the gain code ``g`` of its own
 center line: lane 0 (even positions) from trailing line ``n - 2`` and lane 1
-(odd positions) from leading line ``n - d - 2``. The set is
+(odd positions) from leading line ``n - d - 2``. The set is::
 
     set = (g * COEFF_SETS) >> 3
 
@@ -141,7 +143,7 @@ interface document places every copy outside an output line.
 -------------
 
 The live rows of a pair are the trailing line, and the leading line when
-``d`` = 0. The time base of the pair is
+``d`` = 0. The time base of the pair is::
 
     P = max over the live arrays X of (P_X + max(1 - s_X, 0))
 
@@ -155,14 +157,16 @@ Latency is counted from the cycle in which the newest window sample of a
 pair is in its input register to the cycle in which the pair is in the
 output register. The newest sample of pair ``j`` is the latest sample
 ``X[min(max(j + 1 - s_X, 0), 2047)]`` of a live array X. In the middle of a
-line the latency is
+line the latency is::
 
     L = 4 + P - max over the live arrays X of (P_X - s_X)
 
-The first pairs of a line with a shift above 1, and the last pair, take up
-to one cycle more because their newest sample is an edge copy. Over every
-legal skew, shift and delay the largest latency is 9 cycles, against the
-limit of 10.
+The first pairs of a line with a shift above 1, and the last pair of a
+line with a shift of 0, take up to one cycle more because their newest
+sample is an edge copy. Over every legal skew, shift and delay the largest
+latency is 8 cycles (for example ``d`` = 0, leading ``sol`` 4 cycles before
+trailing, ``s_T`` = 4, ``s_L`` = 0), against the limit of 10, so two stages
+are spare.
 
 4.3 Throughput
 --------------
