@@ -323,3 +323,107 @@ between, because the clock-to-output delay is about 7.3 ns at the slow
 corner. The word is unpacked in the next cycle, and each strip selects its
 two 14-bit row samples at its own pin edge, so sample streams rather than
 words cross the channel.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline follows from synthesis. The core area is the standard-cell area
+plus the macro area over the starting utilization of 46%, keep-out
+included, and the core is a 1.6:1 landscape rectangle on the row and site
+grid. A margin of 21 sites and 3 rows around the core holds the pins. With
+four coefficient sets the flow gives the figures in the following table
+(run of commit 9a28608).
+
+=====================  =====================
+Item                   Size
+=====================  =====================
+die                    2,539.68 x 1,595.16 um
+core                   2,519.52 x 1,572.48 um
+keep-out               398.79 um square
+SRAM                   784.48 x 336.46 um
+south gap, L1 to L2    161.28 um
+=====================  =====================
+
+The keep-out is a square of a quarter of the die height at the north-east
+corner. It holds no cell, wire, via or strap of the block on any layer.
+
+8.2 Macros
+----------
+
+The SRAMs face the central channel, as the following table shows. Their
+pins are all on one long edge, so the north row is not rotated and the
+south row is mirrored about the horizontal axis.
+
+=========  ===========================  ===========  ==========
+Macro      Place                        Orientation  Pins face
+=========  ===========================  ===========  ==========
+T0, T1     north row, from the west     R0           south
+L0, L1     south row, from the west     MX           north
+L2         south row, flush east        MX           north
+=========  ===========================  ===========  ==========
+
+The gap between L1 and L2 is the core width less three macro widths and
+the spacing between L0 and L1. It holds the south pins and the clock roots.
+If it fell below 120 um, L2 would move to the east edge under the keep-out
+and the south pins would take its place. Each macro has a 10 um halo that
+blocks cells but not wires.
+
+8.3 Pins and logic
+------------------
+
+The pixel inputs are on the west edge within the channel, the output on
+the east edge between L2 and the keep-out, and the AXI4-Lite port, the
+interrupt, clocks, resets and scan ports on the south edge in the L1 to L2
+gap. Horizontal pins are on Metal3 and vertical pins on Metal2 and Metal4.
+Placement is timing driven, so the input registers and live-row packers
+settle at the west edge, each strip's capture, unpacking and offset
+selection at its own pin edge, the window and the lanes mid-channel, and
+the output registers at the east edge.
+
+9 Clocks and resets
+===================
+
+``clk`` and ``axi_clk`` enter on the south edge in the L1 to L2 gap, where
+their tree roots stand. The ``clk`` tree reaches every register of the core
+domain, the clock gates and the five SRAM clock pins. The ``axi_clk`` tree
+reaches the register file. The two trees are balanced so that their mean
+insertion delays at the registers agree, because every path between the
+domains is timed as a synchronous path. The constraints add the 100 ps
+port skew of the interface document, section 2, to the uncertainty between
+the clocks in both directions.
+
+Clock gates (``sre_clock_gate``) stop the strip word registers between
+loads, the window and the lanes in the line gaps, the active coefficient
+sets between copies and the lane coefficient registers between lines. Their
+test enable is ``scan_en``.
+
+Each reset passes through ``sre_reset_sync`` on its own clock, which gives
+an asynchronously asserted, synchronously released reset for most
+registers and a fully synchronous reset for the registers that the other
+domain reads. ``test_mode`` bypasses both.
+
+10 Power
+========
+
+Standard-cell rails are on Metal1. Metal5 carries horizontal straps 1.8 um
+wide every 30.24 um, which also cross the SRAMs' Metal4 supply pins
+(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). TopMetal1 carries
+vertical straps 4 um wide every 75.6 um, which are also the block's supply
+pins. Signals use Metal1 to Metal5. TopMetal2 belongs to the chip and holds
+nothing of the block. The static IR drop limit is 3% on each rail, and the
+block's share of a chip budget is stated in the integration notes.
+
+11 Test
+=======
+
+Every register is a scan register. The flops are swapped for their scan
+twins after the floorplan and stitched by location after the first global
+placement into eight chains: one on ``axi_clk`` and seven on ``clk``. No
+chain crosses a clock domain and none ends on the first stage of a reset
+synchronizer. ``scan_en`` drives a buffer tree of fanout 8. In the shift
+mode both clocks run at 25 MHz from the tester, ``scan_en`` and
+``test_mode`` are high, clock gates are open and reset synchronizers are
+bypassed.
