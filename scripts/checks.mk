@@ -1,0 +1,126 @@
+# ===========================================================================
+# checks.mk  Netlist simulations, clock report and equivalence check
+# ===========================================================================
+
+include tools/checks.mk
+
+CHECKS        ?= $(BUILD)/checks
+CHECK_NETLIST ?= $(PNR)/3_place.def
+CHECK_TIMEOUT ?= 900
+
+# Parasitics of the routed layout at each corner; without them the wires
+# are estimated from the placement
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MASTER).v)
+
+NETLIST_DIR := $(abspath $(CHECKS))/netlist
+SCAN_DIR    := $(abspath $(CHECKS))/scan
+RESET_DIR   := $(abspath $(CHECKS))/reset
+CLOCKS_DIR  := $(abspath $(CHECKS))/clocks
+EQUIV_DIR   := $(abspath $(CHECKS))/equiv
+
+.PHONY: check-netlist check-scan check-reset check-clocks equiv
+
+# ---------------------------------------------------------------------------
+# Netlist and cell models
+# ---------------------------------------------------------------------------
+
+# A layout is written out as Verilog, a netlist is copied. The cells are
+# modelled from their Liberty functions. Their flops update as nonblocking
+# assignments, so registers behind clock gates and tree buffers cannot race
+# in any simulator, as the kit's zero-delay primitives can in some. Liberty
+# gives no function for the clock gate, which has a model of its own.
+check-netlist: $(CHECK_NETLIST)
+	@rm -rf $(NETLIST_DIR) && mkdir -p $(NETLIST_DIR)
+	@echo "netlist: $(CHECK_NETLIST)"
+ifneq ($(filter %.v,$(CHECK_NETLIST)),)
+	@cp $(CHECK_NETLIST) $(NETLIST_DIR)/netlist.v
+else
+	@CHECK_LAYOUT=$(abspath $(CHECK_NETLIST)) CHECK_VERILOG=$(NETLIST_DIR)/netlist.v \
+	  timeout $(CHECK_TIMEOUT) $(call route,tests/netlist/write_netlist.tcl,$(NETLIST_DIR)/netlist.log) || \
+	  { tail -5 $(NETLIST_DIR)/netlist.log; exit 1; }
+endif
+	@yosys -q -l $(NETLIST_DIR)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(STDCELL_SLOW_LIB); write_verilog -noattr $(NETLIST_DIR)/cells.v"
+
+# $(call file_list,FOLDER,BENCH)
+define file_list
+{ echo "+define+FUNCTIONAL"; \
+  echo "+incdir+$(1)"; \
+  echo "$(NETLIST_DIR)/cells.v"; \
+  echo "$(abspath tests/netlist/sg13g2_slgcp_1.v)"; \
+  for model in $(SRAM_MODELS); do echo $$model; done; \
+  echo "$(NETLIST_DIR)/netlist.v"; \
+  echo "$(abspath $(2))"; \
+} > $(1)/files.f
+endef
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+check-scan: check-netlist
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 scripts/check_scan_shift.py $(NETLIST_DIR)/netlist.v $(NETLIST_DIR)/cells.v \
+	  $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.rpt; status=$$?; \
+	  cat $(SCAN_DIR)/chains.rpt; exit $$status
+	@$(call file_list,$(SCAN_DIR),tests/netlist/scan_shift_tb.sv)
+	@$(call simulate,$(SCAN_DIR),files.f,scan_shift_tb,shift.log); status=$$?; \
+	  grep -v -i warning $(SCAN_DIR)/shift.log | tail -12; \
+	  test $$status -ne 124 || echo "simulation: no end after $(CHECK_TIMEOUT) s"; \
+	  test $$status -eq 0 && grep -q '^PASS' $(SCAN_DIR)/shift.log
+
+# ---------------------------------------------------------------------------
+# Reset from an unknown state
+# ---------------------------------------------------------------------------
+
+check-reset: check-netlist
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@python3 scripts/check_reset_state.py $(NETLIST_DIR)/netlist.v $(RESET_DIR)/registers.svh
+	@$(call file_list,$(RESET_DIR),tests/netlist/reset_state_tb.sv)
+	@$(call simulate,$(RESET_DIR),files.f,reset_state_tb,reset.log); status=$$?; \
+	  grep -v -i warning $(RESET_DIR)/reset.log | tail -48; \
+	  test $$status -ne 124 || echo "simulation: no end after $(CHECK_TIMEOUT) s"; \
+	  test $$status -eq 0 && grep -q '^PASS' $(RESET_DIR)/reset.log
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# $(call clock_report,CORNER,LIBRARIES,SPEF)
+clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_SPEF="$(3)" CHECK_LAYOUT=$(abspath $(CHECK_NETLIST)) \
+  timeout $(CHECK_TIMEOUT) $(call route,scripts/check_clocks.tcl,$(CLOCKS_DIR)/$(1).log)
+
+check-clocks: $(CHECK_NETLIST)
+	@rm -rf $(CLOCKS_DIR) && mkdir -p $(CLOCKS_DIR)
+	@$(call clock_report,slow,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB),$(CHECK_SPEF_SLOW)); slow=$$?; \
+	  $(call clock_report,fast,$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB),$(CHECK_SPEF_FAST)); fast=$$?; \
+	  for corner in slow fast; do \
+	    grep -E '^(corner|clock|clk|axi_clk|alignment|PASS|FAIL)' $(CLOCKS_DIR)/$$corner.log || \
+	      tail -3 $(CLOCKS_DIR)/$$corner.log; \
+	  done; \
+	  test $$slow -eq 0 && test $$fast -eq 0
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ---------------------------------------------------------------------------
+
+# The scan outputs are taken off the netlist as off the reference, and the
+# hints come from the synthesis run that made the netlist
+EQUIV_STAGES ?= $(SYNTH)/stages
+
+equiv: check-netlist
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@$(call equiv_reference,$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/reference.log 2>&1 || \
+	  { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }
+	@sed -z -e 's/\n *scan_out,\n/\n/; s/,\n *scan_out);/);/' \
+	  -e 's/\n\( *\)output \[7:0\] scan_out;/\n\1wire [7:0] scan_out;/' \
+	  $(NETLIST_DIR)/netlist.v > $(EQUIV_DIR)/in/net.v
+	@! grep -q -E 'output .*scan_out|^ *scan_out[,)]' $(EQUIV_DIR)/in/net.v
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	@$(call equiv_job,$(EQUIV_DIR))
+	@start=$$(date +%s); ( $(call equiv_run,$(EQUIV_DIR),run.log) ); status=$$?; \
+	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  exit $$status
