@@ -25,5 +25,8 @@ synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1
 # Router
 # ---------------------------------------------------------------------------
 
+# Steps with the router's own commands, run by name from the flow stages
+export ROUTER_HOOKS = $(abspath tools/hooks)
+
 # $(call route,SCRIPT,LOG)
 route = $(ROUTER) $(1) > $(2) 2>&1
