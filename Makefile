@@ -5,10 +5,13 @@
 TOP        := tallapoosa_sre
 COEFF_SETS ?= 4
 THREADS    := 8
+CORNERS    := slow fast
 
 BUILD := build
 SYNTH := $(BUILD)/synth
 PNR   := $(BUILD)/pnr
+GDS   := $(BUILD)/gds
+VIEWS := $(BUILD)/views
 
 RTL_DIR   ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -16,6 +19,15 @@ RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC ?= constraints/func.sdc
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Project checks that sign-off does not make, run by make signoff. Each is a
+# make target that exits with an error on a miss.
+OWN_CHECKS := check-floorplan check-congestion check-scan check-reset check-clocks
+
+# The netlist checks judge the final layout with its extracted parasitics
+FINAL_CHECK_VARS := CHECK_NETLIST=$(PNR)/6_final.def \
+                    CHECK_SPEF_SLOW=$(PNR)/6_final_slow.spef \
+                    CHECK_SPEF_FAST=$(PNR)/6_final_fast.spef
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -26,9 +38,15 @@ SRAM_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 export STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 export TECH_LEF         := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export STDCELL_LEF      := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_LEF         := $(KIT)/sg13g2_sram/lef/$(SRAM_MASTER).lef
+
+STDCELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS    := $(KIT)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+LAYER_MAP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 export THREADS
 export PNR_DIR          := $(abspath $(PNR))
@@ -41,13 +59,15 @@ include tools/tools.mk
 # Stages
 # ---------------------------------------------------------------------------
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/tools.mk
-FLOW_VIEWS  := $(SDC) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_VIEWS  := $(SDC) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) \
+               $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
 
 # Input of each stage: the database of the one before it
 stage_input = $(if $(filter 2_1_floorplan,$(1)),$(SYNTH)/$(TOP).v,$(PNR)/$(2).odb)
 
-.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
+.PHONY: all synth floorplan place clock global-route route final gds views picture \
+        check-floorplan check-congestion early signoff own-checks $(OWN_CHECKS) clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -55,6 +75,13 @@ all: place
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(PNR)/2_5_grid.odb
 place: $(PNR)/3_place.def $(PNR)/3_place_timing.rpt
+clock: $(PNR)/4_2_clock_repair.odb
+global-route: $(PNR)/5_1_congestion.rpt
+route: $(PNR)/5_3_fill.odb
+final: $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_timing.rpt
+gds: $(GDS)/$(TOP).gds
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v \
+       $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -95,6 +122,19 @@ $(eval $(call layout_stage,3_1_global_place,2_5_grid,global_place))
 $(eval $(call layout_stage,3_2_scan_stitch,3_1_global_place,scan_stitch))
 $(eval $(call layout_stage,3_3_repair,3_2_scan_stitch,repair))
 $(eval $(call layout_stage,3_4_detail_place,3_3_repair,detail_place))
+$(eval $(call layout_stage,4_1_clock_tree,3_4_detail_place,clock_tree))
+$(eval $(call layout_stage,4_2_clock_repair,4_1_clock_tree,clock_repair))
+$(eval $(call layout_stage,5_1_global_route,4_2_clock_repair,global_route))
+$(eval $(call layout_stage,5_2_detail_route,5_1_global_route,detail_route))
+$(eval $(call layout_stage,5_3_fill,5_2_detail_route,fill))
+$(eval $(call layout_stage,6_final,5_3_fill,final))
+
+# Detailed routing starts only from a global route that passes the
+# congestion check
+$(PNR)/5_2_detail_route.stamp: $(PNR)/5_1_congestion.rpt
+
+$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_timing.rpt: $(PNR)/6_final.odb
+	@test -f $@
 
 $(PNR)/3_place.def: $(PNR)/3_4_detail_place.odb
 	@test -f $@
@@ -110,15 +150,82 @@ $(PNR)/3_place_timing.rpt: $(PNR)/3_place_checks.stamp
 	@head -2 $@
 
 # ---------------------------------------------------------------------------
+# Global route check
+# ---------------------------------------------------------------------------
+
+# Congestion of the global route: the blockage and reserve of every gcell
+# come from the router on the database before global routing
+$(PNR)/5_1_congestion.rpt: $(PNR)/5_1_global_route.odb $(PNR)/4_2_clock_repair.odb \
+                          scripts/check_congestion.tcl flow/settings.tcl
+	@echo "layout: congestion check"
+	@for pass in blockage reserve; do \
+	  CONGESTION_PASS=$$pass CONGESTION_DB=$(abspath $(PNR))/4_2_clock_repair.odb \
+	    $(call route,scripts/check_congestion.tcl,$(PNR)/5_1_congestion_$$pass.log) || exit 1; \
+	done
+	@$(call route,scripts/check_congestion.tcl,$(PNR)/5_1_congestion.log); status=$$?; \
+	  sed -n '/^layer/,/^check_congestion/p' $(PNR)/5_1_congestion.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+check-congestion: $(PNR)/5_1_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+$(GDS)/$(TOP).gds: $(PNR)/6_final.def flow/gds.py
+	@mkdir -p $(GDS)
+	@echo "layout: GDS"
+	@klayout -zz -r flow/gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
+	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" \
+	  -rd map=$(LAYER_MAP) -rd top=$(TOP) > $(GDS)/gds.log 2>&1 || { tail -5 $(GDS)/gds.log; exit 1; }
+	@tail -1 $(GDS)/gds.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEW_ENV = VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC=$(abspath $(VIEWS))/sdc/func.sdc
+
+# The Liberty views are timed without the port drivers of the SDC
+$(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/interfaces.sdc
+	@mkdir -p $(VIEWS)/sdc
+	@cp constraints/func.sdc $@
+	@sed '/set_driving_cell/d' constraints/interfaces.sdc > $(VIEWS)/sdc/interfaces.sdc
+
+$(VIEWS)/$(TOP)_%.lib: $(PNR)/6_final.odb flow/views.tcl flow/settings.tcl $(VIEWS)/sdc/func.sdc
+	@echo "views: Liberty, $* corner"
+	@VIEW_CORNER=$* $(VIEW_ENV) $(call route,flow/views.tcl,$(VIEWS)/$(TOP)_$*.log) || \
+	  { tail -5 $(VIEWS)/$(TOP)_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(PNR)/6_final.odb flow/abstract.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: abstract and constraints"
+	@$(VIEW_ENV) $(call route,flow/abstract.tcl,$(VIEWS)/abstract.log) || \
+	  { tail -5 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP).v: $(PNR)/6_final.v
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+
+$(VIEWS)/$(TOP)_%.spef: $(PNR)/6_final.odb
+	@mkdir -p $(VIEWS)
+	@cp $(PNR)/6_final_$*.spef $@
+
+# ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
 
-picture: doc/figures/placed.png
+picture: doc/figures/placed.png doc/figures/routed.png
 
 doc/figures/placed.png: $(PNR)/3_place.def scripts/picture.tcl
 	@mkdir -p doc/figures
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PNR)/picture.log 2>&1
+
+doc/figures/routed.png: $(PNR)/6_final.def scripts/picture.tcl
+	@mkdir -p doc/figures
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PNR)/picture_routed.log 2>&1
 
 check-floorplan: $(PNR)/3_place.def
 	@$(call route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log); status=$$?; \
@@ -128,5 +235,29 @@ check-floorplan: $(PNR)/3_place.def
 early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_place.def
 
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Builds whatever changed up to the GDS and the views, then runs sign-off
+# and every project check, and fails if any of them fails. From a clean
+# checkout, or after make clean, that is every stage. The sign-off run
+# stays on a line of its own, since make -n runs lines that call make.
+signoff: gds views
+	@rm -f $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) || touch $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory own-checks; status=$$?; \
+	  if [ -f $(BUILD)/signoff.failed ]; then exit 1; fi; exit $$status
+
+own-checks:
+	@failed=; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	  echo "own checks: pass"
+
 clean:
-	rm -rf $(SYNTH) $(PNR)
+	rm -rf $(SYNTH) $(PNR) $(GDS) $(VIEWS)
+
+include tools/sim.mk
+include scripts/checks.mk
+include ci.mk

@@ -60,7 +60,8 @@
       "+test=axi +seed=7",
       "+test=reset +seed=8",
       "+test=reset +seed=9 +variant=1",
-      "+test=golden"
+      "+test=golden",
+      "+test=bypass +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,7 +105,11 @@ From at most 3 ``clk`` cycles after either reset is asserted until the
 synchronization delay after it is released, ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low. ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are low while ``axi_rst_n`` is asserted. A transfer accepted
-before ``rst_n`` is asserted completes normally. While ``rst_n`` is
+before ``rst_n`` is asserted completes normally. A transfer that
+``axi_rst_n`` catches between its acceptance and its effect edge is lost,
+with no response and no effect. With ``test_mode`` high the
+synchronizers are bypassed, so each reset acts and is released with its
+port. While ``rst_n`` is
 asserted the pixel inputs are ignored and ``out_valid`` is low. The first
 access after a reset ends is accepted no later than 4 ``axi_clk`` cycles
 after the later of the two resets is released.

@@ -85,8 +85,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Rows that reach the keep-out end at its west edge. A row whose top rail
-# would reach into it counts too, since the rails follow the rows.
+# Rows that reach the keep-out end one site short of its west edge, since
+# the cells' n-well reaches 0.24 um past their outline. A row whose top
+# rail would reach into it counts too, since the rails follow the rows.
 set rail_reach [expr {round($rail_width / 2 * $dbu)}]
 set keepout_x0_dbu [expr {round($keepout_x0 * $dbu)}]
 set keepout_y0_dbu [expr {round($keepout_y0 * $dbu)}]
@@ -100,7 +101,7 @@ foreach row [$block getRows] {
   set origin      [$row getOrigin]
   set orient      [$row getOrient]
   set spacing     [$row getSpacing]
-  set sites       [expr {($keepout_x0_dbu - [lindex $origin 0]) / $spacing}]
+  set sites       [expr {($keepout_x0_dbu - [lindex $origin 0]) / $spacing - 1}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing

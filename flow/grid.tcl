@@ -48,6 +48,32 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
+# ---------------------------------------------------------------------------
+# Keep-out clearance
+# ---------------------------------------------------------------------------
+
+# The straps are cut at the keep-out obstruction, and a strap that ends on
+# its edge breaks the layer's spacing to whatever the chip puts inside. The
+# obstruction is grown by that spacing on the strap layers while the grid
+# is built, and the grown copies are removed again.
+set block [ord::get_db_block]
+set clearances {}
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {[$layer getName] ni {Metal5 TopMetal1}} {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  lappend clearances [odb::dbObstruction_create $block $layer \
+    [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+    [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+}
+
 pdngen
+
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage 2_5_grid

@@ -40,10 +40,22 @@ proc read_constraints {file} {
 # Open a stage
 # ---------------------------------------------------------------------------
 
-# From the netlist for the first stage, else from the last database
-proc open_stage {input} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# From the netlist for the first stage, else from the last database. Once
+# the clock tree stands, a stage loads both corners, estimates the wires
+# first and then reads the SDC with the tree built, because the port
+# budgets refer to the mean clock arrival that the parasitics set.
+proc open_stage {input {tree ideal} {parasitics placement}} {
+  if {$tree eq "built"} {
+    define_corners {*}[dict keys $::corner_libs]
+    dict for {corner libs} $::corner_libs {
+      foreach lib $libs {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
   }
   if {$input eq "netlist"} {
     read_lef $::tech_lef
@@ -55,6 +67,17 @@ proc open_stage {input} {
   } else {
     read_db $::pnr_dir/$input.odb
   }
+
+  if {$tree eq "built"} {
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    estimate_parasitics -$parasitics
+    set ::clock_tree_built 1
+    read_constraints $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    return
+  }
+
   read_constraints $::env(FLOW_SDC)
   source $::rc_script
 
@@ -62,6 +85,14 @@ proc open_stage {input} {
   if {$input ne "netlist"} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
   }
+}
+
+# Reads the SDC again once the tree is built, so that the port budgets
+# count from its mean arrival
+proc reread_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------------------
@@ -142,6 +173,79 @@ proc clock_root {iterm} {
     set net [[lindex $inputs 0] getNet]
   }
   return {}
+}
+
+# ---------------------------------------------------------------------------
+# Balance of the two clocks
+# ---------------------------------------------------------------------------
+
+# Mean of clk latency less axi_clk latency over the hold paths between the
+# registers of the two clocks, each direction weighted alike. Derates add
+# to the skew of each path in opposite senses in the two directions, so
+# they cancel. Port paths are left out, since their launch counts from a
+# reference register.
+proc crossing_offset {{scene {}}} {
+  set means {}
+  foreach {from to sign} {axi_clk clk -1 clk axi_clk 1} {
+    set scenes [expr {$scene eq {} ? {} : [list -scenes $scene]}]
+    set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] \
+                 -to [all_registers -clock $to -data_pins] -path_delay min \
+                 -group_path_count 100000 -endpoint_path_count 1 {*}$scenes]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set sum 0.0
+    foreach path $paths {
+      set sum [expr {$sum + $sign * [$path clk_skew]}]
+    }
+    lappend means [expr {$sum / [llength $paths]}]
+  }
+  if {[llength $means] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means] * 1e9}]
+}
+
+# ---------------------------------------------------------------------------
+# Timing record
+# ---------------------------------------------------------------------------
+
+# Worst setup and hold slack and their sums at each corner, the worst end
+# of each path group, and the cell area
+proc report_stage_timing {file} {
+  set record [open $file w]
+  puts $record [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner [dict keys $::corner_libs] {
+    puts $record [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  with_output_to_variable area {report_design_area}
+  puts $record $area
+  foreach corner [dict keys $::corner_libs] {
+    foreach delay {max min} {
+      with_output_to_variable ends \
+        {report_checks -scenes $corner -path_delay $delay -format end -group_path_count 1 -digits 3}
+      puts $record "$corner $delay\n$ends"
+    }
+  }
+  close $record
+}
+
+# ---------------------------------------------------------------------------
+# Hooks
+# ---------------------------------------------------------------------------
+
+# Steps that use commands of the router's own are kept with the tool
+# commands and run where the stage names them, if the router has them
+proc run_hook {name} {
+  if {![info exists ::env(ROUTER_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(ROUTER_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -14,6 +14,13 @@ estimate_parasitics -placement
 # within a shift cycle. The reports read the constraints unchanged.
 unset_case_analysis [get_ports $scan_enable_port]
 
+# Every port that switches needs a buffer of its own at sign-off, outputs
+# included, which the RTL drives straight from registers. Ports under case
+# analysis are skipped, so test mode is freed for this call alone.
+unset_case_analysis [get_ports $test_mode_port]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports $test_mode_port]
+
 # Slew, capacitance and fanout, which also builds the scan enable tree
 repair_design
 

@@ -13,7 +13,14 @@ set pnr_dir       $::env(PNR_DIR)
 set tech_lef      $::env(TECH_LEF)
 set cell_lefs     [list $::env(STDCELL_LEF) $::env(SRAM_LEF)]
 set slow_libs     [list $::env(STDCELL_SLOW_LIB) $::env(SRAM_SLOW_LIB)]
+set fast_libs     [list $::env(STDCELL_FAST_LIB) $::env(SRAM_FAST_LIB)]
 set rc_script     $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The rules are nominal. Sign-off scales their capacitance by the spread of
+# the PDK's other rule sets, and the SPEF files of the final stage do the same.
+set corner_libs   [dict create slow $slow_libs fast $fast_libs]
+set corner_cap    [dict create slow 1.12 fast 0.88]
 
 set site_name     CoreSite
 set sram_master   RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -87,6 +94,7 @@ set scan_chains       8
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
+set test_mode_port    test_mode
 
 # Scan enable tree: fanout, and buffers that drive buffers or pins
 set scan_enable_fanout   8
@@ -117,3 +125,44 @@ set clock_layers      Metal2-Metal5
 set place_density     0.62
 set setup_margin      0.0
 set repair_buffer_max 20
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds clock nets too
+set clock_fanout          8
+set clock_buffers         {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer     sg13g2_buf_16
+set clock_max_slew        0.25
+set clock_max_skew        0.15
+
+# Root buffers stand this far north of their ports, in microns
+set clock_root_clearance  10.0
+
+# Chain that delays the axi_clk tree to the latency of clk, stepping north
+# from its root, in microns
+set clock_chain_buffer    sg13g2_buf_4
+set clock_chain_max       16
+set clock_chain_step      4.0
+
+# Hold into the SRAMs needs a margin at the fast corner, and every hold
+# repair keeps it
+set hold_margin           0.1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to detailed
+# routing
+set route_adjustments     {Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30}
+
+# Detailed routing starts only above this setup slack at global route
+set route_setup_floor     -0.10
+
+set diode_cell            sg13g2_antennanp
+set antenna_margin        10
+
+# Plain fill only: the kit's decap cells break rule M1.b
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 # ===========================================================================
-# picture.tcl  Layout picture of the placed block
+# picture.tcl  Layout picture of a placed or routed block
 # ===========================================================================
 
 read_lef $::env(TECH_LEF)

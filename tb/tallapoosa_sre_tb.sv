@@ -136,6 +136,7 @@ module tallapoosa_sre_tb;
   int          cover_config_on_edge = 0;
   int          cover_commit_on_edge = 0;
   int          cover_w1c_race       = 0;
+  int          cover_shadow_on_copy = 0;
 
   function automatic void fail(string message);
     mismatches++;
@@ -162,9 +163,11 @@ module tallapoosa_sre_tb;
     finished = 1'b1;
     note($sformatf("%0d pairs checked, %0d output lines, %0d golden pairs",
                    pairs_checked, lines_seen, golden_pairs));
-    if (cover_config_between + cover_config_on_edge + cover_commit_on_edge + cover_w1c_race > 0)
-      note($sformatf("covered: config between sol %0d, config on sampling edge %0d, commit on line start %0d, W1C against error %0d",
-                     cover_config_between, cover_config_on_edge, cover_commit_on_edge, cover_w1c_race));
+    if (cover_config_between + cover_config_on_edge + cover_commit_on_edge + cover_w1c_race
+        + cover_shadow_on_copy > 0)
+      note($sformatf("covered: config between sol %0d, config on sampling edge %0d, commit on line start %0d, W1C against error %0d, shadow write on copy edge %0d",
+                     cover_config_between, cover_config_on_edge, cover_commit_on_edge, cover_w1c_race,
+                     cover_shadow_on_copy));
     $display("FIGURE latency_cycles %0d", max_latency);
     if (test_name == "workload") begin
       if (lines_seen > 1)
@@ -1221,6 +1224,14 @@ module tallapoosa_sre_tb;
     end
   endfunction
 
+  // Outputs clear as soon as rst_n falls, ahead of the next clk edge.
+  always @(negedge rst_n) begin
+    #(period_ns / 4.0);
+    if (started && !rst_n && (out_valid !== 1'b0 || out_sol !== 1'b0 || out_data !== 28'd0))
+      fail($sformatf("outputs held after the core reset: valid %b sol %b data %h",
+                     out_valid, out_sol, out_data));
+  end
+
   // =========================================================================
   // Cycle step at every falling clk edge
   // =========================================================================
@@ -1276,7 +1287,8 @@ module tallapoosa_sre_tb;
   // that many axi_clk cycles after bvalid.
   task automatic axi_write(input int addr, input int data, output logic [1:0] resp,
                            input int strb = 15, input int ready_delay = -1,
-                           input int aw_delay = 0, input int w_delay = 0);
+                           input int aw_delay = 0, input int w_delay = 0,
+                           input bit through_core_reset = 1'b0);
     int  t;
     int  offered;
     int  seen;
@@ -1297,9 +1309,10 @@ module tallapoosa_sre_tb;
       t++;
       if (mon_aw_edge == cycle) begin
         accepted = 1'b1;
-        accept_latency = cycle - offered - 2 * (aw_delay > w_delay ? aw_delay : w_delay);
+        if (!through_core_reset)
+          accept_latency = cycle - offered - 2 * (aw_delay > w_delay ? aw_delay : w_delay);
       end
-      else if (!axi_rst_n || !rst_n) begin
+      else if (!axi_rst_n || (!rst_n && !through_core_reset)) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid  = 1'b0;
         s_axi_bready  = 1'b0;
@@ -1392,6 +1405,76 @@ module tallapoosa_sre_tb;
       end
     end
     s_axi_rready = 1'b0;
+  endtask
+
+  // Streams hold valid high and move to the next word right after each
+  // handshake, so a request waits against the response of the one before.
+  // ready_delay < 0 holds the response ready high, else it rises that many
+  // axi_clk cycles after each response appears.
+  task automatic write_stream(input int first, input int count, input int ready_delay = -1);
+    int sent;
+    int seen;
+    int t;
+    axi_align();
+    sent = 0;
+    seen = 0;
+    t = 0;
+    s_axi_bready  = ready_delay < 0;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awaddr  = 12'(first);
+    s_axi_wdata   = 32'((first * 7) & 'h3FF);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    while ((sent < count || wr_busy) && t <= AXI_TIMEOUT * (count + 1)) begin
+      axi_step();
+      t++;
+      if (mon_aw_edge == cycle) begin
+        sent++;
+        s_axi_awaddr  = 12'(first + 4 * sent);
+        s_axi_wdata   = 32'(((first + 4 * sent) * 7) & 'h3FF);
+        s_axi_awvalid = sent < count;
+        s_axi_wvalid  = sent < count;
+      end
+      if (ready_delay >= 0) begin
+        seen = mon_b_edge == cycle ? 0 : seen + s_axi_bvalid;
+        s_axi_bready = seen > ready_delay;
+      end
+    end
+    if (sent < count || wr_busy)
+      fail("write stream stalled");
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+  endtask
+
+  task automatic read_stream(input int first, input int count, input int ready_delay = -1);
+    int sent;
+    int seen;
+    int t;
+    axi_align();
+    sent = 0;
+    seen = 0;
+    t = 0;
+    s_axi_rready  = ready_delay < 0;
+    s_axi_araddr  = 12'(first);
+    s_axi_arvalid = 1'b1;
+    while ((sent < count || rd_busy) && t <= AXI_TIMEOUT * (count + 1)) begin
+      axi_step();
+      t++;
+      if (mon_ar_edge == cycle) begin
+        sent++;
+        s_axi_araddr  = 12'(first + 4 * sent);
+        s_axi_arvalid = sent < count;
+      end
+      if (ready_delay >= 0) begin
+        seen = mon_r_edge == cycle ? 0 : seen + s_axi_rvalid;
+        s_axi_rready = seen > ready_delay;
+      end
+    end
+    if (sent < count || rd_busy)
+      fail("read stream stalled");
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
   endtask
 
   task automatic write_ok(input int addr, input int data, input int strb = 15);
@@ -1556,7 +1639,7 @@ module tallapoosa_sre_tb;
     int lead_sol   [20];
     int first;
     int target;
-    lines = 16;
+    lines = 18;
     for (int n = 0; n < lines; n++) begin
       delay[n]   = 2;
       shift_t[n] = 4;
@@ -1574,6 +1657,10 @@ module tallapoosa_sre_tb;
     delay[14] = 0; shift_t[14] = 2; shift_l[14] = 2; skew[14] = 0;
     delay[15] = 1; shift_t[15] = int'($urandom_range(4)); shift_l[15] = int'($urandom_range(4));
     skew[15] = random_skew();
+
+    // tap 8 of each delay line
+    delay[16] = 0; shift_t[16] = 4; shift_l[16] = 0; skew[16] = 4;
+    delay[17] = 0; shift_t[17] = 0; shift_l[17] = 4; skew[17] = -4;
 
     start_up();
     for (int s = 0; s < COEFF_SETS; s++)
@@ -1825,8 +1912,10 @@ module tallapoosa_sre_tb;
     plan_stray(TRAIL, timeline + LINE + 1);
     settle_and_clear(timeline + LINE + 20);
 
-    // one clean pair after the last error
+    // one clean pair after the last error, and one after a gap of two
+    // periods, which is no EARLY error
     next_pair(skew);
+    next_pair(skew, 2 * MIN_PERIOD + 100);
     wait_cycle(timeline + 2200);
     read_check(ADDR_STATUS);
   endtask
@@ -1896,6 +1985,8 @@ module tallapoosa_sre_tb;
     int          t0;
     int          stray_at;
     int          target;
+    int          at;
+    int          value;
     start_up();
 
     // identification, aliases of the low address bits
@@ -1991,6 +2082,30 @@ module tallapoosa_sre_tb;
     read_check(coeff_address(1, 7));
     read_check(coeff_address(1, 8));
 
+    // requests offered again straight after each handshake
+    write_stream(coeff_address(1, 0), TAPS);
+    read_stream(coeff_address(1, 0), TAPS);
+    write_stream(coeff_address(2, 0), TAPS, 1);
+    read_stream(coeff_address(2, 0), TAPS, 1);
+
+    // every shadow coefficient through each byte lane
+    for (int s = 0; s < COEFF_SETS; s++)
+      for (int i = 0; i < TAPS; i++) begin
+        value = int'($urandom_range(1023));
+        write_ok(coeff_address(s, i), value);
+        write_ok(coeff_address(s, i), ~value, 1);
+        read_check(coeff_address(s, i));
+        write_ok(coeff_address(s, i), ~value, 2);
+        read_check(coeff_address(s, i));
+      end
+
+    // every register with one address bit flipped
+    for (int r = ADDR_ID; r <= ADDR_PARAM; r += 4)
+      for (int b = 2; b < 12; b++) begin
+        write_ok(r ^ (1 << b), 0);
+        read_check(r ^ (1 << b));
+      end
+
     // pixel traffic for COMMIT, STATUS and irq
     for (int s = 0; s < COEFF_SETS; s++)
       random_kernel(s);
@@ -2054,8 +2169,48 @@ module tallapoosa_sre_tb;
     read_check(ADDR_STATUS);
     wait_cycle(stray_at + 40);
     read_check(ADDR_STATUS);
+
+    // register resets that land between a transfer and its effect edge
+    reset_in_flight(1'b0, ADDR_STATUS, 'h1FF);
+    reset_in_flight(1'b1, ADDR_CONFIG, 0);
     status_check_clear();
     wait_cycle(t0 + 6 * (MIN_PERIOD + 8) + 200);
+
+    // a long core reset with a read and a write offered through it
+    at = cycle + 20;
+    if (at % 2 != 0)
+      at++;
+    core_reset(at, 16);
+    wait_cycle(at + 1);
+    fork
+      axi_read(ADDR_CTRL, data, resp_read, -1, 1'b1);
+      axi_write(ADDR_CONFIG, config_value(1, 4, 2), resp, 15, -1, 0, 0, 1'b1);
+    join
+    if (mon_ar_edge > at + 16 + 8 || mon_aw_edge > at + 16 + 8)
+      fail("access offered through the core reset accepted late");
+    read_check(ADDR_CONFIG);
+    read_check(ADDR_STATUS);
+  endtask
+
+  // The access is lost: no response follows the release, and a lost STATUS
+  // write clears nothing because rst_n alone clears STATUS.
+  task automatic reset_in_flight(input bit read, input int addr, input int value);
+    int          seen;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    seen = read ? mon_ar_edge : mon_aw_edge;
+    fork
+      if (read)
+        axi_read(addr, data, resp);
+      else
+        axi_write(addr, value, resp);
+      begin
+        while ((read ? mon_ar_edge : mon_aw_edge) == seen)
+          @(negedge clk);
+        axi_reset((read ? mon_ar_edge : mon_aw_edge) + 2, 8);
+      end
+    join
+    access_after_release(axi_reset_release, addr);
   endtask
 
   // =========================================================================
@@ -2082,12 +2237,35 @@ module tallapoosa_sre_tb;
                      mon_ar_edge, release_cycle));
   endtask
 
+  function automatic int planned_gain(int array, int sol);
+    for (int id = 0; id < plan_total[array]; id++)
+      if (plan_sol[array][id] == sol)
+        return plan_gain[array][id];
+    bench_fault($sformatf("no line planned at %0d", sol));
+    return 0;
+  endfunction
+
+  // Port cycle of pair 0 of the newest line that the model expects out.
+  function automatic int first_output_cycle();
+    int newest;
+    int found;
+    newest = -1;
+    found = -NEVER;
+    for (int slot = 0; slot < PAIRS; slot++)
+      if (pair_accepted[slot] && pair_output[slot] && pair_base_known[slot] && pair_index[slot] > newest) begin
+        newest = pair_index[slot];
+        found = pair_base[slot] + 6;
+      end
+    return found;
+  endfunction
+
   task automatic test_reset();
     int          skew;
     int          sol [24];
     int          first;
     int          at;
     int          phase;
+    int          set;
     logic [31:0] data;
     logic [1:0]  resp;
     phase = variant % 2;
@@ -2099,8 +2277,9 @@ module tallapoosa_sre_tb;
     skew = random_skew();
     sol[0] = cycle + 100;
 
-    // the register reset of variant 1 falls in the first clk cycle of an axi_clk period
-    if (phase == 1 && (sol[0] + (skew < 0 ? skew : 0)) % 2 == 0)
+    // the line starts of variant 0 fall on axi_clk edges, and the register
+    // reset of variant 1 in the first clk cycle of an axi_clk period
+    if ((sol[0] + (skew < 0 ? skew : 0)) % 2 != phase)
       sol[0]++;
     for (int n = 1; n < 21; n++)
       sol[n] = sol[n - 1] + MIN_PERIOD + 8;
@@ -2147,8 +2326,16 @@ module tallapoosa_sre_tb;
     for (int s = 0; s < COEFF_SETS; s++)
       random_kernel(s);
     load_kernels();
-    if (cycle > sol[10] - 20)
+    if (cycle > sol[10] - 100)
       bench_fault("shadow writes after the core reset ran into line 10");
+
+    // one more shadow write on the line start edge of line 10, whose copy
+    // takes the value from before that edge
+    set = coefficient_set(planned_gain(TRAIL, sol[12]));
+    first = skew < 0 ? sol[10] + skew : sol[10];
+    write_at(line_start_edge(first), coeff_address(set, 0), (kernel[set][0] ^ 'h0F0) & 'h3FF);
+    if (mon_b_edge - 2 == line_start_edge(first))
+      cover_shadow_on_copy++;
 
     // register reset alone: in the middle of output line 14, or one cycle
     // before the line start of line 15
@@ -2180,10 +2367,22 @@ module tallapoosa_sre_tb;
     wait_cycle(sol[15] + 100);
     configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, 0, int'($urandom_range(4)), int'($urandom_range(4)));
 
-    // both resets together at their shortest, in the middle of line 20
-    at = sol[20] + 700;
-    if (at % 2 != phase)
-      at++;
+    // both resets together at their shortest: in the middle of output line
+    // 20, or in the cycle of its first pair
+    if (phase == 0) begin
+      at = sol[20] + 700;
+      if (at % 2 != 0)
+        at++;
+    end
+    else begin
+      first = skew < 0 ? sol[20] + skew : sol[20];
+      wait_cycle(first);
+      while (first_output_cycle() < first && cycle < first + 8)
+        @(negedge clk);
+      at = first_output_cycle();
+      if (at <= cycle)
+        bench_fault("the first pair of output line 20 is not due after this cycle");
+    end
     wait_cycle(at - 20);
     fork
       core_reset(at, 4);
@@ -2193,6 +2392,43 @@ module tallapoosa_sre_tb;
     read_check(ADDR_CTRL);
     read_check(coeff_address(0, 0));
     wait_cycle(sol[20] + 2200);
+  endtask
+
+  // =========================================================================
+  // Test: reset synchronizers bypassed by test_mode
+  // =========================================================================
+  task automatic test_bypass();
+    int skew;
+    int at;
+    start_up();
+    read_check(ADDR_ID);
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    load_kernels();
+    write_ok(ADDR_COMMIT, 1);
+    configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, 0, int'($urandom_range(4)), int'($urandom_range(4)));
+    skew = random_skew();
+    timeline = cycle + 100 - (MIN_PERIOD + 8);
+    for (int n = 0; n < 5; n++)
+      next_pair(skew);
+    plan_stray(LEAD, timeline + skew + LINE + 40);
+    wait_cycle(timeline + LINE + 100);
+    read_check(ADDR_STATUS);
+
+    // each reset alone, then both, with an access right after the release
+    at = cycle + 20;
+    core_reset(at, 4);
+    access_after_release(at + 4, ADDR_STATUS);
+    at = cycle + 21;
+    axi_reset(at, 8);
+    access_after_release(at + 8, ADDR_CTRL);
+    at = cycle + 20;
+    fork
+      core_reset(at, 4);
+      axi_reset(at, 8);
+    join
+    access_after_release(at + 8, ADDR_STATUS);
+    read_check(coeff_address(1, 0));
   endtask
 
   // =========================================================================
@@ -2291,14 +2527,15 @@ module tallapoosa_sre_tb;
 
     case (test_name)
       "workload":  begin watchdog_cycles = 34000;  test_workload();       end
-      "geometry":  begin watchdog_cycles = 40000;  test_geometry();       end
+      "geometry":  begin watchdog_cycles = 46000;  test_geometry();       end
       "commit":    begin watchdog_cycles = 32000;  test_commit();         end
       "fullscale": begin watchdog_cycles = 34000;  test_fullscale();      end
-      "framing_trail": begin watchdog_cycles = 44000; test_framing_trail(); end
+      "framing_trail": begin watchdog_cycles = 52000; test_framing_trail(); end
       "framing_lead":  begin watchdog_cycles = 54000; test_framing_lead();  end
       "axi":       begin watchdog_cycles = 24000;  test_axi();            end
       "reset":     begin watchdog_cycles = 50000;  test_reset();          end
       "golden":    begin watchdog_cycles = 34000;  test_golden();         end
+      "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
       default:     bench_fault({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1,0 +1,13 @@
+# ===========================================================================
+# fill.tcl  Filler cells in the gaps of the rows
+# ===========================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 5_2_detail_route
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage 5_3_fill
