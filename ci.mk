@@ -8,9 +8,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: ci-function ci-flow ci-early equiv
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 # Flow through placement, held to the floorplan and scan targets
 ci-flow: place check-floorplan

@@ -56,7 +56,7 @@ set_load 0.020 $test_outputs
 # ---------------------------------------------------------------------------
 
 # Budgets count from the mean clock arrival at the registers. Until
-# clock_tree_built is set the helper returns the bare clock, so the flow
+# clock_tree_built is set at_mean_arrival returns the bare clock, so the flow
 # must read the mode's SDC again with it set once the tree is built.
 source /opt/signoff/sdc.tcl
 set clk_arrival     [at_mean_arrival clk]

@@ -6,13 +6,22 @@ Runs
 ====
 
 Each row is one run of the flow. Slack figures are at the slow corner for
-``clk`` in the functional mode, from the stage named. A record of each run
-that decided something is kept beside this table.
+``clk`` in the functional mode, from the stage named, and hold is the worst
+hold slack at the fast corner. A record of each run that decided something
+is kept beside this table, with ``005-own-checks.rst`` for the project's
+checks on bad inputs. ``signoff.csv`` holds the figures of the last run
+recorded by the sign-off.
 
-=====  ==========  =============  ========  =======  =======  ========  =====  ============  ==========================
-Run    Commit      Stage reached  WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
-=====  ==========  =============  ========  =======  =======  ========  =====  ============  ==========================
-001    dd16151     placement      +1.387    0.0      n/a      n/a       n/a    556,224 (1)   001-coeff-sets.rst
-=====  ==========  =============  ========  =======  =======  ========  =====  ============  ==========================
+===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
+Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)   Record
+===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
+001  dd16151  placement      +1.387    0.0       n/a     n/a       n/a  556,224 (1)  001-coeff-sets.rst
+002  9a28608  global route   +1.285    0.0       +0.100  2         n/a  n/a          002-south-gap.rst
+003  3029800  detail route   +1.269    0.0       +0.122  0         0    1,984,696    003-first-route.rst
+004  3029800  sign-off       +1.313    0.0       +0.124  0         0    1,985,214    004-first-signoff.rst
+006  497ca21  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    006-release-signoff.rst
+===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
-(1) standard-cell area after synthesis, ``COEFF_SETS`` = 8.
+(1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
+are cell and macro area of the layout. Runs 003 and 004 include working
+changes of the layout flow made after the commit named.
