@@ -50,7 +50,7 @@ define file_list
 { echo "+define+FUNCTIONAL"; \
   echo "+incdir+$(1)"; \
   echo "$(NETLIST_DIR)/cells.v"; \
-  echo "$(abspath tests/netlist/sg13g2_slgcp_1.v)"; \
+  echo "$(abspath tests/models/sg13g2_slgcp_1.v)"; \
   for model in $(SRAM_MODELS); do echo $$model; done; \
   echo "$(NETLIST_DIR)/netlist.v"; \
   echo "$(abspath $(2))"; \
