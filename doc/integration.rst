@@ -32,7 +32,7 @@ Each Liberty view is written in a router session of its own with only its
 corner loaded, from the functional constraints without the port driving
 cells, so that the fast view carries fast clock-to-output delays. No
 typical-corner view is written. The figures below are from sign-off run
-004 (runs table); the README names the run behind the current figures.
+007 (runs table).
 
 2 Outline and keep-out
 ======================
@@ -56,8 +56,8 @@ balancing the chip's trees.
 =========  =======================  =======================
 Clock      Slow corner (mean)       Fast corner (mean)
 =========  =======================  =======================
-clk        1.40 ns                  0.62 ns
-axi_clk    1.39 ns                  0.59 ns
+clk        1.32 ns                  0.58 ns
+axi_clk    1.29 ns                  0.55 ns
 =========  =======================  =======================
 
 4 Power
@@ -67,7 +67,7 @@ VDD and VSS are block pins on the TopMetal1 straps, 4 um wide every
 75.6 um. The chip connects to them from TopMetal2, which the block leaves
 free. The chip's TopMetal2 straps must keep 5 um between lines wider than
 5 um that run side by side for over 50 um. The block's own static IR drop,
-fed over its TopMetal1 pins, is 0.054% at 50.6 mW on the workload, so
+fed over its TopMetal1 pins, is 0.064% at 50.6 mW on the workload, so
 almost all of the 3% rail budget is left to the chip's grid; the chip must
 hold its own drop to the block's pins within 2.9%.
 

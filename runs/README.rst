@@ -20,6 +20,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 003  3029800  detail route   +1.269    0.0       +0.122  0         0    1,984,696    003-first-route.rst
 004  3029800  sign-off       +1.313    0.0       +0.124  0         0    1,985,214    004-first-signoff.rst
 006  497ca21  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    006-release-signoff.rst
+007  c6ac85a  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    007-final-signoff.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
