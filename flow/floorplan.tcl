@@ -29,28 +29,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ---------------------------------------------------------------------------
 
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
+lassign $die_box  die_x0 die_y0 die_x1 die_y1
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-# Height in whole rows, width in whole sites, area held to the utilization
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-set margin_x [expr {$margin_sites * $site_width}]
-set margin_y [expr {$margin_rows * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-initialize_floorplan -site $site_name \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
 
 # ---------------------------------------------------------------------------
 # Tracks
@@ -68,9 +54,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # North-east keep-out
 # ---------------------------------------------------------------------------
 
-# Side on the manufacturing grid
-set grid [expr {double([[ord::get_db_tech] getManufacturingGrid]) / $dbu}]
-set keepout_side [expr {round($die_height * $keepout_share / $grid) * $grid}]
 set keepout [list [expr {$die_width - $keepout_side}] [expr {$die_height - $keepout_side}] \
                   $die_width $die_height]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1

@@ -33,16 +33,14 @@ set strip_pattern {(?:^|[./])(?:u_)?(?:strip_?)?(t|l)(?:rail|ead)?_?([0-2])(?:[.
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Standard cells and macros over the core, keep-out included
-set core_utilization  0.46
-set core_aspect       1.6
+# Outline frozen with the RTL: 46% utilization of the frozen netlist at
+# 1.6:1, the keep-out counted in the core. The derivation is in the
+# specification's floorplan section; a later netlist keeps these figures.
+set die_box           {0.0 0.0 2539.68 1595.16}
+set core_box          {10.08 11.34 2529.60 1583.82}
 
-# Die margin for the pins, in whole sites and rows
-set margin_sites      21
-set margin_rows       3
-
-# North-east keep-out, as a share of the die height
-set keepout_share     0.25
+# North-east keep-out, a quarter of the die height
+set keepout_side      398.79
 
 # Routing tracks of the signal layers: the cells' site and row pitches
 set track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}

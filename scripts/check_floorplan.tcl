@@ -17,7 +17,9 @@ set target_utilization   0.46
 set utilization_slack    0.005
 set target_aspect        1.6
 set aspect_slack         0.01
-set target_keepout_share 0.25
+set target_die           {0.0 0.0 2539.68 1595.16}
+set target_core          {10.08 11.34 2529.60 1583.82}
+set target_keepout_side  398.79
 set target_chains        8
 set south_gap_least      120.0
 set top_signal_layer     Metal5
@@ -63,17 +65,8 @@ proc box_of {box} {
 set die [box_of [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 
-# The core lies inside the die by the margins of the settings
-foreach lib [$db getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set core_x0 [expr {$die_x0 + $margin_sites * [$site getWidth]}]
-set core_y0 [expr {$die_y0 + $margin_rows * [$site getHeight]}]
-set core_x1 [expr {$die_x1 - $margin_sites * [$site getWidth]}]
-set core_y1 [expr {$die_y1 - $margin_rows * [$site getHeight]}]
+set core [lmap value $core_box {expr {round($value * $dbu)}}]
+lassign $core core_x0 core_y0 core_x1 core_y1
 set core_width  [um [expr {$core_x1 - $core_x0}]]
 set core_height [um [expr {$core_y1 - $core_y0}]]
 
@@ -85,12 +78,37 @@ proc top_layer {range} {
   return [lindex [split $range -] end]
 }
 
+proc same_box {a b} {
+  foreach x $a y $b {
+    if {abs($x - $y) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
 verdict settings [expr {
-  $core_utilization == $target_utilization && $core_aspect == $target_aspect &&
-  $keepout_share == $target_keepout_share && $scan_chains == $target_chains &&
+  [same_box $die_box $target_die] && [same_box $core_box $target_core] &&
+  abs($keepout_side - $target_keepout_side) < 0.0005 && $scan_chains == $target_chains &&
   [top_layer $signal_layers] eq $top_signal_layer && [top_layer $clock_layers] eq $top_signal_layer}] \
-  "utilization $core_utilization, aspect $core_aspect, keep-out $keepout_share,\
+  "die $die_box, core $core_box, keep-out $keepout_side um,\
    chains $scan_chains, layers $signal_layers and $clock_layers"
+
+# The layout's die and rows against the frozen outline
+set rows_box {}
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] x0 y0 x1 y1
+  if {$rows_box eq {}} {
+    set rows_box [list $x0 $y0 $x1 $y1]
+  } else {
+    lassign $rows_box rx0 ry0 rx1 ry1
+    set rows_box [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
+  }
+}
+set rows_um [lmap value $rows_box {um $value}]
+set die_um  [lmap value $die {um $value}]
+verdict outline [expr {[same_box $die_um $target_die] && [same_box $rows_um $target_core]}] \
+  [format "die %s, rows span %s (frozen die %s, core %s)" $die_um $rows_um $target_die $target_core]
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -125,7 +143,7 @@ verdict aspect [expr {abs($aspect / $target_aspect - 1) <= $aspect_slack}] \
 # Keep-out
 # ---------------------------------------------------------------------------
 
-set side [expr {round(($die_y1 - $die_y0) * $target_keepout_share)}]
+set side [expr {round($target_keepout_side * $dbu)}]
 set grid [$tech getManufacturingGrid]
 set keepout [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1]
 

@@ -79,3 +79,9 @@ max = 2144
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# Frozen outline: 1.6:1 at 46% starting utilization of the frozen netlist,
+# die 2,539.68 x 1,595.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 4051200
