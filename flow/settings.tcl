@@ -144,9 +144,11 @@ set clock_chain_buffer    sg13g2_buf_4
 set clock_chain_max       16
 set clock_chain_step      4.0
 
-# Hold into the SRAMs needs a margin at the fast corner, and every hold
-# repair keeps it
-set hold_margin           0.1
+# Hold margin of every repair. On one routed database the flow's view after
+# detailed routing (nominal extraction, both corners) read up to 0.048 ns
+# more hold slack than sign-off's at the ends near the limit, SRAM inputs
+# the worst; 0.02 ns is added as a guard for the rebuilt layout.
+set hold_margin           0.07
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -124,3 +124,23 @@ equiv: check-netlist
 	@start=$$(date +%s); ( $(call equiv_run,$(EQUIV_DIR),run.log) ); status=$$?; \
 	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  exit $$status
+
+# ---------------------------------------------------------------------------
+# Hold slack of the flow against sign-off
+# ---------------------------------------------------------------------------
+
+# Compares, endpoint by endpoint, the hold slack that the flow's repairs see
+# on one routed database with the sign-off's on the same database. The
+# sign-off's timing folder must be from a run on that database.
+HOLD_DIR     := $(abspath $(CHECKS))/hold
+HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/timing
+
+.PHONY: hold-margin
+
+hold-margin: $(PNR)/6_final.odb
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@HOLD_STAGE=6_final HOLD_OUT=$(HOLD_DIR)/flow.tsv \
+	  $(call route,scripts/hold_slack.tcl,$(HOLD_DIR)/flow.log) || { tail -5 $(HOLD_DIR)/flow.log; exit 1; }
+	@python3 scripts/hold_margin.py $(HOLD_DIR)/flow.tsv $(HOLD_SIGNOFF) > $(HOLD_DIR)/margin.rpt; status=$$?; \
+	  cat $(HOLD_DIR)/margin.rpt; exit $$status
+
