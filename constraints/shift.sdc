@@ -14,10 +14,11 @@ create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
 # Test controls
 # ---------------------------------------------------------------------------
 
-# Hold scan shift and test mode high while shifting, so that every flop
-# takes its scan input, the clock gates are forced open and the reset
-# synchronizers are bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode high, so that the clock gates are forced open and the
+# reset synchronizers are bypassed. The scan enable stays free, so that its
+# tree from the south pin to every scan flop and clock gate is timed
+# against its port budget before each capture edge. The functional paths
+# are then timed at 40 ns as well, which they meet with room to spare.
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------

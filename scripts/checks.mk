@@ -144,3 +144,15 @@ hold-margin: $(PNR)/6_final.odb
 	@python3 scripts/hold_margin.py $(HOLD_DIR)/flow.tsv $(HOLD_SIGNOFF) > $(HOLD_DIR)/margin.rpt; status=$$?; \
 	  cat $(HOLD_DIR)/margin.rpt; exit $$status
 
+
+# ---------------------------------------------------------------------------
+# Scan enable in shift mode
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-enable
+
+scan-enable: $(PNR)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	  $(call route,scripts/scan_enable.tcl,$(CHECKS)/scan_enable.log) || { tail -5 $(CHECKS)/scan_enable.log; exit 1; }
+	@grep '^scan_enable:' $(CHECKS)/scan_enable.log
