@@ -11,6 +11,11 @@ SIM_FILES := tb/sre_tb_pkg.sv tb/tallapoosa_sre_tb.sv $(RTL_FILES) \
              $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              tests/models/sg13g2_slgcp_1.v
 
+# A run that asks sign-off's bench for a random start of every register
+# (+verilator+rand+reset+2) gets the same here, drawn from the run's seed
+RANDOM_START_TOKEN := +verilator+rand+reset+2
+RANDOM_START       := --two-state-module $(TOP) --two-state=random:
+
 # Runs as design.json lists them
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
 
@@ -24,7 +29,12 @@ sim:
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9=\n' '_').log; \
-	  $(SIMULATOR) -f $(SIM_DIR)/files.f --top tallapoosa_sre_tb --seed 1 $$args +period_ns=9.71 > $$log 2>&1; \
+	  start=; \
+	  case " $$args " in *" $(RANDOM_START_TOKEN) "*) \
+	    seed=$$(echo " $$args " | sed -n 's/.* +seed=\([0-9]*\) .*/\1/p'); \
+	    start="$(RANDOM_START)$${seed:-1}";; \
+	  esac; \
+	  $(SIMULATOR) -f $(SIM_DIR)/files.f --top tallapoosa_sre_tb --seed 1 $$start $$args +period_ns=9.71 > $$log 2>&1; \
 	  last=$$(tail -n 1 $$log); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args ($$log)"; status=1; fi; \
 	done; \
