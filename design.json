@@ -61,7 +61,8 @@
       "+test=reset +seed=8",
       "+test=reset +seed=9 +variant=1",
       "+test=golden",
-      "+test=bypass +seed=10"
+      "+test=bypass +seed=10",
+      "+test=reset_sweep +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -189,7 +189,7 @@ module tallapoosa_sre_tb;
   // =========================================================================
   // Stimulus plan
   // =========================================================================
-  localparam int PLAN_MAX  = 64;
+  localparam int PLAN_MAX  = 256;
   localparam int STRAY_MAX = 16;
 
   int          plan_total    [2];
@@ -373,6 +373,19 @@ module tallapoosa_sre_tb;
   logic [1:0] old_ctrl        = 2'd0;
   int         old_delay       = 0;
   int         old_shift [2];
+  bit         old_commit      = 1'b0;
+  int         old_shadow [COEFF_SETS][TAPS];
+
+  // The registers that the bus reads from the core (STATUS, the commit
+  // acknowledge) take the core reset on a clk edge up to three cycles after
+  // its assertion, which the interface does not fix. Reads sampled in that
+  // reach may show the state before the reset. A COMMIT write that takes
+  // effect before the core leaves reset is taken over by its reload.
+  localparam int CORE_REACH = 4;
+
+  int         core_reach_from     = -NEVER;
+  int         commit_absorb_until = -NEVER;
+  logic [8:0] status_before_reset = 9'd0;
   int         axi_reset_cycle = -NEVER;
 
   // changes due on the next clk edge. An error detected in cycle D sets its
@@ -452,7 +465,7 @@ module tallapoosa_sre_tb;
     return RESP_SLVERR;
   endfunction
 
-  function automatic void apply_write(int addr, int data, int strb);
+  function automatic void apply_write(int addr, int data, int strb, int effect = cycle);
     int a;
     int set;
     int tap;
@@ -468,7 +481,10 @@ module tallapoosa_sre_tb;
       reg_shift[LEAD]  = (merged >> 8) & 7;
     end
     else if (a == ADDR_COMMIT && strb[0] && data[0]) begin
-      reg_commit = 1'b1;
+      if (effect >= core_reach_from && effect <= commit_absorb_until)
+        note("COMMIT write during a core reset taken over by its reload");
+      else
+        reg_commit = 1'b1;
     end
     else if (a == ADDR_STATUS) begin
       if (strb[0])
@@ -499,13 +515,19 @@ module tallapoosa_sre_tb;
       ADDR_CONFIG: data = 32'(config_word());
       ADDR_COMMIT: begin
         data = {31'd0, reg_commit};
-        if (cycle + 1 - last_copy_edge <= COPY_GUARD)
+        if (cycle + 1 - last_copy_edge <= COPY_GUARD
+            || (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + CORE_REACH))
           mask = 32'hFFFF_FFFE;
       end
       ADDR_STATUS: begin
         data = {23'd0, status_bits};
         mask = 32'hFFF8_FFFF;
         history_field = 1'b1;
+        if (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + CORE_REACH
+            && status_before_reset != 9'd0) begin
+          mask = 32'hFFF8_FE00;
+          note("STATUS read in reach of a core reset: error bits before or after it allowed");
+        end
       end
       ADDR_PARAM:  data = 32'(COEFF_SETS);
       default: begin
@@ -582,6 +604,8 @@ module tallapoosa_sre_tb;
   int  pair_coeff      [PAIRS][COEFF_SETS][TAPS];
 
   int  store      [2][RING][LINE];
+  int  reset_alternative [COEFF_SETS][TAPS];
+  bit  alternative_open = 1'b0;
   int  store_gain [2][RING];
 
   // history count changes, for the lenient STATUS[18:16] check
@@ -621,10 +645,31 @@ module tallapoosa_sre_tb;
     return 1'b0;
   endfunction
 
+  // The core took the register reset values at an undecided line start
+  function automatic void take_reset_values(int slot);
+    pair_ambiguous[slot] = 1'b0;
+    pair_accepted[slot] = 1'b0;
+    active = reset_alternative;
+    history_set(0);
+    core_enabled = 1'b0;
+    disarm();
+  endfunction
+
+  function automatic bit settle_ambiguous_pair(int history_read);
+    for (int slot = 0; slot < PAIRS; slot++)
+      if (pair_ambiguous[slot] && pair_accepted[slot] && history_read == 0) begin
+        note("the history count shows the register reset values at that line start");
+        take_reset_values(slot);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   function automatic void copy_shadows(int edge_cycle, bit from_request);
     for (int s = 0; s < COEFF_SETS; s++)
       for (int i = 0; i < TAPS; i++)
         active[s][i] = shadow[s][i];
+    alternative_open = 1'b0;
     reset_commit = 1'b0;
     if (from_request)
       event_commit_clear = 1'b1;
@@ -642,6 +687,7 @@ module tallapoosa_sre_tb;
   function automatic void open_pair(int c, int k);
     int  slot;
     bit  enable;
+    bit  copy_due;
     slot = pair_count % PAIRS;
     pair_count++;
     pair_accepted[slot]   = 1'b0;
@@ -656,7 +702,8 @@ module tallapoosa_sre_tb;
     pair_base_known[slot] = 1'b0;
 
     // line start on edge k + 1
-    if (reset_commit || reg_commit) begin
+    copy_due = reset_commit || reg_commit;
+    if (copy_due) begin
       if (k + 1 - last_copy_edge <= 2)
         note("line start right after a copy");
       copy_shadows(k + 1, reg_commit);
@@ -674,7 +721,27 @@ module tallapoosa_sre_tb;
       pair_delay[slot]    = old_delay;
       pair_shift[slot][0] = old_shift[0];
       pair_shift[slot][1] = old_shift[1];
+      // the old request and shadow sets go with the old values
+      reset_alternative = active;
+      if (copy_due || old_commit) begin
+        for (int s = 0; s < COEFF_SETS; s++)
+          for (int i = 0; i < TAPS; i++)
+            active[s][i] = old_shadow[s][i];
+        last_copy_edge = k + 1;
+      end
       note("line start close to a register reset: old or reset values allowed");
+    end
+    else if (k + 1 > axi_reset_cycle && k + 1 <= axi_reset_cycle + AMBIGUITY && (copy_due || old_commit)) begin
+      // the pair is ignored either way, so only a later output line shows
+      // whether the old request and shadow sets were copied
+      reset_alternative = active;
+      for (int s = 0; s < COEFF_SETS; s++)
+        for (int i = 0; i < TAPS; i++)
+          active[s][i] = old_shadow[s][i];
+      last_copy_edge = k + 1;
+      alternative_open = active != reset_alternative;
+      if (alternative_open)
+        note("line start close to a register reset: the old request copied or not, a later output line decides");
     end
 
     pair_accepted[slot] = enable;
@@ -842,6 +909,13 @@ module tallapoosa_sre_tb;
 
   function automatic void model_core_reset(int k);
     core_reset_cycle = k;
+    core_reach_from = k;
+    commit_absorb_until = NEVER;
+    status_before_reset = status_bits;
+    if (reg_commit) begin
+      reg_commit = 1'b0;
+      note("COMMIT request taken over by the reload of the core reset");
+    end
     for (int slot = 0; slot < PAIRS; slot++)
       if (pair_cut[slot] > k)
         pair_cut[slot] = k;
@@ -927,15 +1001,14 @@ module tallapoosa_sre_tb;
         pair_ambiguous[slot] = 1'b0;
         if (out_valid !== 1'b1) begin
           note("the core took the register reset values at that line start");
-          pair_accepted[slot] = 1'b0;
-          history_set(0);
-          core_enabled = 1'b0;
-          disarm();
+          take_reset_values(slot);
           continue;
         end
         note("the core took the old register values at that line start");
       end
       n = pair_index[slot];
+      if (alternative_open && j == 0)
+        settle_alternative(slot, n);
       emitting++;
       expect_valid = 1'b1;
       expect_sol   = j == 0;
@@ -978,6 +1051,34 @@ module tallapoosa_sre_tb;
           first_line_cycle = k;
         last_line_cycle = k;
       end
+    end
+  endfunction
+
+  // First pair of an output line while a copy is undecided: the sets that
+  // match the output are taken, and both matching leaves it undecided.
+  function automatic void settle_alternative(int slot, int n);
+    logic [27:0] assumed;
+    logic [27:0] other;
+    int          kept [COEFF_SETS][TAPS];
+    kept = pair_coeff[slot];
+    assumed = {14'(lane_output(slot, 1, pair_coeff_set(LEAD, n - pair_delay[slot] - 2))),
+               14'(lane_output(slot, 0, pair_coeff_set(TRAIL, n - 2)))};
+    pair_coeff[slot] = reset_alternative;
+    other = {14'(lane_output(slot, 1, pair_coeff_set(LEAD, n - pair_delay[slot] - 2))),
+             14'(lane_output(slot, 0, pair_coeff_set(TRAIL, n - 2)))};
+    pair_coeff[slot] = kept;
+    if (assumed == other || (out_data !== assumed && out_data !== other))
+      return;
+    alternative_open = 1'b0;
+    if (out_data === other) begin
+      note("the output shows that the old request was not copied");
+      active = reset_alternative;
+      for (int p = 0; p < PAIRS; p++)
+        if (pair_accepted[p] && pair_coeff[p] == kept)
+          pair_coeff[p] = reset_alternative;
+    end
+    else begin
+      note("the output shows that the old request was copied");
     end
   endfunction
 
@@ -1025,6 +1126,11 @@ module tallapoosa_sre_tb;
   logic [1:0]  mon_r_resp   = 2'd0;
   int          write_responses = 0;
   int          read_responses  = 0;
+  int          late_answers    = 0;
+
+  // The bus is judged from this cycle on. A run from a random start holds
+  // it off until the register reset has acted.
+  int          axi_watch_from  = 0;
 
   // Runs before the edge e = k + 1 with the values that edge samples.
   function automatic void axi_monitor(int k);
@@ -1032,6 +1138,8 @@ module tallapoosa_sre_tb;
     bit hs_w;
     bit hs_r;
     e = k + 1;
+    if (k < axi_watch_from)
+      return;
 
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq})) begin
       fail("AXI handshake or irq unknown");
@@ -1079,6 +1187,19 @@ module tallapoosa_sre_tb;
         if (!wr_uncertain && wr_checked && s_axi_bresp !== wr_expect)
           fail($sformatf("bresp %0d for the write of %08h to %03h, expected %0d",
                          s_axi_bresp, wr_data, wr_addr, wr_expect));
+        // A write handed over while rst_n was already low is left open by the
+        // interface, so its response decides whether it was taken.
+        if (wr_uncertain) begin
+          wr_expect = write_response(wr_addr, wr_data, wr_strb, wr_checked);
+          if (wr_checked && s_axi_bresp !== wr_expect)
+            fail($sformatf("bresp %0d for the write of %08h to %03h handed over in a core reset, expected %0d",
+                           s_axi_bresp, wr_data, wr_addr, wr_expect));
+          if (s_axi_bresp === RESP_OKAY)
+            apply_write(wr_addr, wr_data, wr_strb, wr_edge + 4);
+          note($sformatf("write to %03h handed over in the first cycles of a core reset was answered", wr_addr));
+          late_answers++;
+          wr_uncertain = 1'b0;
+        end
         // a shadow write next to a copy: the response tells whether it was taken
         if (wr_open_resp) begin
           if (s_axi_bresp === RESP_OKAY && (wr_addr & 'hF00) != 0)
@@ -1093,7 +1214,7 @@ module tallapoosa_sre_tb;
         end
       end
     end
-    else if (s_axi_bvalid) begin
+    else if (s_axi_bvalid && axi_rst_n) begin
       fail("bvalid without an outstanding write");
     end
 
@@ -1113,9 +1234,12 @@ module tallapoosa_sre_tb;
         if (!rd_uncertain) begin
           if (s_axi_rresp !== rd_expect)
             fail($sformatf("rresp %0d for the read of %03h, expected %0d", s_axi_rresp, rd_addr, rd_expect));
-          if (((s_axi_rdata ^ rd_expect_data) & rd_mask) != 0)
+          if ($isunknown(s_axi_rdata & rd_mask))
+            fail($sformatf("read of %03h gave unknown bits: %08h", rd_addr, s_axi_rdata));
+          else if (((s_axi_rdata ^ rd_expect_data) & rd_mask) != 0)
             fail($sformatf("read of %03h gave %08h, expected %08h", rd_addr, s_axi_rdata, rd_expect_data));
-          if (rd_history && !history_seen(int'(s_axi_rdata[18:16])))
+          if (rd_history && !history_seen(int'(s_axi_rdata[18:16]))
+              && !settle_ambiguous_pair(int'(s_axi_rdata[18:16])))
             fail($sformatf("history count %0d, expected %0d", s_axi_rdata[18:16], history));
         end
         if (s_axi_rready) begin
@@ -1127,7 +1251,7 @@ module tallapoosa_sre_tb;
         end
       end
     end
-    else if (s_axi_rvalid) begin
+    else if (s_axi_rvalid && axi_rst_n) begin
       fail("rvalid without an outstanding read");
     end
 
@@ -1201,6 +1325,7 @@ module tallapoosa_sre_tb;
     if (k == core_reset_release && !rst_n) begin
       rst_n = 1'b1;
       core_release = k;
+      commit_absorb_until = k + 1;
       core_ignore_until = k + HOLD;
       release_bound = k + 8;
     end
@@ -1210,6 +1335,8 @@ module tallapoosa_sre_tb;
       old_delay = reg_delay;
       old_shift[0] = reg_shift[0];
       old_shift[1] = reg_shift[1];
+      old_commit = reg_commit;
+      old_shadow = shadow;
       axi_reset_cycle = k;
       reset_registers();
       event_write = 1'b0;
@@ -2432,6 +2559,362 @@ module tallapoosa_sre_tb;
   endtask
 
   // =========================================================================
+  // Test: resets across the transfers between the clocks
+  // =========================================================================
+  localparam int RESET_CORE      = 0;
+  localparam int RESET_REGISTER  = 1;
+  localparam int RESET_BOTH      = 2;
+  localparam int TRANSFER_CONFIG = 0;
+  localparam int TRANSFER_COMMIT = 1;
+  localparam int TRANSFER_STATUS = 2;
+
+  int sweep_cases     = 0;
+  int sweep_lost      = 0;
+  int sweep_postponed = 0;
+  int next_sol [2];
+
+  function automatic string reset_name(int kind);
+    return kind == RESET_CORE ? "rst_n" : kind == RESET_REGISTER ? "axi_rst_n" : "both resets";
+  endfunction
+
+  // Earliest even first sol at or after at that keeps both arrays clear of EARLY
+  function automatic int sweep_first(int at, int skew);
+    int first;
+    first = at;
+    if (first < next_sol[TRAIL] - (skew < 0 ? -skew : 0))
+      first = next_sol[TRAIL] - (skew < 0 ? -skew : 0);
+    if (first < next_sol[LEAD] - (skew > 0 ? skew : 0))
+      first = next_sol[LEAD] - (skew > 0 ? skew : 0);
+    if (first % 2 != 0)
+      first++;
+    return first;
+  endfunction
+
+  function automatic void sweep_pair(int first, int skew);
+    int trail;
+    trail = skew < 0 ? first - skew : first;
+    plan_pair(trail, trail + skew, int'($urandom_range(7)), int'($urandom_range(7)));
+    next_sol[TRAIL] = trail + MIN_PERIOD + 8;
+    next_sol[LEAD]  = trail + skew + MIN_PERIOD + 8;
+  endfunction
+
+  // A short line of one array alone, which ends in SKEW if its pair is accepted
+  task automatic lone_line(input int array);
+    int at;
+    at = next_sol[array] > cycle + 20 ? next_sol[array] : cycle + 20;
+    void'(plan_line(array, at, int'($urandom_range(7)), -1, FAULT_CUT, 16));
+    next_sol[array] = at + MIN_PERIOD + 8;
+    wait_cycle(at + 40);
+  endtask
+
+  // Each case starts from random register values written over the bus just
+  // before it: CONFIG, CTRL, one to three shadow coefficients, a COMMIT
+  // request (not before a COMMIT case), STATUS clears and, before a STATUS
+  // case, a framing error. The simulator's random start reaches only the
+  // first part of the run. The synchronizers, the bus channel registers and
+  // the pixel pipeline are not drawn again. They hold what the case before
+  // left, and the history count follows the pairs of the run.
+  task automatic scramble_registers(input int transfer);
+    logic [1:0] resp;
+    write_ok(ADDR_CONFIG, config_value(int'($urandom_range(2)), int'($urandom_range(4)),
+                                       int'($urandom_range(4))));
+    write_ok(ADDR_CTRL, ($urandom_range(7) != 0 ? CTRL_ENABLE : 0)
+                        | ($urandom_range(1) != 0 ? CTRL_IRQ_ENABLE : 0));
+    for (int n = int'($urandom_range(3, 1)); n > 0; n--)
+      axi_write(coeff_address(int'($urandom_range(COEFF_SETS - 1)), int'($urandom_range(TAPS - 1))),
+                int'($urandom_range(1023)), resp);
+    if (transfer != TRANSFER_COMMIT && $urandom_range(1) != 0)
+      write_ok(ADDR_COMMIT, 1);
+    if (transfer == TRANSFER_STATUS && $urandom_range(1) != 0)
+      lone_line(int'($urandom_range(1)));
+    if ($urandom_range(3) == 0)
+      write_ok(ADDR_STATUS, int'($urandom_range('h1FF)));
+  endtask
+
+  // Offers a write timed to hand over on edge handshake, and reports whether it did
+  task automatic offer_write(input int handshake, input int addr, input int data,
+                             input bit through_core_reset, output bit on_time);
+    logic [1:0] resp;
+    int         offer;
+    offer = handshake - accept_latency;
+    if (offer % 2 != 0)
+      offer--;
+    if (cycle > offer)
+      bench_fault($sformatf("write to %03h for edge %0d offered late", addr, handshake));
+    wait_cycle(offer);
+    on_time = 1'b0;
+    fork
+      axi_write(addr, data, resp, 15, -1, 0, 0, through_core_reset);
+      begin
+        wait_cycle(handshake);
+        on_time = mon_aw_edge == handshake;
+      end
+    join
+  endtask
+
+  task automatic offer_read(input int handshake, input int addr, input bit through_core_reset,
+                            output bit on_time, output logic [31:0] data);
+    logic [1:0] resp;
+    int         offer;
+    offer = handshake - accept_latency;
+    if (offer % 2 != 0)
+      offer--;
+    if (cycle > offer)
+      bench_fault($sformatf("read of %03h for edge %0d offered late", addr, handshake));
+    wait_cycle(offer);
+    on_time = 1'b0;
+    fork
+      axi_read(addr, data, resp, -1, through_core_reset);
+      begin
+        wait_cycle(handshake);
+        on_time = mon_ar_edge == handshake;
+      end
+    join
+  endtask
+
+  // A write offered in the first axi_clk cycle after a reset ends
+  task automatic write_after_release(input int release_cycle, input int addr, input int data);
+    logic [1:0] resp;
+    wait_cycle(release_cycle);
+    axi_write(addr, data, resp);
+    if (mon_aw_edge > release_cycle + 8)
+      fail($sformatf("first write after the reset accepted on edge %0d, release in cycle %0d",
+                     mon_aw_edge, release_cycle));
+  endtask
+
+  // One case: the reset of the given kind is asserted in cycle at, where
+  // offset 0 is the cycle before the first handshake of the transfer.
+  task automatic sweep_case(input int transfer, input int kind, input int offset);
+    int          skew;
+    int          first;
+    int          line_start;
+    int          handshake;
+    int          read_handshake;
+    int          response_edge;
+    int          at;
+    int          release_cycle;
+    int          trail;
+    int          lead;
+    int          writes_before;
+    int          reads_before;
+    int          writes_expected;
+    int          reads_expected;
+    bit          write_on_time;
+    bit          read_on_time;
+    bit          blocked;
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    scramble_registers(transfer);
+    skew = random_skew();
+    first = sweep_first(cycle + 60, skew);
+    line_start = line_start_edge(first);
+    if (transfer == TRANSFER_STATUS) begin
+      handshake = cycle + 30;
+      if (handshake % 2 != 0)
+        handshake++;
+      response_edge = handshake + 6;
+    end
+    else begin
+      handshake = line_start - 6;
+      read_handshake = line_start - 2;
+      response_edge = line_start;
+    end
+    at = handshake - 1 + offset;
+    release_cycle = at + (kind == RESET_CORE ? 4 : 8);
+
+    // a sol released into the synchronizer delay of the core reset could be
+    // seen or not, so the pair moves past it
+    if (transfer != TRANSFER_STATUS) begin
+      trail = skew < 0 ? first - skew : first;
+      lead  = trail + skew;
+      if (kind != RESET_REGISTER
+          && ((trail >= at + 3 && trail <= at + 4 + HOLD) || (lead >= at + 3 && lead <= at + 4 + HOLD)
+              || (trail < at + 3 && lead > at + 4 + HOLD) || (lead < at + 3 && trail > at + 4 + HOLD))) begin
+        first = sweep_first(at + HOLD + 8, skew);
+        sweep_postponed++;
+      end
+      sweep_pair(first, skew);
+    end
+
+    note($sformatf("case %0d: %s in cycle %0d, %s handshake on edge %0d, line start on edge %0d",
+                   sweep_cases, reset_name(kind), at,
+                   transfer == TRANSFER_CONFIG ? "CONFIG" : transfer == TRANSFER_COMMIT ? "COMMIT" : "STATUS",
+                   handshake, transfer == TRANSFER_STATUS ? -1 : line_start_edge(first)));
+    if (kind != RESET_REGISTER)
+      core_reset(at, 4);
+    if (kind != RESET_CORE)
+      axi_reset(at, 8);
+    blocked = at + 1 <= handshake;
+    writes_before = write_responses;
+    reads_before = read_responses;
+
+    case (transfer)
+      TRANSFER_CONFIG: begin
+        fork
+          offer_write(handshake, ADDR_CONFIG,
+                      config_value(int'($urandom_range(2)), int'($urandom_range(4)), int'($urandom_range(4))),
+                      kind == RESET_CORE, write_on_time);
+          access_after_release(release_cycle, ADDR_CONFIG);
+        join
+        reads_expected = 1;
+        writes_expected = kind == RESET_CORE || response_edge <= at ? 1 : 0;
+      end
+      TRANSFER_COMMIT: begin
+        fork
+          offer_write(handshake, ADDR_COMMIT, 1, kind == RESET_CORE, write_on_time);
+          offer_read(read_handshake, ADDR_COMMIT, kind == RESET_CORE, read_on_time, data);
+        join
+        if (kind != RESET_CORE)
+          write_after_release(release_cycle, ADDR_CTRL, CTRL_ENABLE);
+        reads_expected = kind == RESET_CORE ? 1 : 0;
+        writes_expected = kind == RESET_CORE ? 1 : (response_edge <= at ? 2 : 1);
+        if (at + 1 > read_handshake && !read_on_time)
+          bench_fault("COMMIT read missed its edge");
+      end
+      default: begin
+        fork
+          offer_read(handshake, ADDR_STATUS, kind == RESET_CORE, read_on_time, data);
+          if (kind != RESET_CORE)
+            write_after_release(release_cycle, ADDR_CTRL, CTRL_ENABLE);
+        join
+        writes_expected = kind == RESET_CORE ? 0 : 1;
+        reads_expected = kind == RESET_CORE || response_edge <= at ? 1 : 0;
+      end
+    endcase
+    if (transfer != TRANSFER_STATUS && !blocked && !write_on_time)
+      bench_fault("case write missed its edge");
+    if (transfer == TRANSFER_STATUS && !blocked && !read_on_time)
+      bench_fault("case read missed its edge");
+
+    // every response exactly once, or none for a transfer that the register reset caught
+    if (write_responses - writes_before != writes_expected || read_responses - reads_before != reads_expected)
+      fail($sformatf("%s in cycle %0d of a %s transfer from edge %0d: %0d write and %0d read responses, expected %0d and %0d",
+                     reset_name(kind), at, transfer == TRANSFER_CONFIG ? "CONFIG" : transfer == TRANSFER_COMMIT ? "COMMIT" : "STATUS",
+                     handshake, write_responses - writes_before, read_responses - reads_before,
+                     writes_expected, reads_expected));
+    if (kind != RESET_CORE && response_edge > at)
+      sweep_lost++;
+
+    // the register file and the core afterwards, STATUS once the pair's lines are complete
+    read_check(ADDR_CONFIG);
+    if (transfer != TRANSFER_STATUS)
+      wait_cycle(first + LINE + 40);
+    read_check(ADDR_STATUS);
+    if (transfer == TRANSFER_COMMIT) begin
+      wait_cycle(line_start_edge(first) + 2 * COPY_GUARD);
+      axi_read(ADDR_COMMIT, data, resp);
+      if (data !== 32'd0)
+        fail($sformatf("COMMIT reads %08h after the line start that follows the case", data));
+    end
+    sweep_cases++;
+  endtask
+
+  // Pairs without resets until one output line is checked against the model
+  task automatic sweep_settle();
+    int lines_before;
+    int skew;
+    int first;
+    int pairs;
+    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_IRQ_ENABLE);
+    lines_before = lines_seen;
+    skew = random_skew();
+    pairs = 5 + reg_delay;
+    first = sweep_first(cycle + 40, skew);
+    for (int n = 0; n < pairs; n++) begin
+      sweep_pair(first, skew);
+      first = sweep_first(first, skew);
+    end
+    wait_cycle(first - MIN_PERIOD + LINE + 60);
+    if (lines_seen == lines_before)
+      fail("no output line checked after the cases");
+    read_check(ADDR_STATUS);
+    read_check(ADDR_COMMIT);
+  endtask
+
+  // The core reset and then the register reset, from the random start of
+  // every register that the simulator gives this run. Each reset loads one
+  // commit toggle from the other, so afterwards no COMMIT write is pending,
+  // shadow writes are taken, and only the reload of the core reset copies.
+  task automatic commit_from_random_start();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          skew;
+    int          first;
+    int          pairs;
+    int          lines_before;
+    core_reset(0, 4);
+    axi_reset(20, 8);
+    axi_watch_from = 28;
+    next_sol[TRAIL] = 0;
+    next_sol[LEAD]  = 0;
+
+    // start values before the first clock edge
+    #1;
+    note($sformatf("start values at the ports: read data %08h, output data %07h", s_axi_rdata, out_data));
+
+    wait_cycle(28);
+    axi_read(ADDR_COMMIT, data, resp);
+    if (mon_ar_edge > 28 + 8)
+      fail("first read after the register reset accepted late");
+    if (data !== 32'd0 || resp !== RESP_OKAY)
+      fail($sformatf("COMMIT reads %08h (response %0d) after the core reset and then the register reset",
+                     data, resp));
+
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    for (int s = 0; s < COEFF_SETS; s++)
+      for (int i = 0; i < TAPS; i++) begin
+        axi_write(coeff_address(s, i), kernel[s][i] & 'h3FF, resp);
+        if (resp !== RESP_OKAY)
+          fail($sformatf("shadow write to %03h refused after the resets", coeff_address(s, i)));
+      end
+    read_check(ADDR_COMMIT);
+    configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, int'($urandom_range(2)), int'($urandom_range(4)),
+              int'($urandom_range(4)));
+
+    // the reload at the first line start takes these sets, and new shadows
+    // after it reach no output line without a COMMIT write
+    skew = random_skew();
+    pairs = 6 + reg_delay;
+    first = sweep_first(cycle + 100, skew);
+    for (int n = 0; n < pairs; n++) begin
+      sweep_pair(first, skew);
+      first = sweep_first(first, skew);
+    end
+    lines_before = lines_seen;
+    while (lines_seen == lines_before && cycle < first)
+      @(negedge clk);
+    if (lines_seen == lines_before)
+      fail("no output line after the resets from a random start");
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    load_kernels();
+    read_check(ADDR_COMMIT);
+    wait_cycle(first - MIN_PERIOD + LINE + 60);
+    if (lines_seen < lines_before + 2)
+      fail("no output line after the shadow sets changed without a commit");
+    note($sformatf("random start: COMMIT read 0 after the core reset and then the register reset, %0d output lines checked",
+                   lines_seen - lines_before));
+  endtask
+
+  task automatic test_reset_sweep();
+    int offsets;
+    commit_from_random_start();
+    note("reset sweep: each case starts from random register values written over the bus");
+    for (int transfer = TRANSFER_CONFIG; transfer <= TRANSFER_STATUS; transfer++)
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+        offsets = transfer == TRANSFER_COMMIT ? 10 : 8;
+        for (int offset = 0; offset < offsets; offset++)
+          sweep_case(transfer, kind, offset);
+        if (transfer != TRANSFER_STATUS)
+          sweep_settle();
+      end
+    note($sformatf("reset sweep: %0d cases (%0d transfers lost to the register reset, %0d pairs moved past a core reset release)",
+                   sweep_cases, sweep_lost, sweep_postponed));
+  endtask
+
+  // =========================================================================
   // Test: golden vectors of the reference model
   // =========================================================================
   task automatic run_golden(input string file);
@@ -2536,6 +3019,7 @@ module tallapoosa_sre_tb;
       "reset":     begin watchdog_cycles = 50000;  test_reset();          end
       "golden":    begin watchdog_cycles = 34000;  test_golden();         end
       "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
+      "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
       default:     bench_fault({"unknown test ", test_name});
     endcase
     finish_run();
