@@ -101,11 +101,20 @@ running with the delay, shifts and enable that it sampled for the current
 line pair, takes the reset values from the next line pair, and keeps its
 active coefficient sets until the next commit.
 
-From at most 3 ``clk`` cycles after either reset is asserted until the
-synchronization delay after it is released, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low. ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low while ``axi_rst_n`` is asserted. A transfer accepted
-before ``rst_n`` is asserted completes normally. A transfer that
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from at
+most 3 ``clk`` cycles after ``axi_rst_n`` is asserted, and from at most 5
+``clk`` cycles after ``rst_n`` is asserted, until the synchronization delay
+after the reset is released. A core reset reaches the bus interface through
+its two-stage synchronizer and one register, 3 ``clk`` cycles, and a ready
+raised on the ``axi_clk`` edge before that still takes its transfer on the
+next ``axi_clk`` edge. A transfer accepted before the readies fall completes
+normally. A read whose data is sampled within 4 ``clk`` cycles after
+``rst_n`` is asserted may return STATUS and COMMIT[0] as they were before
+the reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
+``axi_rst_n`` is asserted. A register reset asserted within 8 ``clk``
+cycles before a line start may or may not reach that line pair, which then
+takes either the earlier or the reset values of CTRL, CONFIG, the commit
+request and the shadow sets. A transfer that
 ``axi_rst_n`` catches between its acceptance and its effect edge is lost,
 with no response and no effect. With ``test_mode`` high the
 synchronizers are bypassed, so each reset acts and is released with its
@@ -258,7 +267,10 @@ made on the next ``clk`` edge instead. COMMIT[0] reads 1 from the write
 until the copy, and shadow writes in that time return SLVERR. A register
 reset clears the request. A core reset
 marks a commit pending in the core, which is copied at the next line start
-and does not block shadow writes. A line start always lies more than 80
+and does not block shadow writes. A commit request that is pending when
+``rst_n`` is asserted, or made while the core is in reset, is taken into
+that reload, so COMMIT[0] reads 0 and shadow writes are accepted and enter
+the reload. A line start always lies more than 80
 cycles after the last pair of the previous output line has left the
 multipliers and at least 2 cycles before the first pair of its own line
 reaches them, so every output line is filtered by one complete kernel.

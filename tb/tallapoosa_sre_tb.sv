@@ -1362,6 +1362,11 @@ module tallapoosa_sre_tb;
   // =========================================================================
   // Cycle step at every falling clk edge
   // =========================================================================
+  // Readies are low from these many clk cycles after each reset is
+  // asserted (interface, section 2)
+  localparam int CORE_READY_BOUND = 5;
+  localparam int AXI_READY_BOUND  = 3;
+
   always @(negedge clk) begin
     bit blocked;
     if (!finished) begin
@@ -1371,7 +1376,8 @@ module tallapoosa_sre_tb;
       if (started)
         check_output(cycle);
       // AXI during resets
-      blocked = (!rst_n && cycle >= core_reset_cycle + 3) || (!axi_rst_n && cycle >= axi_reset_cycle + 3);
+      blocked = (!rst_n && cycle >= core_reset_cycle + CORE_READY_BOUND)
+             || (!axi_rst_n && cycle >= axi_reset_cycle + AXI_READY_BOUND);
       if (started && blocked && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("ready during a reset (rst_n %b, axi_rst_n %b): awready %b wready %b arready %b",
                        rst_n, axi_rst_n, s_axi_awready, s_axi_wready, s_axi_arready));
