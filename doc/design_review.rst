@@ -69,3 +69,47 @@ C4     medium    the skew between the two clock ports is in no         The port 
                  constraint, so hold between the clocks fails on the   the uncertainty between the clocks in both      constraints of each mode
                  chip                                                  directions (interface, section 2)
 =====  ========  ====================================================  ==============================================  ==============================
+
+3 Findings on the first signed-off layout
+=========================================
+
+The layout of run 007 and its documents were read again after the first
+complete sign-off. The following table lists the findings, with the cases
+that the new reset sweep raised against the interface document.
+
+=====  ========  ====================================================  ==============================================  ==============================
+ID     Severity  Failing case                                          Fix or reason                                   Covered by
+=====  ========  ====================================================  ==============================================  ==============================
+F1     medium    a flat hold repair margin of 0.1 ns, never derived,   Margin derived endpoint by endpoint on the      ``make hold-margin``;
+                 added 1,694 hold buffers                              run 007 layout: the flow's view after           run 008, then the sign-off
+                                                                       detailed routing read at most 0.048 ns more     runs of the release
+                                                                       than sign-off near the limit, so 0.07 ns with
+                                                                       a 0.02 ns guard; 1,056 hold buffers
+F2     medium    ``scan_en`` was held by case analysis in both modes,  The shift mode holds ``test_mode`` alone, so    sign-off timing of the shift
+                 so its tree and its 4.9 ns port budget were never     the enable is timed to its 5,861 loads          mode; ``make scan-enable``
+                 timed                                                 (specification, section 11)
+F3     low       the README called the commit handshake's unknown      Reason corrected: each reset loads one toggle   ``+test=reset_sweep``
+                 state after the two resets a simulation artefact      from the other, so no commit is pending; a
+                 because silicon starts known                          run from a random start of every register
+                                                                       shows it
+F4     low       the specification planned about 32,000 placed cells   Measured size and its origin stated             run 008
+                 with no account of the 35,831 placed                  (specification, section 7.4)
+F5     low       the landing commit was not signed off in full         A clean checkout of the release commit is       runs table
+                                                                       signed off by ``make signoff``
+F6     medium    a read offered just before ``rst_n`` falls is         The bound of 3 ``clk`` cycles could not hold:   ``+test=reset_sweep``
+                 accepted on the 5th ``clk`` edge after it, where      the core reset reaches the bus through its
+                 the interface allowed 3                               synchronizer and one register, and a ready
+                                                                       raised before that takes its transfer one
+                                                                       ``axi_clk`` cycle later. A shorter bound
+                                                                       needs an unsynchronized path from ``rst_n``
+                                                                       into the handshake, which can lose a transfer
+                                                                       that the master has seen. The interface now
+                                                                       gives 5 ``clk`` cycles (section 2) and the
+                                                                       RTL is unchanged
+F7     low       the interface did not say what a core reset does to   Stated in the interface, sections 2 and 5: a    ``+test=reset_sweep``
+                 a pending COMMIT request, what reads see in the       pending request joins the core reset's reload,
+                 first cycles of a core reset, or which values a       reads within 4 ``clk`` cycles may show the
+                 register reset just before a line start leaves        values before it, and a register reset within
+                                                                       8 ``clk`` cycles of a line start leaves either
+                                                                       the earlier or the reset values
+=====  ========  ====================================================  ==============================================  ==============================

@@ -35,3 +35,9 @@ standard cells after     28,668 cells, 502,729 um2
 synthesis
 macros                   5 x 784.48 x 336.46 um
 =======================  ==========================
+
+The layout flow holds these figures as fixed values in its floorplan
+settings, so that a later netlist, from an ECO or a synthesis setting,
+keeps the outline. The floorplan check compares the settings and the
+layout's die and rows with them. The locked limits bound the die area to
+4,051,200 um2.

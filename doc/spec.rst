@@ -324,28 +324,58 @@ corner. The word is unpacked in the next cycle, and each strip selects its
 two 14-bit row samples at its own pin edge, so sample streams rather than
 words cross the channel.
 
+7.4 Size
+--------
+
+The block was planned at about 32,000 placed cells. Synthesis gives 28,668
+cells, and the layout of run 008 places 35,193, which is 10% over the plan.
+The layout keeps 28,474 of the synthesized cells, and the difference is
+the buffers that it adds, as the following table shows. Setup repair at placement adds the most. The hold buffers follow
+from the repair margin, which run 008 derived from the flow's and the
+sign-off's slack (1,694 with the earlier flat margin of 0.1 ns). The
+scan-enable tree has a fanout of 8 to its 5,861 loads.
+
+=====================================  ========
+Cells of the layout (run 008)          Count
+=====================================  ========
+logic and registers from synthesis     27,392
+tie cells                              1,082
+setup repair buffers                   2,999
+hold buffers                           1,056
+clock tree buffers                     888
+scan-enable tree                       878
+slew, capacitance and fanout repair    735
+port buffers                           163
+total                                  35,193
+=====================================  ========
+
 8 Floorplan
 ===========
 
 8.1 Outline
 -----------
 
-The outline follows from synthesis. The core area is the standard-cell area
-plus the macro area over the starting utilization of 46%, keep-out
-included, and the core is a 1.6:1 landscape rectangle on the row and site
-grid. A margin of 21 sites and 3 rows around the core holds the pins. With
-four coefficient sets the flow gives the figures in the following table
-(run of commit 9a28608).
+The outline was derived once, from the netlist frozen with the RTL, and is
+fixed from then on, so that a later netlist cannot move it. The core area
+is the standard-cell area after synthesis (502,729 um2) plus the macro area
+(1,319,731 um2) over the starting utilization of 46%, keep-out included,
+which gives 3,961,870 um2. The core is a 1.6:1 landscape rectangle on the
+row grid (3.78 um) and the site grid (0.48 um), so its height is 416 rows
+and its width 5,249 sites. A margin of 21 sites and 3 rows around the core
+holds the pins. The keep-out side is a quarter of the die height on the
+manufacturing grid. The resulting figures, which the layout flow holds as
+fixed values and the floorplan check compares with the layout, are given
+in the following table.
 
-=====================  =====================
+=====================  ==========================================
 Item                   Size
-=====================  =====================
-die                    2,539.68 x 1,595.16 um
-core                   2,519.52 x 1,572.48 um
+=====================  ==========================================
+die                    2,539.68 x 1,595.16 um (4,051,196 um2)
+core                   2,519.52 x 1,572.48 um, origin (10.08, 11.34)
 keep-out               398.79 um square
 SRAM                   784.48 x 336.46 um
 south gap, L1 to L2    161.28 um
-=====================  =====================
+=====================  ==========================================
 
 The keep-out is a square of a quarter of the die height at the north-east
 corner. It holds no cell, wire, via or strap of the block on any layer.
@@ -426,4 +456,6 @@ chain crosses a clock domain and none ends on the first stage of a reset
 synchronizer. ``scan_en`` drives a buffer tree of fanout 8. In the shift
 mode both clocks run at 25 MHz from the tester, ``scan_en`` and
 ``test_mode`` are high, clock gates are open and reset synchronizers are
-bypassed.
+bypassed. The constraints of the shift mode hold only ``test_mode``, so
+that the enable's tree is timed against its 4.9 ns port budget before each
+capture edge, and the functional paths are timed at 40 ns as well.
