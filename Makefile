@@ -180,11 +180,38 @@ $(GDS)/$(TOP).gds: $(PNR)/6_final.def flow/gds.py
 	  -rd map=$(LAYER_MAP) -rd top=$(TOP) > $(GDS)/gds.log 2>&1 || { tail -5 $(GDS)/gds.log; exit 1; }
 	@tail -1 $(GDS)/gds.log
 
+# Metal fill for the hand-off. Sign-off's own drc and lvs read the GDS
+# without fill, which is the one that the database is held to.
+.PHONY: fill density
+
+DENSITY_CONFIG := signoff/$(TOP)_density.toml
+
+fill: $(GDS)/$(TOP)_filled.gds
+
+$(GDS)/$(TOP)_filled.gds: $(GDS)/$(TOP).gds $(PNR)/6_final.def flow/fill.py
+	@echo "layout: metal fill"
+	@klayout -zz -r flow/fill.py -rd gds=$(abspath $<) -rd filled=$(abspath $@) \
+	  -rd def=$(abspath $(PNR)/6_final.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
+	  > $(GDS)/fill.log 2>&1 || { tail -5 $(GDS)/fill.log; rm -f $@; exit 1; }
+	@sed -n '/^layer/,$$p' $(GDS)/fill.log
+
+# The kit's DRC with its density rules, on the filled GDS
+density: $(GDS)/$(TOP)_filled.gds
+	signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS)
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC=$(abspath $(VIEWS))/sdc/func.sdc
+MODES    := func shift
+
+# Typical corner, written for estimates only and never signed off
+export STDCELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+views: $(VIEWS)/$(TOP)_typ.lib $(VIEWS)/$(TOP)_typ.spef \
+       $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(GDS)/$(TOP)_filled.gds
 
 # The Liberty views are timed without the port drivers of the SDC
 $(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/interfaces.sdc
@@ -197,11 +224,40 @@ $(VIEWS)/$(TOP)_%.lib: $(PNR)/6_final.odb flow/views.tcl flow/settings.tcl $(VIE
 	@VIEW_CORNER=$* $(VIEW_ENV) $(call route,flow/views.tcl,$(VIEWS)/$(TOP)_$*.log) || \
 	  { tail -5 $(VIEWS)/$(TOP)_$*.log; exit 1; }
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(PNR)/6_final.odb flow/abstract.tcl flow/settings.tcl
+# The typical SPEF is extracted in the session of its Liberty view
+$(VIEWS)/$(TOP)_typ.lib $(VIEWS)/$(TOP)_typ.spef &: $(PNR)/6_final.odb flow/views.tcl flow/settings.tcl \
+                                                    $(VIEWS)/sdc/func.sdc
+	@echo "views: Liberty and parasitics, typ corner (not signed off)"
+	@VIEW_CORNER=typ $(VIEW_ENV) $(call route,flow/views.tcl,$(VIEWS)/$(TOP)_typ.log) || \
+	  { tail -5 $(VIEWS)/$(TOP)_typ.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef: $(PNR)/6_final.odb flow/abstract.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)
-	@echo "views: abstract and constraints"
+	@echo "views: abstract"
 	@$(VIEW_ENV) $(call route,flow/abstract.tcl,$(VIEWS)/abstract.log) || \
 	  { tail -5 $(VIEWS)/abstract.log; exit 1; }
+
+# Constraints of each mode with the port budgets resolved against this
+# layout, then read in plain OpenSTA without the sign-off helper. Any
+# warning there, or a trace of the helper in the file, fails the view.
+$(VIEWS)/$(TOP)_%.sdc: $(PNR)/6_final.odb $(PNR)/6_final.v constraints/%.sdc constraints/interfaces.sdc \
+                       flow/handoff_sdc.tcl flow/handoff_sdc_read.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: constraints, $* mode"
+	@VIEW_MODE=$* $(VIEW_ENV) $(call route,flow/handoff_sdc.tcl,$(VIEWS)/$(TOP)_$*_sdc.log) || \
+	  { tail -5 $(VIEWS)/$(TOP)_$*_sdc.log; rm -f $@; exit 1; }
+	@if grep -n -E '^\s*source\b|signoff|at_mean_arrival|mean_clock_arrival' $@; then \
+	  echo "views: $@ still leans on the sign-off helper"; rm -f $@; exit 1; fi
+	@VIEW_MODE_SDC=$(abspath $@) VIEW_NETLIST=$(abspath $(PNR)/6_final.v) VIEW_TOP=$(TOP) \
+	  VIEW_SPEF=$(abspath $(PNR)/6_final_slow.spef) \
+	  sta -no_init -no_splash -exit flow/handoff_sdc_read.tcl > $(VIEWS)/$(TOP)_$*_read.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -E '^(Warning|Error)' $(VIEWS)/$(TOP)_$*_read.log; then \
+	    echo "views: $@ does not read cleanly in OpenSTA"; tail -5 $(VIEWS)/$(TOP)_$*_read.log; rm -f $@; exit 1; fi
+	@grep -E '^(handoff_sdc|worst slack)' $(VIEWS)/$(TOP)_$*_sdc.log $(VIEWS)/$(TOP)_$*_read.log | sed 's/^[^:]*://'
+
+# The functional mode under the name that earlier hand-offs used
+$(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_func.sdc
+	@cp $< $@
 
 $(VIEWS)/$(TOP).v: $(PNR)/6_final.v
 	@mkdir -p $(VIEWS)

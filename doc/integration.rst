@@ -6,6 +6,14 @@
 Tallapoosa-SRE integration notes
 =================================
 
+Tallapoosa-SRE is a flat IHP SG13G2 hard macro of 2,539.68 x 1,595.16 um
+with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
+(``axi_clk``). These notes give what the chip needs to place, connect,
+time and fill it. Figures name the run that measured them, from the runs
+table. Run 008 is the current layout, which the flow rebuilds from the
+repository and sign-off run 009 passed. Figures that no later run
+has measured again are from run 007, the layout before it.
+
 1 Hand-off views
 ================
 
@@ -13,35 +21,91 @@ The block is handed to chip integration as the views in the following
 table. Each is rebuilt from the repository by the make target named, into
 ``build/views/`` or ``build/gds/``. None is committed.
 
-==============================  ==================  =========================================
-View                            Target              Content
-==============================  ==================  =========================================
-``tallapoosa_sre.gds``          ``make gds``        layout merged with the kit's cells and
-                                                    SRAMs
-``tallapoosa_sre.lef``          ``make views``      abstract: outline, pins, obstructions;
-                                                    the keep-out is free of block shapes
-``tallapoosa_sre_slow.lib``     ``make views``      timing view at 1.08 V, 125 C
-``tallapoosa_sre_fast.lib``     ``make views``      timing view at 1.32 V, -40 C
-``tallapoosa_sre.v``            ``make views``      final netlist with scan
-``tallapoosa_sre_slow.spef``,   ``make views``      parasitics at maximum and minimum RC
-``tallapoosa_sre_fast.spef``
-``tallapoosa_sre.sdc``          ``make views``      functional constraints
-==============================  ==================  =========================================
+================================  ==================  =========================================
+View                              Target              Content
+================================  ==================  =========================================
+``tallapoosa_sre_filled.gds``     ``make fill``       layout with the kit's cells and SRAMs and
+                                                      metal fill on Metal1 to TopMetal1; the
+                                                      view for the chip's GDS
+``tallapoosa_sre.gds``            ``make gds``        the same layout without fill, which
+                                                      sign-off's DRC and LVS read
+``tallapoosa_sre.lef``            ``make views``      abstract: outline, pins with antenna
+                                                      data, obstructions; the keep-out is free
+``tallapoosa_sre.v``              ``make views``      final netlist with scan, without filler
+                                                      cells
+``tallapoosa_sre_func.sdc``       ``make views``      functional mode, port budgets resolved
+``tallapoosa_sre_shift.sdc``      ``make views``      scan shift mode, port budgets resolved
+``tallapoosa_sre.sdc``            ``make views``      the functional mode again, under the
+                                                      name of earlier hand-offs
+``tallapoosa_sre_slow.lib``       ``make views``      timing view, slow corner
+``tallapoosa_sre_fast.lib``       ``make views``      timing view, fast corner
+``tallapoosa_sre_typ.lib``        ``make views``      timing view, typical corner, not signed
+                                                      off
+``tallapoosa_sre_slow.spef``,     ``make views``      parasitics of each corner of the Liberty
+``tallapoosa_sre_fast.spef``,                         views
+``tallapoosa_sre_typ.spef``
+================================  ==================  =========================================
+
+The runs table, the run records and the design review are in ``runs/`` and
+``doc/``. ``make density`` runs the kit's DRC with its density rules on the
+filled GDS (section 7).
+
+1.1 Corners and models
+----------------------
+
+The views rest on the kit's models in the following table. Parasitics come
+from the flow's nominal extraction rules for IHP SG13G2, with the
+capacitance scaled by the spread that sign-off applies. Sign-off checks
+the slow and fast corners only. The typical view is written for power and
+performance estimates, says so in its header, and must not be used to
+close timing.
+
+==========  ==============  ====================================  ==================  ==========
+Corner      Supply, cells   Liberty of the cells and the SRAM     Parasitics          Signed off
+==========  ==============  ====================================  ==================  ==========
+slow        1.08 V, 125 C   ``sg13g2_stdcell_slow_1p08V_125C``,   nominal rules,      yes
+                            SRAM ``slow_1p08V_125C``              capacitance x 1.12
+fast        1.32 V, -40 C   ``sg13g2_stdcell_fast_1p32V_m40C``,   nominal rules,      yes
+                            SRAM ``fast_1p32V_m55C`` (-55 C)      capacitance x 0.88
+typ         1.20 V, 25 C    ``sg13g2_stdcell_typ_1p20V_25C``,     nominal rules,      no
+                            SRAM ``typ_1p20V_25C``                unscaled
+==========  ==============  ====================================  ==================  ==========
+
+The SRAM Liberty files are those of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
+The GDS is merged with the kit's cell and SRAM layouts through the kit's
+layer map, and the LEF abstract is written on the kit's technology LEF.
 
 Each Liberty view is written in a router session of its own with only its
 corner loaded, from the functional constraints without the port driving
-cells, so that the fast view carries fast clock-to-output delays. No
-typical-corner view is written. The figures below are from sign-off run
-007 (runs table).
+cells, so that the fast view carries fast clock-to-output delays. The
+typical parasitics are extracted in the session of the typical view.
 
-2 Outline and keep-out
-======================
+2 Outline, keep-out and pins
+============================
 
-The block is a 2,539.68 x 1,595.16 um rectangle. A square of 398.79 um at
-its north-east corner is a keep-out for the chip's process and temperature
-monitor, and holds nothing of the block on any layer. Pins are on the edges
-given in the interface document, section 1: pixel inputs west, output east,
-everything else south between the two south-row SRAMs.
+The block is a 2,539.68 x 1,595.16 um rectangle less a square of
+398.79 um at its north-east corner. That square is a keep-out for the
+chip's process and temperature monitor. It holds nothing of the block on
+any layer, fill included, and the LEF has no shape in it. The chip may
+place its monitor there and route or fill any layer over it. Block fill
+stays 3 um inside the outline, the keep-out edges included.
+
+The signal pins are 0.2 x 0.72 um shapes on the die edge, grouped by
+interface as the following table gives (run 007, unchanged in run 008).
+The LEF holds the position of each pin.
+
+=====================================  =====  ============  ===========================  ====
+Group                                  Side   Layer         Span along the edge (um)     Pins
+=====================================  =====  ============  ===========================  ====
+``pix_trail_*``, ``pix_lead_*``        west   Metal3        y = 358.26 to 1,236.06       38
+``out_valid``, ``out_sol``,            east   Metal3        y = 678.30 to 959.70         30
+``out_data``
+``clk``                                south  Metal2        x = 1,589.28                 1
+``axi_clk``                            south  Metal4        x = 1,629.60                 1
+``rst_n``, ``axi_rst_n``               south  Metal2        x = 1,596.96 and 1,598.88    2
+``s_axi_*``, ``irq``                   south  Metal2, 4     x = 1,590.24 to 1,736.16     107
+``scan_*``, ``test_mode``              south  Metal2, 4     x = 1,589.28 to 1,740.00     18
+=====================================  =====  ============  ===========================  ====
 
 3 Clocks
 ========
@@ -49,33 +113,133 @@ everything else south between the two south-row SRAMs.
 ``axi_clk`` must be ``clk`` divided by two, with every rising edge of
 ``axi_clk`` on a rising edge of ``clk``. The skew between the two clock
 ports must not exceed 100 ps in either direction, because the block's
-constraints allow exactly that between the two clocks. The insertion delay
-from each clock port to the registers is given in the following table for
-balancing the chip's trees.
+constraints allow exactly that between the two clocks. In scan shift both
+clocks run at 25 MHz with aligned rising edges.
 
-=========  =======================  =======================
-Clock      Slow corner (mean)       Fast corner (mean)
-=========  =======================  =======================
-clk        1.32 ns                  0.58 ns
-axi_clk    1.29 ns                  0.55 ns
-=========  =======================  =======================
+The port budgets of both modes count from the mean clock arrival at the
+block's registers, as sign-off counts them. In the hand-off SDC each input
+and output delay names a reference register (``-reference_pin``) whose
+clock pin is the one nearest that mean at both corners, so a timer that
+propagates the block's clocks counts each budget from it. The chip's own
+clock tree to the ports must be balanced against the mean arrivals in the
+following table, which the final stage records.
+
+=========  =====  ===========  ===========
+Clock      Run    Slow corner  Fast corner
+=========  =====  ===========  ===========
+clk        007    1.276 ns     0.534 ns
+axi_clk    007    1.276 ns     0.530 ns
+clk        008    1.276 ns     0.533 ns
+axi_clk    008    1.271 ns     0.528 ns
+=========  =====  ===========  ===========
+
+The budgets themselves are given in the interface document, section 2, and
+in the constraints. Read in plain OpenSTA with the netlist and the slow
+SPEF, the hand-off SDC of run 008 gives a worst setup slack of +1.273 ns
+in the functional mode and +27.195 ns in the shift mode.
 
 4 Power
 =======
 
-VDD and VSS are block pins on the TopMetal1 straps, 4 um wide every
-75.6 um. The chip connects to them from TopMetal2, which the block leaves
-free. The chip's TopMetal2 straps must keep 5 um between lines wider than
-5 um that run side by side for over 50 um. The block's own static IR drop,
-fed over its TopMetal1 pins, is 0.064% at 50.6 mW on the workload, so
-almost all of the 3% rail budget is left to the chip's grid; the chip must
-hold its own drop to the block's pins within 2.9%.
+VDD and VSS are block pins on TopMetal1 straps 4 um wide every 75.6 um,
+VDD from x = 64.78 um and VSS 37.8 um east of each VDD strap, running from
+y = 11.12 um to 1,584.04 um and ending at 1,193.09 um below the keep-out.
+The chip connects to them from TopMetal2, which the block leaves free, with
+TopVia2 onto every strap. The chip's TopMetal2 straps must keep 5 um
+between lines wider than 5 um that run side by side for over 50 um.
+
+The static IR drop limit is 3% of 1.2 V on each rail. The block's share is
+0.1%, and the chip's grid must hold its own drop to the block's TopMetal1
+pins within the remaining 2.9%. The drop that sign-off measured with every
+TopMetal1 pin fed is given in the following table.
+
+=====  =====  ==========  ============  ==============
+Rail   Run    Power       Worst drop    Share of 1.2 V
+=====  =====  ==========  ============  ==============
+VDD    009    50.5 mW     0.758 mV      0.063%
+VSS    009    50.5 mW     0.462 mV      0.039%
+=====  =====  ==========  ============  ==============
 
 5 Resets and test
 =================
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``axi_rst_n``
-for at least 4 ``axi_clk`` cycles. Both are synchronized inside the block.
-In scan shift both clocks run at 25 MHz from the tester with ``scan_en`` and
-``test_mode`` high. The eight chains are listed by the layout flow; chain 0
-runs on ``axi_clk`` and chains 1 to 7 on ``clk``.
+for at least 4 ``axi_clk`` cycles, with both clocks running, because each
+reset is released through a synchronizer on its own clock. At power-up
+both are asserted together, as the block's reset-state check applies them.
+After that either may be asserted alone, with the effects that the
+interface document, section 2, gives. The first AXI4-Lite access is
+accepted no later than 4 ``axi_clk`` cycles after the later release.
+
+In scan shift ``scan_en`` and ``test_mode`` are high. The eight chains are
+listed by the layout flow. Chain 0 runs on ``axi_clk`` and chains 1 to 7
+on ``clk``.
+
+6 Antennas
+==========
+
+The LEF abstract carries the antenna data of every connected pin:
+``ANTENNAGATEAREA`` with ``ANTENNAMODEL OXIDE1`` on the 88 inputs that
+reach a gate, ``ANTENNADIFFAREA`` on the 80 outputs, and the partial
+metal and cut areas of the block's own wiring up to the pin. The 29 unread
+inputs (interface document, section 1, and the sign-off configuration)
+reach no gate and carry no gate area. The chip's router must check its
+wires into the block against these values.
+
+7 Metal fill and density
+========================
+
+The chip's GDS takes ``tallapoosa_sre_filled.gds``. Its fill is squares on
+datatype 22 in the block's top cell, on Metal1 to Metal5 and TopMetal1, as
+the following table gives. TopMetal2 and the keep-out hold no fill, and
+every fill square stays 3 um inside the outline.
+
+==========  ==========================  =========  ===================
+Layer       Squares (um)                Gap (um)   Clear of metal (um)
+==========  ==========================  =========  ===================
+Metal1      3.0, then 2.0 centred in    0.6        0.6
+            each row between the rails
+Metal2 to   3.0, then 1.0 on four       0.6, 0.45  0.45
+Metal5      shifted grids
+TopMetal1   6.0                         3.0        4.0
+==========  ==========================  =========  ===================
+
+Metal1 to Metal4 fill stays off the SRAMs, which carry their own metal
+there. The views' parasitics are extracted without fill, so the coupling
+of the fill onto the signal wires is not in the timing views.
+
+The kit's density rules measure the die, keep-out included, and every
+window of 800 x 800 um at a step of 400 um. The global densities before
+and after fill are given in the following table (run 008). The metal
+figures come from the fill step's own measure, which agrees with the kit's
+density deck to 0.05%, and the Activ, GatPoly and TopMetal2 figures from
+the deck.
+
+==========  ===========  ==========  ===============  =======
+Layer       Before fill  After fill  Kit's window     Within
+==========  ===========  ==========  ===============  =======
+Activ       30.51%       30.51%      35% to 55%       no
+GatPoly     24.85%       24.85%      15% or more      yes
+Metal1      24.26%       41.81%      35% to 60%       yes
+Metal2      15.34%       41.56%      35% to 60%       yes
+Metal3      17.11%       42.77%      35% to 60%       yes
+Metal4      18.25%       46.04%      35% to 60%       yes
+Metal5      13.77%       50.24%      35% to 60%       yes
+TopMetal1   9.98%        32.11%      25% to 70%       yes
+TopMetal2   0%           0%          25% to 70%       no
+==========  ===========  ==========  ===============  =======
+
+The window that binds is the one at the centre of the die, from (800, 400)
+to (1,600, 1,200) um, where the channel's routing leaves only narrow gaps.
+With fill it holds 25.3% of Metal2, 26.3% of Metal3 and 31.1% of Metal4,
+against the 25% that every window needs.
+
+Two layers stay outside the kit's window, and ``make density`` fails on
+them. TopMetal2 is at 0% because it belongs to the
+chip, whose grid and fill on that layer count in the die's density. Activ
+is at 30.51% over the die and 22.0% in the north-east window, which holds
+the keep-out, because the core is tiled with standard and filler cells and
+no Activ may be drawn over a cell. The kit's rules ask for 35% to 55% of
+Activ over the die and at least 25% in every 800 um window, so the chip's
+Activ fill around the block and in the keep-out must bring the die into
+that range.

@@ -1,5 +1,5 @@
 # ===========================================================================
-# abstract.tcl  LEF abstract and constraints of the routed block
+# abstract.tcl  LEF abstract of the routed block
 # ===========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -48,13 +48,3 @@ if {[llength $keepout] == 4} {
   }
   puts "abstract: keep-out free of shapes"
 }
-
-# ---------------------------------------------------------------------------
-# Constraints
-# ---------------------------------------------------------------------------
-
-read_spef $pnr_dir/6_final_slow.spef
-set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $::env(VIEW_DIR)/$top_name.sdc

@@ -3,7 +3,6 @@
 # ===========================================================================
 
 import re
-import sys
 
 import pya
 
@@ -11,7 +10,8 @@ import pya
 # Inputs
 # ---------------------------------------------------------------------------
 
-# Given by klayout -rd
+# Given by klayout -rd. KLayout ends with status 0 on sys.exit, whatever
+# its argument, so every failure here raises instead.
 def_file = globals()["def"]
 out_file = globals()["gds"]
 lef_files = globals()["lefs"].split()
@@ -67,17 +67,17 @@ layout.read(def_file, options)
 
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"gds: no top cell {top_name} in {def_file}")
+    raise RuntimeError(f"gds: no top cell {top_name} in {def_file}")
 
 # Every placed master must have come from the kit's layouts
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
                 if layout.cell(inst.cell_index).is_empty()})
 if empty:
-    sys.exit(f"gds: no layout for {len(empty)} masters, first {empty[0]}")
+    raise RuntimeError(f"gds: no layout for {len(empty)} masters, first {empty[0]}")
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [top_name]:
-    sys.exit(f"gds: top cells {tops}, expected only {top_name}")
+    raise RuntimeError(f"gds: top cells {tops}, expected only {top_name}")
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -95,7 +95,7 @@ for x0, y0, x1, y1 in re.findall(
 
 boundary = layout.find_layer(189, 4)
 if boundary is None:
-    sys.exit("gds: no die area on the boundary layer 189/4")
+    raise RuntimeError("gds: no die area on the boundary layer 189/4")
 outline = pya.Region(top.shapes(boundary)) - keepout
 top.shapes(boundary).clear()
 top.shapes(boundary).insert(outline)
