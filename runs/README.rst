@@ -21,8 +21,12 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 004  3029800  sign-off       +1.313    0.0       +0.124  0         0    1,985,214    004-first-signoff.rst
 006  497ca21  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    006-release-signoff.rst
 007  c6ac85a  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    007-final-signoff.rst
+008  229af2e  sign-off (2)   +1.295    0.0       +0.108  0         0    1,979,392    008-hold-margin.rst
+009  a26125e  sign-off       +1.295    0.0       +0.108  0         0    1,979,392    008-hold-margin.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
 are cell and macro area of the layout. Runs 003 and 004 include working
-changes of the layout flow made after the commit named.
+changes of the layout flow made after the commit named. (2) the sign-off's
+timing, electrical and layout checks only; run 009 is the complete
+sign-off of the same layout with ``--record``.
