@@ -81,8 +81,8 @@ that the new reset sweep raised against the interface document.
 ID     Severity  Failing case                                          Fix or reason                                   Covered by
 =====  ========  ====================================================  ==============================================  ==============================
 F1     medium    a flat hold repair margin of 0.1 ns, never derived,   Margin derived endpoint by endpoint on the      ``make hold-margin``;
-                 added 1,694 hold buffers                              run 007 layout: the flow's view after           run 008, then the sign-off
-                                                                       detailed routing read at most 0.048 ns more     runs of the release
+                 added 1,694 hold buffers                              run 007 layout: the flow's view after           runs 008 and 011
+                                                                       detailed routing read at most 0.048 ns more
                                                                        than sign-off near the limit, so 0.07 ns with
                                                                        a 0.02 ns guard; 1,056 hold buffers
 F2     medium    ``scan_en`` was held by case analysis in both modes,  The shift mode holds ``test_mode`` alone, so    sign-off timing of the shift
@@ -94,7 +94,7 @@ F3     low       the README called the commit handshake's unknown      Reason co
                                                                        shows it
 F4     low       the specification planned about 32,000 placed cells   Measured size and its origin stated             run 008
                  with no account of the 35,831 placed                  (specification, section 7.4)
-F5     low       the landing commit was not signed off in full         A clean checkout of the release commit is       runs table
+F5     low       the landing commit was not signed off in full         A clean checkout of the release commit is       runs 011 and 012
                                                                        signed off by ``make signoff``
 F6     medium    a read offered just before ``rst_n`` falls is         The bound of 3 ``clk`` cycles could not hold:   ``+test=reset_sweep``
                  accepted on the 5th ``clk`` edge after it, where      the core reset reaches the bus through its

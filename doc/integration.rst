@@ -11,8 +11,8 @@ with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
 (``axi_clk``). These notes give what the chip needs to place, connect,
 time and fill it. Figures name the run that measured them, from the runs
 table. Run 008 is the current layout, which the flow rebuilds from the
-repository and sign-off run 009 passed. Figures that no later run
-has measured again are from run 007, the layout before it.
+repository and sign-off runs 009, 011 and 012 passed. Figures that no
+later run has measured again are from run 007, the layout before it.
 
 1 Hand-off views
 ================
@@ -234,8 +234,8 @@ to (1,600, 1,200) um, where the channel's routing leaves only narrow gaps.
 With fill it holds 25.3% of Metal2, 26.3% of Metal3 and 31.1% of Metal4,
 against the 25% that every window needs.
 
-Two layers stay outside the kit's window, and ``make density`` fails on
-them. TopMetal2 is at 0% because it belongs to the
+Two layers stay outside the kit's window, and their three markers are the
+only ones of ``make density`` (run 010). TopMetal2 is at 0% because it belongs to the
 chip, whose grid and fill on that layer count in the die's density. Activ
 is at 30.51% over the die and 22.0% in the north-east window, which holds
 the keep-out, because the core is tiled with standard and filler cells and

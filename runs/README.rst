@@ -23,10 +23,15 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 007  c6ac85a  sign-off       +1.293    0.0       +0.128  0         0    1,984,696    007-final-signoff.rst
 008  229af2e  sign-off (2)   +1.295    0.0       +0.108  0         0    1,979,392    008-hold-margin.rst
 009  a26125e  sign-off       +1.295    0.0       +0.108  0         0    1,979,392    008-hold-margin.rst
+010  41ad626  density (3)    n/a       n/a       n/a     n/a       3    1,979,392    010-density.rst
+011  5edb49c  sign-off       +1.295    0.0       +0.108  0         0    1,979,392    011-release-signoff.rst
+012  5edb49c  release        +1.295    0.0       +0.108  0         0    1,979,392    011-release-signoff.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
 are cell and macro area of the layout. Runs 003 and 004 include working
 changes of the layout flow made after the commit named. (2) the sign-off's
 timing, electrical and layout checks only; run 009 is the complete
-sign-off of the same layout with ``--record``.
+sign-off of the same layout with ``--record``. (3) the kit's DRC with its
+density rules on the filled GDS; the three markers are the density of
+Activ and TopMetal2.
