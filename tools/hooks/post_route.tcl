@@ -12,4 +12,4 @@ repair_routed_timing \
   -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
 
 # Markers left after the repair's own routing
-detailed_route -check_only -output_drc $::pnr_dir/5_2_route_drc.rpt
+detailed_route -check_only -output_drc $::pnr_dir/5_3_route_drc.rpt
