@@ -22,7 +22,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Project checks that sign-off does not make, run by make signoff. Each is a
 # make target that exits with an error on a miss.
-OWN_CHECKS := check-floorplan check-congestion check-scan check-reset check-clocks
+OWN_CHECKS := check-floorplan check-congestion check-scan check-reset check-clocks check-fill check-fill-timing
 
 # The netlist checks judge the final layout with its extracted parasitics
 FINAL_CHECK_VARS := CHECK_NETLIST=$(PNR)/6_final.def \
@@ -77,7 +77,7 @@ floorplan: $(PNR)/2_5_grid.odb
 place: $(PNR)/3_place.def $(PNR)/3_place_timing.rpt
 clock: $(PNR)/4_2_clock_repair.odb
 global-route: $(PNR)/5_1_congestion.rpt
-route: $(PNR)/5_3_fill.odb
+route: $(PNR)/5_4_fill.odb
 final: $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_timing.rpt
 gds: $(GDS)/$(TOP).gds
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v \
@@ -125,19 +125,46 @@ $(eval $(call layout_stage,3_4_detail_place,3_3_repair,detail_place))
 $(eval $(call layout_stage,4_1_clock_tree,3_4_detail_place,clock_tree))
 $(eval $(call layout_stage,4_2_clock_repair,4_1_clock_tree,clock_repair))
 $(eval $(call layout_stage,5_1_global_route,4_2_clock_repair,global_route))
-$(eval $(call layout_stage,5_2_detail_route,5_1_global_route,detail_route))
-$(eval $(call layout_stage,5_3_fill,5_2_detail_route,fill))
-$(eval $(call layout_stage,6_final,5_3_fill,final))
+$(eval $(call layout_stage,5_2_decap,5_1_global_route,decap))
+$(eval $(call layout_stage,5_3_detail_route,5_2_decap,detail_route))
+$(eval $(call layout_stage,5_4_fill,5_3_detail_route,fill))
+$(eval $(call layout_stage,6_final,5_5_metal_fill,final))
 
 # Detailed routing starts only from a global route that passes the
 # congestion check
-$(PNR)/5_2_detail_route.stamp: $(PNR)/5_1_congestion.rpt
+$(PNR)/5_2_decap.stamp: $(PNR)/5_1_congestion.rpt
 
 $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_timing.rpt: $(PNR)/6_final.odb
 	@test -f $@
 
 $(PNR)/3_place.def: $(PNR)/3_4_detail_place.odb
 	@test -f $@
+
+# Metal fill. The fill script lays its squares out on the GDS of the
+# routed and filled rows, and the next stage places them in the database.
+$(PNR)/5_4_fill.def: $(PNR)/5_4_fill.odb
+	@test -f $@
+
+$(GDS)/5_4_fill.gds: $(PNR)/5_4_fill.def flow/gds.py
+	@mkdir -p $(GDS)
+	@echo "layout: GDS of the filled rows"
+	@$(call gds_from_def,$<,$@,$(GDS)/5_4_fill_gds.log)
+
+$(GDS)/metal_fill.txt: $(GDS)/5_4_fill.gds $(PNR)/5_4_fill.def flow/fill.py
+	@echo "layout: metal fill squares"
+	@klayout -zz -r flow/fill.py -rd gds=$(abspath $<) -rd rects=$(abspath $@) \
+	  -rd def=$(abspath $(PNR)/5_4_fill.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
+	  > $(GDS)/fill.log 2>&1 || { tail -5 $(GDS)/fill.log; rm -f $@; exit 1; }
+	@sed -n '/^layer/,$$p' $(GDS)/fill.log
+
+$(PNR)/5_5_metal_fill.stamp: $(PNR)/5_4_fill.odb $(GDS)/metal_fill.txt FORCE
+	@STAMP_TEXT="$(FLOW_VIEWS)" scripts/stamp $@ flow/metal_fill.tcl $(FLOW_COMMON) $(SDC) \
+	  $(PNR)/5_4_fill.odb $(GDS)/metal_fill.txt
+
+$(PNR)/5_5_metal_fill.odb: $(PNR)/5_5_metal_fill.stamp
+	@echo "layout: 5_5_metal_fill"
+	METAL_FILL_RECTS=$(abspath $(GDS)/metal_fill.txt) $(call route,flow/metal_fill.tcl,$(PNR)/5_5_metal_fill.log)
+	@cat $(PNR)/5_5_metal_fill.rpt
 
 # Reports and the failure checks, in a session of their own
 $(PNR)/3_place_checks.stamp: $(PNR)/3_4_detail_place.odb FORCE
@@ -172,32 +199,81 @@ check-congestion: $(PNR)/5_1_congestion.rpt
 # GDS
 # ---------------------------------------------------------------------------
 
+# $(call gds_from_def,DEF,GDS,LOG)
+gds_from_def = klayout -zz -r flow/gds.py -rd def=$(abspath $(1)) -rd gds=$(abspath $(2)) \
+  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" \
+  -rd map=$(LAYER_MAP) -rd top=$(TOP) > $(3) 2>&1 || { tail -5 $(3); rm -f $(2); exit 1; }
+
+# The final GDS carries the metal fill of the database
 $(GDS)/$(TOP).gds: $(PNR)/6_final.def flow/gds.py
 	@mkdir -p $(GDS)
 	@echo "layout: GDS"
-	@klayout -zz -r flow/gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
-	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd cells="$(STDCELL_GDS) $(SRAM_GDS)" \
-	  -rd map=$(LAYER_MAP) -rd top=$(TOP) > $(GDS)/gds.log 2>&1 || { tail -5 $(GDS)/gds.log; exit 1; }
+	@$(call gds_from_def,$<,$@,$(GDS)/gds.log)
 	@tail -1 $(GDS)/gds.log
 
-# Metal fill for the hand-off. Sign-off's own drc and lvs read the GDS
-# without fill, which is the one that the database is held to.
-.PHONY: fill density
+# The kit's DRC with its density rules
+.PHONY: density check-fill
 
 DENSITY_CONFIG := signoff/$(TOP)_density.toml
 
-fill: $(GDS)/$(TOP)_filled.gds
-
-$(GDS)/$(TOP)_filled.gds: $(GDS)/$(TOP).gds $(PNR)/6_final.def flow/fill.py
-	@echo "layout: metal fill"
-	@klayout -zz -r flow/fill.py -rd gds=$(abspath $<) -rd filled=$(abspath $@) \
-	  -rd def=$(abspath $(PNR)/6_final.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
-	  > $(GDS)/fill.log 2>&1 || { tail -5 $(GDS)/fill.log; rm -f $@; exit 1; }
-	@sed -n '/^layer/,$$p' $(GDS)/fill.log
-
-# The kit's DRC with its density rules, on the filled GDS
-density: $(GDS)/$(TOP)_filled.gds
+density: $(GDS)/$(TOP).gds
 	signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS)
+
+# Setup and hold of each mode at each corner with the fill, against the
+# same layout extracted without it, which is what sign-off's extraction sees
+.PHONY: check-fill-timing
+
+check-fill-timing: $(PNR)/6_final.odb scripts/fill_timing.tcl
+	@failed=; for mode in $(MODES); do for corner in $(CORNERS); do \
+	  FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner \
+	    $(call route,scripts/fill_timing.tcl,$(PNR)/fill_timing_$${mode}_$$corner.log) || failed=1; \
+	  grep -E '^(fill_timing|  )' $(PNR)/fill_timing_$${mode}_$$corner.log || tail -3 $(PNR)/fill_timing_$${mode}_$$corner.log; \
+	done; done; test -z "$$failed"
+
+# Capacitance of the decap cells that the flow settings give, from the
+# kit's transistor models. The kit's simulator start-up file is needed
+# beside the deck, so the run goes in a temporary folder.
+.PHONY: decap-capacitance
+
+decap-capacitance: scripts/decap_capacitance.sp
+	@mkdir -p $(BUILD)
+	@run=$$(mktemp -d) && cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $< $$run/ && \
+	  (cd $$run && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp) > $(BUILD)/decap_capacitance.log 2>&1; \
+	  status=$$?; rm -rf $$run; \
+	  grep '^decap_capacitance:' $(BUILD)/decap_capacitance.log && test $$status -eq 0 || \
+	  { tail -5 $(BUILD)/decap_capacitance.log; exit 1; }
+
+# Sign-off's parasitics from the final DEF and from the same DEF without
+# its FILLS section. Equal files, but for the date, show that sign-off's
+# extraction leaves the fill out, which the target then states.
+.PHONY: fill-probe
+
+PROBE := $(BUILD)/probe
+
+fill-probe: $(PNR)/6_final.def
+	@rm -rf $(PROBE) && mkdir -p $(PROBE)
+	@grep -q '^FILLS ' $< || { echo "fill probe: $< holds no FILLS section"; exit 1; }
+	@sed '/^FILLS /,/^END FILLS/d' $< > $(PROBE)/6_final_nofill.def
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(PROBE)/fill > $(PROBE)/fill.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D def=$(PROBE)/6_final_nofill.def \
+	  --out $(PROBE)/nofill > $(PROBE)/nofill.log 2>&1
+	@ls $(PROBE)/fill/parasitics/*.spef > /dev/null || exit 1
+	@for spef in $(PROBE)/fill/parasitics/*.spef; do \
+	  name=$$(basename $$spef); \
+	  test -f $(PROBE)/nofill/parasitics/$$name || { echo "fill probe: no $$name without fill"; exit 1; }; \
+	  grep -v '^\*DATE' $$spef > $(PROBE)/fill_$$name; \
+	  grep -v '^\*DATE' $(PROBE)/nofill/parasitics/$$name > $(PROBE)/nofill_$$name; \
+	  if cmp -s $(PROBE)/fill_$$name $(PROBE)/nofill_$$name; then \
+	    echo "fill probe: $$name is the same with and without fill"; \
+	  else echo "fill probe: $$name changes with the fill"; exit 1; fi; \
+	done
+
+# The GDS holds exactly the squares of the fill script, and its densities
+check-fill: $(GDS)/$(TOP).gds $(GDS)/metal_fill.txt scripts/check_fill.py
+	@klayout -zz -r scripts/check_fill.py -rd gds=$(abspath $<) -rd rects=$(abspath $(GDS)/metal_fill.txt) \
+	  -rd top=$(TOP) > $(GDS)/check_fill.log 2>&1; status=$$?; \
+	  grep -E '^(layer|Metal|TopMetal|Activ|window|PASS|FAIL|check_fill)' $(GDS)/check_fill.log || tail -5 $(GDS)/check_fill.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check_fill: PASS' $(GDS)/check_fill.log; then exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -211,7 +287,7 @@ export STDCELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C
 export SRAM_TYP_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 views: $(VIEWS)/$(TOP)_typ.lib $(VIEWS)/$(TOP)_typ.spef \
-       $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(GDS)/$(TOP)_filled.gds
+       $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 
 # The Liberty views are timed without the port drivers of the SDC
 $(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/interfaces.sdc

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-open_stage 5_1_global_route built global_routing
+open_stage 5_2_decap built global_routing
 
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -28,7 +28,7 @@ if {$setup_slack < $route_setup_floor} {
 # route, with bridges or the diodes that the global route stage put in
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-  -output_drc $pnr_dir/5_2_route_drc.rpt \
+  -output_drc $pnr_dir/5_3_route_drc.rpt \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer \
   -verbose 1
@@ -39,6 +39,6 @@ detailed_route \
 
 run_hook post_route
 
-check_antennas -report_file $pnr_dir/5_2_antennas.rpt
+check_antennas -report_file $pnr_dir/5_3_antennas.rpt
 
-save_stage 5_2_detail_route
+save_stage 5_3_detail_route

@@ -1,5 +1,5 @@
 # ===========================================================================
-# fill.py  Metal fill of the block GDS
+# fill.py  Metal fill squares for the routed database
 # ===========================================================================
 
 import re
@@ -13,7 +13,7 @@ import pya
 # Given by klayout -rd. KLayout ends with status 0 on sys.exit, whatever
 # its argument, so every failure here raises instead.
 in_file = globals()["gds"]
-out_file = globals()["filled"]
+out_file = globals()["rects"]
 def_file = globals()["def"]
 top_name = globals()["top"]
 macro_names = globals()["macros"].split()
@@ -24,6 +24,8 @@ top = layout.cell(top_name)
 if top is None:
     raise RuntimeError(f"fill: no top cell {top_name} in {in_file}")
 dbu = layout.dbu
+if abs(dbu - 0.001) > 1e-9:
+    raise RuntimeError(f"fill: database unit {dbu} um, the squares are written in nanometres")
 
 
 def um(value):
@@ -227,9 +229,19 @@ if topmetal2 is not None and not top.shapes(topmetal2).is_empty():
 # Write
 # ---------------------------------------------------------------------------
 
-layout.write(out_file)
+# One square a line, layer and corners in nanometres, for the router to
+# place as fill shapes in the database
+count = 0
+with open(out_file, "w") as target:
+    for name, number, *_ in PATTERNS:
+        for polygon in filled(number).each():
+            if not polygon.is_box():
+                raise RuntimeError(f"fill: a {name} fill shape is not a rectangle")
+            box = polygon.bbox()
+            target.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+            count += 1
 
 print(f"{'layer':10s} {'before':>8s} {'after':>8s}")
 for name, number, *_ in PATTERNS:
     print(f"{name:10s} {before[name] * 100:7.2f}% {density(number) * 100:7.2f}%")
-print(f"fill: {out_file}")
+print(f"fill: {count} squares in {out_file}")

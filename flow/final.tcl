@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 
-open_stage 5_3_fill built placement
+open_stage 5_5_metal_fill built placement
 
 # ---------------------------------------------------------------------------
 # Final views
@@ -21,22 +21,47 @@ write_verilog -remove_cells $fill_cells $pnr_dir/6_final.v
 
 # The rules are nominal, so each corner's SPEF gets the capacitance unit of
 # that corner's spread
-extract_parasitics -ext_model_file $rc_rules
-write_spef $pnr_dir/6_final_nominal.spef
+proc write_corner_spefs {suffix} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::pnr_dir/6_final_nominal.spef
 
-set source [open $pnr_dir/6_final_nominal.spef]
-set nominal [read $source]
-close $source
-if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
-  error "final: the extracted SPEF has no *C_UNIT 1 PF line to scale"
+  set source [open $::pnr_dir/6_final_nominal.spef]
+  set nominal [read $source]
+  close $source
+  if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
+    error "final: the extracted SPEF has no *C_UNIT 1 PF line to scale"
+  }
+  dict for {corner scale} $::corner_cap {
+    set spef [open $::pnr_dir/6_final_$corner$suffix.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $spef
+  }
+  file delete $::pnr_dir/6_final_nominal.spef
 }
+
+# The extraction takes the metal fill as floating metal. Sign-off's own
+# extraction leaves it out, so the same layout is also extracted without
+# it, with the fill taken out of this session only.
+set block [ord::get_db_block]
+if {[llength [$block getFills]] == 0} {
+  error "final: the database holds no metal fill"
+}
+write_corner_spefs ""
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+write_corner_spefs _nofill
+
 dict for {corner scale} $corner_cap {
-  set spef [open $pnr_dir/6_final_$corner.spef w]
-  puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $spef
+  read_spef -corner $corner $pnr_dir/6_final_${corner}_nofill.spef
+}
+reread_constraints
+unset_case_analysis [get_ports $scan_enable_port]
+report_stage_timing $pnr_dir/6_final_timing_nofill.rpt
+
+dict for {corner scale} $corner_cap {
   read_spef -corner $corner $pnr_dir/6_final_$corner.spef
 }
-file delete $pnr_dir/6_final_nominal.spef
 
 # ---------------------------------------------------------------------------
 # Record
@@ -54,7 +79,7 @@ set record [open $report a]
 
 # Router markers left at the end of detailed routing
 set markers 0
-set drc [open $pnr_dir/5_2_route_drc.rpt]
+set drc [open $pnr_dir/5_3_route_drc.rpt]
 while {[gets $drc line] >= 0} {
   if {[string match "violation type*" $line]} {
     incr markers

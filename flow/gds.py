@@ -31,10 +31,11 @@ for path in cell_files:
 # DEF
 # ---------------------------------------------------------------------------
 
-# Wires, vias, pins and their labels come through the kit's layer map. Pins
-# are drawn on the metal and on its pin purpose, labelled with the port
-# name, so that the chip can connect to them. Outlines, blockages and the
-# keep-out obstruction are left out: they are no mask shapes.
+# Wires, vias, pins, their labels and the metal fill come through the kit's
+# layer map. Pins are drawn on the metal and on its pin purpose, labelled
+# with the port name, so that the chip can connect to them. Outlines,
+# blockages and the keep-out obstruction are left out: they are no mask
+# shapes.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map_file
@@ -55,7 +56,7 @@ config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_blockages = False
 config.produce_obstructions = False
-config.produce_fills = False
+config.produce_fills = True
 options.lefdef_config = config
 
 layout = pya.Layout()

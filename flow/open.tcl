@@ -252,6 +252,30 @@ proc run_hook {name} {
 # Save a stage
 # ---------------------------------------------------------------------------
 
+# Area of a master in square microns
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Row area not taken by a cell other than plain filler
+proc free_row_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set free 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [expr {$free + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getName] ni $::fill_cells} {
+      set free [expr {$free - [master_area $master]}]
+    }
+  }
+  return $free
+}
+
 proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
 }

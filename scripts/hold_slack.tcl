@@ -14,6 +14,12 @@ set out   $::env(HOLD_OUT)
 #   final      extraction scaled by corner, as the final stage writes it
 open_stage $stage built placement
 
+# The repair after detailed routing runs before the metal fill, and
+# sign-off's extraction leaves the fill out, so every view here is without it
+foreach fill [[ord::get_db_block] getFills] {
+  odb::dbFill_destroy $fill
+}
+
 proc dump_view {view file} {
   reread_constraints
   unset_case_analysis [get_ports $::scan_enable_port]
@@ -47,7 +53,7 @@ dump_view extracted $file
 file delete $nominal
 
 dict for {corner scale} $corner_cap {
-  read_spef -corner $corner $pnr_dir/${stage}_$corner.spef
+  read_spef -corner $corner $pnr_dir/${stage}_${corner}_nofill.spef
 }
 dump_view final $file
 

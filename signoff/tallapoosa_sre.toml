@@ -12,9 +12,13 @@ related_clocks = [["clk", "axi_clk"]]
 # Built views
 # ---------------------------------------------------------------------------
 
+# The DEF and the GDS carry the metal fill. The fill probe sets another DEF.
+[vars]
+def = "build/pnr/6_final.def"
+
 [files]
 synth = "build/synth/tallapoosa_sre.v"
-def   = "build/pnr/6_final.def"
+def   = "$def"
 gds   = "build/gds/tallapoosa_sre.gds"
 
 # The layout is built on the PDK's own LEF views, whose TopVia1 rule

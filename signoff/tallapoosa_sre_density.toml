@@ -1,10 +1,10 @@
 # ===========================================================================
-# tallapoosa_sre_density.toml  Sign-off of the filled GDS with density
+# tallapoosa_sre_density.toml  Sign-off DRC with the density rules
 # ===========================================================================
 
-# The configuration of the flat macro but for the filled GDS and the kit's
-# density rules. Included files may not override one another, so every
-# other entry is repeated from tallapoosa_sre.toml and must follow it.
+# The configuration of the flat macro with the kit's density rules added.
+# Included files may not override one another, so every other entry is
+# repeated from tallapoosa_sre.toml and must follow it.
 
 include = "signoff/tallapoosa_sre.limits.toml"
 design = "design.json"
@@ -19,7 +19,7 @@ related_clocks = [["clk", "axi_clk"]]
 [files]
 synth = "build/synth/tallapoosa_sre.v"
 def   = "build/pnr/6_final.def"
-gds   = "build/gds/tallapoosa_sre_filled.gds"
+gds   = "build/gds/tallapoosa_sre.gds"
 
 # The layout is built on the PDK's own LEF views, whose TopVia1 rule
 # (viaTop1Array) the power grid uses and the default views lack
