@@ -459,3 +459,65 @@ mode both clocks run at 25 MHz from the tester, ``scan_en`` and
 bypassed. The constraints of the shift mode hold only ``test_mode``, so
 that the enable's tree is timed against its 4.9 ns port budget before each
 capture edge, and the functional paths are timed at 40 ns as well.
+
+12 Verification
+===============
+
+The testbench compares every output pair, bus response and register read
+with a cycle model of this document and the interface document. Its
+AXI4-Lite master drives random addresses, data and strobes whenever the
+matching valid is low. The sign-off's mutant check runs every bench run on
+30 mutants drawn over the RTL and 20 drawn in the control logic. The
+following table lists the mutants that survived the default draw or the
+draws of seeds 2 and 3, each with the run that catches it or the reason why
+no legal input sequence shows it at the ports.
+
+======================================  ====================================  ==========================================================
+Mutant                                  Change                                Run or reason
+======================================  ====================================  ==========================================================
+sre_reset_sync.sv:36 ``reset_n``        ``test_mode`` stuck at 0 at the       ``+test=bypass`` checks that, with ``test_mode`` high, a
+                                        reset of the bus registers, so in     read offered in the cycle in which a reset ends is
+                                        test mode they leave the register     accepted with the latency of normal operation, that STATUS
+                                        reset through the synchronizer        takes the core reset on the first ``clk`` edge, and that a
+                                                                              read held through the core reset is taken on the second
+                                                                              ``axi_clk`` edge after the first ``clk`` edge of the
+                                                                              release.
+sre_input.sv:174 ``since_sol``          counts on past 2,144 and wraps at     ``+test=framing_trail`` checks that a pair after a gap of
+                                        4,096, so a later ``sol`` can set     two line periods sets no EARLY error.
+                                        EARLY
+sre_clock_gate.sv:12 ``clk``            clock of the coefficient copy gate    No legal input shows it. The active sets are read only
+                                        inverted, so the active sets load on  when the lane registers load with the first pair of an
+                                        the falling ``clk`` edge within the   output line, at least 2 cycles after every copy (interface
+                                        copy cycle                            document, section 5). The shadow sets change on rising
+                                                                              edges only, so both edges copy the same values.
+sre_control.sv:177 ``pair_age``         SKEW age check stuck at 0 in the age  No input shows it. Ages 5 to 7 all keep the join window
+                                        count, so the age runs 5, 6, 7, 0     closed. A SKEW check at age 6 or 7 needs the state that
+                                        instead of 5, 0                       already failed the check at age 5, and that detection
+                                                                              clears the age.
+sre_axi_regs.sv:349 ``read_address``    load condition inverted, so the       No master that keeps to AXI4-Lite shows it.
+                                        register takes the address of the     ``s_axi_arready`` rises only for an ``s_axi_arvalid`` that
+                                        edge before the handshake             an edge registered earlier, and from then until the
+                                                                              handshake the master holds the valid and the address, so
+                                                                              both edges carry the same address.
+sre_axi_regs.sv:123 ``request_data``    load condition inverted, so the       As above, with ``s_axi_awvalid``, ``s_axi_wvalid`` and
+                                        register takes the data of the edge   ``s_axi_wdata``.
+                                        before the handshake
+sre_axi_regs.sv:108 ``write_request``   kept through the register reset       No legal input shows it. The first ``axi_clk`` edge of a
+                                                                              reset, which lasts at least 4 cycles, loads it from
+                                                                              ``write_transfer``, which the reset holds at 0. Until then
+                                                                              the held request address selects ID, which a write does
+                                                                              not change, and the response registers are held.
+sre_axi_regs.sv:108 ``write_transfer``  kept through the register reset       No legal input shows it. It reaches only the held request
+                                                                              registers and the readies, which the reset blocks, and the
+                                                                              first ``axi_clk`` edge of the reset loads it with 0.
+sre_control.sv:165 ``lead_arrived``     kept through the core reset           No input shows it. It is read only while a pair is open,
+                                                                              waits for its start or reaches the SKEW check, and each of
+                                                                              these begins with an opening, which loads it.
+sre_line_strip.sv:184 ``word_b``        slot 0 of strip L1 kept through the   No input shows it. After a core reset the first output
+                                        core reset                            line needs at least 4 complete pairs, and the schedule of
+                                                                              the first pair already reloads every slot from the SRAM.
+sre_line_strip.sv:214 ``sample_a``      ``window_busy`` stuck at 0 in the     No input shows it. In the window the advance is low only
+                                        preset of strip L1, so sample 1 is    in the first ``s_L - 1`` columns, where the register holds
+                                        reloaded in every window cycle        sample 1 already and slot 0 still holds word 0, and in the
+                                        without an advance                    last column, which takes no new sample.
+======================================  ====================================  ==========================================================

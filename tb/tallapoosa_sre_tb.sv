@@ -46,17 +46,17 @@ module tallapoosa_sre_tb;
   wire         out_valid;
   wire         out_sol;
   wire  [27:0] out_data;
-  logic [11:0] s_axi_awaddr    = 12'd0;
+  wire  [11:0] s_axi_awaddr;
   logic        s_axi_awvalid   = 1'b0;
   wire         s_axi_awready;
-  logic [31:0] s_axi_wdata     = 32'd0;
-  logic [3:0]  s_axi_wstrb     = 4'd0;
+  wire  [31:0] s_axi_wdata;
+  wire  [3:0]  s_axi_wstrb;
   logic        s_axi_wvalid    = 1'b0;
   wire         s_axi_wready;
   wire  [1:0]  s_axi_bresp;
   wire         s_axi_bvalid;
   logic        s_axi_bready    = 1'b0;
-  logic [11:0] s_axi_araddr    = 12'd0;
+  wire  [11:0] s_axi_araddr;
   logic        s_axi_arvalid   = 1'b0;
   wire         s_axi_arready;
   wire  [31:0] s_axi_rdata;
@@ -68,6 +68,18 @@ module tallapoosa_sre_tb;
   logic        test_mode       = 1'b0;
   logic [7:0]  scan_in         = 8'd0;
   wire  [7:0]  scan_out;
+
+  // The master drives random payloads whenever the matching valid is low
+  logic [11:0] master_awaddr = 12'd0;
+  logic [31:0] master_wdata  = 32'd0;
+  logic [3:0]  master_wstrb  = 4'd0;
+  logic [11:0] master_araddr = 12'd0;
+  logic [63:0] idle_payload  = 64'd0;
+
+  assign s_axi_awaddr = s_axi_awvalid ? master_awaddr : idle_payload[11:0];
+  assign s_axi_wdata  = s_axi_wvalid ? master_wdata : idle_payload[43:12];
+  assign s_axi_wstrb  = s_axi_wvalid ? master_wstrb : idle_payload[47:44];
+  assign s_axi_araddr = s_axi_arvalid ? master_araddr : idle_payload[59:48];
 
   tallapoosa_sre dut (
     .clk             (clk),
@@ -380,8 +392,9 @@ module tallapoosa_sre_tb;
   // acknowledge) take the core reset on a clk edge up to three cycles after
   // its assertion, which the interface does not fix. Reads sampled in that
   // reach may show the state before the reset. A COMMIT write that takes
-  // effect before the core leaves reset is taken over by its reload.
-  localparam int CORE_REACH = 4;
+  // effect before the core leaves reset is taken over by its reload. With
+  // test_mode high they take it on the first clk edge.
+  int         core_reach          = 4;
 
   int         core_reach_from     = -NEVER;
   int         commit_absorb_until = -NEVER;
@@ -516,14 +529,14 @@ module tallapoosa_sre_tb;
       ADDR_COMMIT: begin
         data = {31'd0, reg_commit};
         if (cycle + 1 - last_copy_edge <= COPY_GUARD
-            || (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + CORE_REACH))
+            || (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + core_reach))
           mask = 32'hFFFF_FFFE;
       end
       ADDR_STATUS: begin
         data = {23'd0, status_bits};
         mask = 32'hFFF8_FFFF;
         history_field = 1'b1;
-        if (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + CORE_REACH
+        if (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + core_reach
             && status_before_reset != 9'd0) begin
           mask = 32'hFFF8_FE00;
           note("STATUS read in reach of a core reset: error bits before or after it allowed");
@@ -1364,8 +1377,8 @@ module tallapoosa_sre_tb;
   // =========================================================================
   // Readies are low from these many clk cycles after each reset is
   // asserted (interface, section 2)
-  localparam int CORE_READY_BOUND = 5;
-  localparam int AXI_READY_BOUND  = 3;
+  int core_ready_bound = 5;
+  int axi_ready_bound  = 3;
 
   always @(negedge clk) begin
     bit blocked;
@@ -1376,8 +1389,8 @@ module tallapoosa_sre_tb;
       if (started)
         check_output(cycle);
       // AXI during resets
-      blocked = (!rst_n && cycle >= core_reset_cycle + CORE_READY_BOUND)
-             || (!axi_rst_n && cycle >= axi_reset_cycle + AXI_READY_BOUND);
+      blocked = (!rst_n && cycle >= core_reset_cycle + core_ready_bound)
+             || (!axi_rst_n && cycle >= axi_reset_cycle + axi_ready_bound);
       if (started && blocked && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("ready during a reset (rst_n %b, axi_rst_n %b): awready %b wready %b arready %b",
                        rst_n, axi_rst_n, s_axi_awready, s_axi_wready, s_axi_arready));
@@ -1404,6 +1417,16 @@ module tallapoosa_sre_tb;
 
   int accept_latency = 4;
 
+  // idle payloads, a new draw in every clk cycle
+  int unsigned idle_state = 32'h6A09_E667;
+
+  always @(negedge clk) begin
+    idle_state = xorshift(idle_state);
+    idle_payload[31:0] = idle_state;
+    idle_state = xorshift(idle_state);
+    idle_payload[63:32] = idle_state;
+  end
+
   // Advances to the falling clk edge just after the next axi_clk rising edge.
   task automatic axi_step();
     @(negedge clk);
@@ -1428,9 +1451,9 @@ module tallapoosa_sre_tb;
     bit  accepted;
     resp = 2'bxx;
     axi_align();
-    s_axi_awaddr = 12'(addr);
-    s_axi_wdata  = 32'(data);
-    s_axi_wstrb  = 4'(strb);
+    master_awaddr = 12'(addr);
+    master_wdata  = 32'(data);
+    master_wstrb  = 4'(strb);
     s_axi_bready = ready_delay < 0;
     offered  = cycle;
     accepted = 1'b0;
@@ -1492,7 +1515,7 @@ module tallapoosa_sre_tb;
     data = 32'hxxxx_xxxx;
     resp = 2'bxx;
     axi_align();
-    s_axi_araddr = 12'(addr);
+    master_araddr = 12'(addr);
     s_axi_rready = ready_delay < 0;
     accepted = 1'b0;
     t = 0;
@@ -1553,9 +1576,9 @@ module tallapoosa_sre_tb;
     seen = 0;
     t = 0;
     s_axi_bready  = ready_delay < 0;
-    s_axi_wstrb   = 4'hF;
-    s_axi_awaddr  = 12'(first);
-    s_axi_wdata   = 32'((first * 7) & 'h3FF);
+    master_wstrb  = 4'hF;
+    master_awaddr = 12'(first);
+    master_wdata  = 32'((first * 7) & 'h3FF);
     s_axi_awvalid = 1'b1;
     s_axi_wvalid  = 1'b1;
     while ((sent < count || wr_busy) && t <= AXI_TIMEOUT * (count + 1)) begin
@@ -1563,8 +1586,8 @@ module tallapoosa_sre_tb;
       t++;
       if (mon_aw_edge == cycle) begin
         sent++;
-        s_axi_awaddr  = 12'(first + 4 * sent);
-        s_axi_wdata   = 32'(((first + 4 * sent) * 7) & 'h3FF);
+        master_awaddr = 12'(first + 4 * sent);
+        master_wdata  = 32'(((first + 4 * sent) * 7) & 'h3FF);
         s_axi_awvalid = sent < count;
         s_axi_wvalid  = sent < count;
       end
@@ -1589,14 +1612,14 @@ module tallapoosa_sre_tb;
     seen = 0;
     t = 0;
     s_axi_rready  = ready_delay < 0;
-    s_axi_araddr  = 12'(first);
+    master_araddr = 12'(first);
     s_axi_arvalid = 1'b1;
     while ((sent < count || rd_busy) && t <= AXI_TIMEOUT * (count + 1)) begin
       axi_step();
       t++;
       if (mon_ar_edge == cycle) begin
         sent++;
-        s_axi_araddr  = 12'(first + 4 * sent);
+        master_araddr = 12'(first + 4 * sent);
         s_axi_arvalid = sent < count;
       end
       if (ready_delay >= 0) begin
@@ -2530,11 +2553,38 @@ module tallapoosa_sre_tb;
   // =========================================================================
   // Test: reset synchronizers bypassed by test_mode
   // =========================================================================
+  // First axi_clk edge after clk edge c
+  function automatic int axi_edge_after(int c);
+    return c % 2 == 0 ? c + 2 : c + 1;
+  endfunction
+
+  function automatic void release_check(string reset, int expected);
+    if (mon_ar_edge != expected)
+      fail($sformatf("read after %s in test mode accepted on edge %0d, expected edge %0d",
+                     reset, mon_ar_edge, expected));
+  endfunction
+
   task automatic test_bypass();
-    int skew;
-    int at;
+    int          skew;
+    int          at;
+    int          offered;
+    int          latency;
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    // Each reset acts and is released with its port. The core reset still
+    // reaches the bus through one clk register.
+    core_ready_bound = 3;
+    axi_ready_bound  = 1;
+    core_reach       = 1;
     start_up();
+
+    // acceptance of a read in normal operation
+    axi_align();
+    offered = cycle;
     read_check(ADDR_ID);
+    latency = mon_ar_edge - offered;
+
     for (int s = 0; s < COEFF_SETS; s++)
       random_kernel(s);
     load_kernels();
@@ -2548,19 +2598,46 @@ module tallapoosa_sre_tb;
     wait_cycle(timeline + LINE + 100);
     read_check(ADDR_STATUS);
 
-    // each reset alone, then both, with an access right after the release
+    // register reset alone, released just after an axi_clk edge
+    axi_align();
+    at = cycle + 20;
+    axi_reset(at, 8);
+    wait_cycle(at + 8);
+    axi_read(ADDR_CTRL, data, resp);
+    release_check("the register reset", at + 8 + latency);
+
+    // core reset alone, asserted in the cycle after a STATUS read is handed
+    // over, whose data is sampled after the reset has cleared STATUS
+    axi_align();
+    at = cycle + latency + 1;
+    core_reset(at, 8);
+    read_check(ADDR_STATUS);
+    if (mon_ar_edge != at - 1)
+      bench_fault("STATUS read not handed over in the cycle before the core reset");
+
+    // reads held through the core reset, released in either clk cycle of
+    // an axi_clk period. The register after the bypass sees the release on
+    // the next clk edge, the ready rises on the axi_clk edge after that, and
+    // the read is taken on the one after.
+    axi_read(ADDR_CONFIG, data, resp, -1, 1'b1);
+    release_check("the core reset", axi_edge_after(at + 8 + 1) + 2);
+    axi_align();
     at = cycle + 20;
     core_reset(at, 4);
-    access_after_release(at + 4, ADDR_STATUS);
-    at = cycle + 21;
-    axi_reset(at, 8);
-    access_after_release(at + 8, ADDR_CTRL);
+    wait_cycle(at + 2);
+    axi_read(ADDR_STATUS, data, resp, -1, 1'b1);
+    release_check("the core reset", axi_edge_after(at + 4 + 1) + 2);
+
+    // both resets together
+    axi_align();
     at = cycle + 20;
     fork
-      core_reset(at, 4);
+      core_reset(at, 8);
       axi_reset(at, 8);
     join
-    access_after_release(at + 8, ADDR_STATUS);
+    wait_cycle(at + 8);
+    axi_read(ADDR_STATUS, data, resp);
+    release_check("both resets", at + 8 + latency);
     read_check(coeff_address(1, 0));
   endtask
 
@@ -3012,6 +3089,7 @@ module tallapoosa_sre_tb;
     void'($value$plusargs("variant=%d", variant));
     void'($urandom(seed));
     junk_state = seed * 32'h9E37_79B9 + 1;
+    idle_state = (seed * 32'h85EB_CA6B) | 1;
     note($sformatf("test %s, seed %0d, variant %0d, clk period %0.3f ns", test_name, seed, variant, period_ns));
 
     case (test_name)
