@@ -145,14 +145,22 @@ $(PNR)/3_place.def: $(PNR)/3_4_detail_place.odb
 $(PNR)/5_4_fill.def: $(PNR)/5_4_fill.odb
 	@test -f $@
 
-$(GDS)/5_4_fill.gds: $(PNR)/5_4_fill.def flow/gds.py
+# The GDS files are stamped by the DEF that they are made from, since
+# KLayout writes the date into each
+$(GDS)/5_4_fill.stamp: $(PNR)/5_4_fill.def FORCE
+	@scripts/stamp $@ flow/gds.py $<
+
+$(GDS)/5_4_fill.gds: $(GDS)/5_4_fill.stamp
 	@mkdir -p $(GDS)
 	@echo "layout: GDS of the filled rows"
-	@$(call gds_from_def,$<,$@,$(GDS)/5_4_fill_gds.log)
+	@$(call gds_from_def,$(PNR)/5_4_fill.def,$@,$(GDS)/5_4_fill_gds.log)
 
-$(GDS)/metal_fill.txt: $(GDS)/5_4_fill.gds $(PNR)/5_4_fill.def flow/fill.py
+$(GDS)/metal_fill.stamp: $(GDS)/5_4_fill.gds FORCE
+	@scripts/stamp $@ flow/fill.py flow/gds.py $(PNR)/5_4_fill.def
+
+$(GDS)/metal_fill.txt: $(GDS)/metal_fill.stamp
 	@echo "layout: metal fill squares"
-	@klayout -zz -r flow/fill.py -rd gds=$(abspath $<) -rd rects=$(abspath $@) \
+	@klayout -zz -r flow/fill.py -rd gds=$(abspath $(GDS)/5_4_fill.gds) -rd rects=$(abspath $@) \
 	  -rd def=$(abspath $(PNR)/5_4_fill.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
 	  > $(GDS)/fill.log 2>&1 || { tail -5 $(GDS)/fill.log; rm -f $@; exit 1; }
 	@sed -n '/^layer/,$$p' $(GDS)/fill.log
@@ -205,10 +213,13 @@ gds_from_def = klayout -zz -r flow/gds.py -rd def=$(abspath $(1)) -rd gds=$(absp
   -rd map=$(LAYER_MAP) -rd top=$(TOP) > $(3) 2>&1 || { tail -5 $(3); rm -f $(2); exit 1; }
 
 # The final GDS carries the metal fill of the database
-$(GDS)/$(TOP).gds: $(PNR)/6_final.def flow/gds.py
+$(GDS)/$(TOP).stamp: $(PNR)/6_final.def FORCE
+	@scripts/stamp $@ flow/gds.py $<
+
+$(GDS)/$(TOP).gds: $(GDS)/$(TOP).stamp
 	@mkdir -p $(GDS)
 	@echo "layout: GDS"
-	@$(call gds_from_def,$<,$@,$(GDS)/gds.log)
+	@$(call gds_from_def,$(PNR)/6_final.def,$@,$(GDS)/gds.log)
 	@tail -1 $(GDS)/gds.log
 
 # The kit's DRC with its density rules
