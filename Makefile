@@ -283,7 +283,7 @@ fill-probe: $(PNR)/6_final.def
 check-fill: $(GDS)/$(TOP).gds $(GDS)/metal_fill.txt scripts/check_fill.py
 	@klayout -zz -r scripts/check_fill.py -rd gds=$(abspath $<) -rd rects=$(abspath $(GDS)/metal_fill.txt) \
 	  -rd top=$(TOP) > $(GDS)/check_fill.log 2>&1; status=$$?; \
-	  grep -E '^(layer|Metal|TopMetal|Activ|window|PASS|FAIL|check_fill)' $(GDS)/check_fill.log || tail -5 $(GDS)/check_fill.log; \
+	  grep -E '^(layer|Metal|TopMetal|Activ|GatPoly|window|PASS|FAIL|check_fill)' $(GDS)/check_fill.log || tail -5 $(GDS)/check_fill.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^check_fill: PASS' $(GDS)/check_fill.log; then exit 1; fi
 
 # ---------------------------------------------------------------------------
@@ -298,7 +298,7 @@ export STDCELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C
 export SRAM_TYP_LIB    := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 views: $(VIEWS)/$(TOP)_typ.lib $(VIEWS)/$(TOP)_typ.spef \
-       $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+       $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(GDS)/$(TOP).gds
 
 # The Liberty views are timed without the port drivers of the SDC
 $(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/interfaces.sdc

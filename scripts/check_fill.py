@@ -27,6 +27,7 @@ FILL_DATATYPE = 22
 METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
           ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]
 ACTIV = ("Activ", 1)
+GATPOLY = ("GatPoly", 5)
 
 # ---------------------------------------------------------------------------
 # Fill of the database against fill of the GDS
@@ -105,7 +106,7 @@ windows = [pya.Box(x, y, x + um(WINDOW), y + um(WINDOW))
            for x in origins(die.left, die.width()) for y in origins(die.bottom, die.height())]
 
 print(f"{'layer':10s} {'die':>7s} {'lowest window':>14s} {'at (um)':>18s}")
-for name, number in METALS[:-1] + [ACTIV]:
+for name, number in METALS[:-1] + [ACTIV, GATPOLY]:
     datatypes = (0, 2, 20, FILL_DATATYPE) if name == "Activ" else (0, 2, FILL_DATATYPE)
     shapes = pieces(number, datatypes)
     total = shapes.area() / die.area()
