@@ -10,9 +10,11 @@ Tallapoosa-SRE is a flat IHP SG13G2 hard macro of 2,539.68 x 1,595.16 um
 with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
 (``axi_clk``). These notes give what the chip needs to place, connect,
 time and fill it. Figures name the run that measured them, from the runs
-table. Run 008 is the current layout, which the flow rebuilds from the
-repository and sign-off runs 009, 011 and 012 passed. Figures that no
-later run has measured again are from run 007, the layout before it.
+table. Run 013 is the current layout, with decap cells in the rows and the
+metal fill in its database, which the flow rebuilds from the repository
+and which sign-off run 014 passed. Figures that no later run has measured
+again are from runs 007 and 008, the layouts before it, whose pins, grid
+and antenna data run 013 keeps.
 
 1 Hand-off views
 ================
@@ -24,11 +26,10 @@ table. Each is rebuilt from the repository by the make target named, into
 ================================  ==================  =========================================
 View                              Target              Content
 ================================  ==================  =========================================
-``tallapoosa_sre_filled.gds``     ``make fill``       layout with the kit's cells and SRAMs and
-                                                      metal fill on Metal1 to TopMetal1; the
-                                                      view for the chip's GDS
-``tallapoosa_sre.gds``            ``make gds``        the same layout without fill, which
-                                                      sign-off's DRC and LVS read
+``tallapoosa_sre.gds``            ``make gds``        layout with the kit's cells and SRAMs and
+                                                      the metal fill of the database on Metal1
+                                                      to TopMetal1; the view for the chip's
+                                                      GDS, which sign-off's DRC and LVS read
 ``tallapoosa_sre.lef``            ``make views``      abstract: outline, pins with antenna
                                                       data, obstructions; the keep-out is free
 ``tallapoosa_sre.v``              ``make views``      final netlist with scan, without filler
@@ -48,14 +49,18 @@ View                              Target              Content
 
 The runs table, the run records and the design review are in ``runs/`` and
 ``doc/``. ``make density`` runs the kit's DRC with its density rules on the
-filled GDS (section 7).
+GDS (section 7).
 
 1.1 Corners and models
 ----------------------
 
 The views rest on the kit's models in the following table. Parasitics come
 from the flow's nominal extraction rules for IHP SG13G2, with the
-capacitance scaled by the spread that sign-off applies. Sign-off checks
+capacitance scaled by the spread that sign-off applies. The extraction
+takes the metal fill as floating metal beside the wires. Sign-off's own
+extraction leaves the fill out, as a probe of it shows, so the block's
+timing with the fill rests on the flow's extraction (specification,
+section 10.2). Sign-off checks
 the slow and fast corners only. The typical view is written for power and
 performance estimates, says so in its header, and must not be used to
 close timing.
@@ -127,16 +132,18 @@ following table, which the final stage records.
 =========  =====  ===========  ===========
 Clock      Run    Slow corner  Fast corner
 =========  =====  ===========  ===========
-clk        007    1.276 ns     0.534 ns
-axi_clk    007    1.276 ns     0.530 ns
 clk        008    1.276 ns     0.533 ns
 axi_clk    008    1.271 ns     0.528 ns
+clk        013    1.306 ns     0.544 ns
+axi_clk    013    1.302 ns     0.538 ns
 =========  =====  ===========  ===========
 
-The budgets themselves are given in the interface document, section 2, and
-in the constraints. Read in plain OpenSTA with the netlist and the slow
-SPEF, the hand-off SDC of run 008 gives a worst setup slack of +1.273 ns
-in the functional mode and +27.195 ns in the shift mode.
+The arrivals of run 013 are later than those of run 008 because the metal
+fill beside the clock wires adds to their capacitance. The budgets
+themselves are given in the interface document, section 2, and in the
+constraints. Read in plain OpenSTA with the netlist and the slow SPEF,
+which holds the fill, the hand-off SDC of run 013 gives a worst setup slack
+of +1.233 ns in the functional mode and +26.970 ns in the shift mode.
 
 4 Power
 =======
@@ -149,8 +156,8 @@ TopVia2 onto every strap. The chip's TopMetal2 straps must keep 5 um
 between lines wider than 5 um that run side by side for over 50 um.
 
 The static IR drop limit is 3% of 1.2 V on each rail. The block's share is
-0.1%, and the chip's grid must hold its own drop to the block's TopMetal1
-pins within the remaining 2.9%. The drop that sign-off measured with every
+0.2%, and the chip's grid must hold its own drop to the block's TopMetal1
+pins within the remaining 2.8%. The drop that sign-off measured with every
 TopMetal1 pin fed is given in the following table.
 
 =====  =====  ==========  ============  ==============
@@ -158,7 +165,14 @@ Rail   Run    Power       Worst drop    Share of 1.2 V
 =====  =====  ==========  ============  ==============
 VDD    009    50.5 mW     0.758 mV      0.063%
 VSS    009    50.5 mW     0.462 mV      0.039%
+VDD    014    50.6 mW     1.248 mV      0.104%
+VSS    014    50.6 mW     0.495 mV      0.041%
 =====  =====  ==========  ============  ==============
+
+In run 014 the worst VDD drop lies at the west edge near the pixel input
+buffers, where run 009 had it at the south pins. The grid model of run 014
+has 789,697 resistors on VDD against 270,766, since every decap cell joins
+the rails. The cause of the higher drop was not analysed further.
 
 5 Resets and test
 =================
@@ -175,6 +189,39 @@ In scan shift ``scan_en`` and ``test_mode`` are high. The eight chains are
 listed by the layout flow. Chain 0 runs on ``axi_clk`` and chains 1 to 7
 on ``clk``.
 
+5.1 Memory test
+---------------
+
+The five SRAMs have no test access of their own. Each macro's BIST port
+(``A_BIST_*``) is tied inactive inside the block, and no block pin reaches
+it. The scan chains stop at the macros. The registers that drive each
+macro's address, data, enable and write inputs are scan registers, and its
+read data goes straight into the 56-bit capture register of its strip
+(specification, section 7.3), also a scan register. Bits [63:56] of every
+word are written as zero and never read.
+
+The macros' clock pins hang on the ``clk`` tree without a gate, so the
+macros are clocked in the shift mode too. Their enable, write and address
+inputs then follow the shifting contents of the registers that drive them,
+so the macros read and write at random addresses in every shift cycle, and
+their contents are lost. Their read data changes after each such read, but
+no register takes it while ``scan_en`` is high. At a capture edge the 280
+capture registers (56 in each strip) load the read data of the access that
+the last shift cycle set up, which a pattern generator cannot foresee
+without a model of the macro. The chip's scan test must therefore treat
+the macros as black boxes, mask those 280 registers at capture, and count
+the logic that only drives the macro inputs as untested.
+
+The macros can be tested from the chip only through the pixel path. Each
+line of 2,048 samples fills one half of a macro (512 words), and the line
+store moves every line through all the strips of its array (specification,
+section 7.3), so every word of bits [55:0] is written and read in normal
+operation. Lines of chosen patterns, with kernels that bring the stored
+rows to the output (interface document, section 4), can be compared on the
+output with the reference model. Such a test has not been written or run
+for this block, and its fault coverage of the macros is unknown. The
+missing memory test access is a known weakness of the block.
+
 6 Antennas
 ==========
 
@@ -189,7 +236,7 @@ wires into the block against these values.
 7 Metal fill and density
 ========================
 
-The chip's GDS takes ``tallapoosa_sre_filled.gds``. Its fill is squares on
+The chip's GDS takes ``tallapoosa_sre.gds``. Its fill is squares on
 datatype 22 in the block's top cell, on Metal1 to Metal5 and TopMetal1, as
 the following table gives. TopMetal2 and the keep-out hold no fill, and
 every fill square stays 3 um inside the outline.
@@ -205,41 +252,55 @@ TopMetal1   6.0                         3.0        4.0
 ==========  ==========================  =========  ===================
 
 Metal1 to Metal4 fill stays off the SRAMs, which carry their own metal
-there. The views' parasitics are extracted without fill, so the coupling
-of the fill onto the signal wires is not in the timing views.
+there. The squares are fill shapes of the block's database, so the final
+DEF holds the same fill as the GDS (``make check-fill``). The flow's
+extraction takes them as floating metal, so the parasitics of the views
+include their coupling onto the signal wires. Sign-off's extraction leaves
+them out. The LEF's obstructions cover the fill, from 3.6 um (Metal2 to
+Metal5) to 5.4 um (Metal1) inside the outline.
 
 The kit's density rules measure the die, keep-out included, and every
-window of 800 x 800 um at a step of 400 um. The global densities before
-and after fill are given in the following table (run 008). The metal
-figures come from the fill step's own measure, which agrees with the kit's
-density deck to 0.05%, and the Activ, GatPoly and TopMetal2 figures from
-the deck.
+window of 800 x 800 um at a step of 400 um. The densities over the die
+are given in the following table. Run 010 had plain filler in the rows,
+and run 013 has the decap cells. The figures of run 013 come from
+``make check-fill`` on the final GDS, which lays out its windows as the kit's deck
+does, and those of run 010 from the fill step and the deck.
 
-==========  ===========  ==========  ===============  =======
-Layer       Before fill  After fill  Kit's window     Within
-==========  ===========  ==========  ===============  =======
-Activ       30.51%       30.51%      35% to 55%       no
-GatPoly     24.85%       24.85%      15% or more      yes
-Metal1      24.26%       41.81%      35% to 60%       yes
-Metal2      15.34%       41.56%      35% to 60%       yes
-Metal3      17.11%       42.77%      35% to 60%       yes
-Metal4      18.25%       46.04%      35% to 60%       yes
-Metal5      13.77%       50.24%      35% to 60%       yes
-TopMetal1   9.98%        32.11%      25% to 70%       yes
-TopMetal2   0%           0%          25% to 70%       no
-==========  ===========  ==========  ===============  =======
+==========  ===========  ============  ===========  ===============  =======
+Layer       Run 010      Run 013,      Run 013      Kit's window     Within
+            with fill    before fill   with fill
+==========  ===========  ============  ===========  ===============  =======
+Activ       30.51%       35.26%        35.26%       35% to 55%       yes
+GatPoly     24.85%       26.28%        26.28%       15% or more      yes
+Metal1      41.81%       36.27%        40.29%       35% to 60%       yes
+Metal2      41.56%       15.34%        41.56%       35% to 60%       yes
+Metal3      42.77%       17.11%        42.77%       35% to 60%       yes
+Metal4      46.04%       18.25%        46.04%       35% to 60%       yes
+Metal5      50.24%       13.77%        50.24%       35% to 60%       yes
+TopMetal1   32.11%       9.98%         32.11%       25% to 70%       yes
+TopMetal2   0%           0%            0%           25% to 70%       no
+==========  ===========  ============  ===========  ===============  =======
 
-The window that binds is the one at the centre of the die, from (800, 400)
-to (1,600, 1,200) um, where the channel's routing leaves only narrow gaps.
-With fill it holds 25.3% of Metal2, 26.3% of Metal3 and 31.1% of Metal4,
-against the 25% that every window needs.
+The lowest window of each layer is given in the following table (run 013).
+The kit asks for at least 25% of Activ and of Metal1 to Metal5 in every
+window.
 
-Two layers stay outside the kit's window, and their three markers are the
-only ones of ``make density`` (run 010). TopMetal2 is at 0% because it belongs to the
-chip, whose grid and fill on that layer count in the die's density. Activ
-is at 30.51% over the die and 22.0% in the north-east window, which holds
-the keep-out, because the core is tiled with standard and filler cells and
-no Activ may be drawn over a cell. The kit's rules ask for 35% to 55% of
-Activ over the die and at least 25% in every 800 um window, so the chip's
-Activ fill around the block and in the keep-out must bring the die into
-that range.
+==========  ==============  =========================
+Layer       Lowest window   Window's lower left (um)
+==========  ==============  =========================
+Activ       27.25%          (1,739.68, 795.16)
+Metal1      35.20%          (1,739.68, 795.16)
+Metal2      25.33%          (800, 400)
+Metal3      26.29%          (800, 400)
+Metal4      31.08%          (800, 400)
+Metal5      36.08%          (800, 400)
+==========  ==============  =========================
+
+The Activ window at the north-east corner holds the keep-out, which has no
+rows. The metal windows that bind lie at the centre of the die, where the
+channel's routing leaves only narrow gaps.
+
+TopMetal2 is at 0% because it belongs to the chip, whose grid and fill on
+that layer count in the die's density, so the kit's global TopMetal2 rule
+fails on the block alone. It was the only marker of ``make density`` on
+this GDS (run 015).

@@ -1,15 +1,131 @@
 .. ===========================================================================
-.. release.rst  Release notes of Tallapoosa-SRE 1.0
+.. release.rst  Release notes of Tallapoosa-SRE
 .. ===========================================================================
 
-=================================
-Tallapoosa-SRE 1.0 release notes
-=================================
+=============================
+Tallapoosa-SRE release notes
+=============================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 of Tallapoosa-SRE is commit 5edb49c, tagged ``v1.0``.
+Release 1.1 of Tallapoosa-SRE is the commit that the README names, with
+the runs that signed it off. It keeps the RTL, the outline and the
+constraints of release 1.0 and changes the rows, the metal fill and the
+testbench. The release is known by its commit alone, since a git tag does
+not reach the landed repository.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are given in the following table.
+
+================================  ==========================================================
+Change                            Reason
+================================  ==========================================================
+decap cells in the rows, 3.99 nF  The rows held plain filler only. The decap holds the
+in 115,535 cells, placed before   droop of one cycle's charge to a tenth of the supply and
+detailed routing                  brings Activ over the die from 30.51% to 35.26%, within
+                                  the kit's window (specification, section 10.1).
+metal fill placed in the          The fill was added to a copy of the GDS, so the timing
+database, so that the final DEF,  and the views never saw it. The final DEF and the GDS
+the GDS and the flow's            now hold the same fill, and the flow's extraction takes
+parasitics hold it                it as floating metal.
+timing with the fill checked by   Sign-off's extraction leaves the DEF's fill shapes out,
+the flow's extraction, in both    as ``make fill-probe`` shows (run 013), so
+modes at both corners             ``make check-fill-timing`` stands in for it.
+test-mode reset checks in the     The mutant that takes ``test_mode`` out of the register
+bypass run                        reset's bypass survived; it is now caught.
+random AXI payloads while each    A legal master may drive any value while its valid is
+valid is low                      low. The bench now does, in every run.
+memory test in the integration    The SRAMs' test access and their behaviour in scan were
+notes                             not stated (integration notes, section 5.1).
+================================  ==========================================================
+
+1.2 Cost
+--------
+
+The cost of the changes is given in the following table, from the
+sign-off runs of each release on the same outline.
+
+========================================  ============  ============
+Figure                                    1.0           1.1
+========================================  ============  ============
+placed cells (no filler, decap or fill)   35,193        35,187
+decap cells                               0             115,535
+workload power, typical corner            50.52 mW      50.61 mW
+leakage, typical corner                   0.013 mW      0.102 mW
+setup slack, func, slow, sign-off         +1.295 ns     +1.295 ns
+setup slack, func, slow, with fill        not measured  +1.232 ns
+hold slack, fast, sign-off                +0.108 ns     +0.108 ns
+hold slack, fast, with fill               not measured  +0.102 ns
+Activ over the die                        30.51%        35.26%
+========================================  ============  ============
+
+The decap's leakage is 0.089 mW of the 0.102 mW. The sign-off's power
+rests on its own parasitics, without the fill. The fill adds 5.3% to the
+nets' total capacitance in the flow's extraction, so the switching part of
+the power, 7.77 mW, would rise by at most about 0.4 mW.
+
+1.3 Known weaknesses
+--------------------
+
+The following weaknesses are known at release 1.1, each with its reason.
+
+* Surviving mutants. Nine different mutants survive the default draw and
+  the draws of seeds 2 and 3, with 28 of 30 and 18 of 20 caught in the
+  default draw. None of them can be shown by a legal input sequence at the
+  ports, for the reasons given in the specification, section 12: the
+  inverted clock of the coefficient copy gate, the pair age past the SKEW
+  check, the AXI address and data registers loaded one edge early, four
+  registers that are rewritten before they are read after every legal
+  reset, and a preset of sample 1 that rewrites the same value. The
+  copy gate has no test that kills it, because the active sets are read
+  only cycles after every copy.
+* Timing with the fill rests on the flow's extraction, which takes the
+  fill as floating metal. Sign-off's extraction leaves the fill out, so
+  the signed-off slack is that of the layout without fill. The flow's
+  model of floating fill was not compared with a field solver.
+* The RTL check's random compare points. 520 of the 18,965 compare points
+  of the sign-off's RTL check, the products of the lanes' multipliers, rest
+  on 20,000 random cycles and not on a proof. The equivalence check of the
+  synthesized and the placed netlist against the RTL is a full proof.
+* Reset sweep. Each run of ``+test=reset_sweep`` draws one random start
+  state, and the sweep moves the assertion of each reset, not its release.
+* Ready bound after a core reset. The readies fall up to 5 ``clk`` cycles
+  after ``rst_n`` is asserted (design review, F6).
+* Memory test. The SRAMs' BIST port is tied off inside the block, the scan
+  chains stop at the macros, and no memory test was written or run
+  (integration notes, section 5.1).
+* TopMetal2 density. TopMetal2 holds nothing of the block and belongs to
+  the chip, so the kit's global TopMetal2 density rule fails on the block
+  alone, which was the only marker of ``make density`` (run 015).
+* Commit handshake in four states. Without a random start, a four-state
+  simulation in which the core reset ends before the register reset begins
+  leaves the commit toggles unknown; the reset-state check applies both
+  resets together.
+
+1.4 Not run
+-----------
+
+The following items were not checked for release 1.1.
+
+* Dynamic supply droop. The decap was sized by a charge rule, and no
+  dynamic IR analysis was run.
+* IR drop with the chip's grid. The static drop is computed with the
+  block fed at each TopMetal1 pin.
+* Glitch power. Power comes from a simulation without cell delays.
+* Scan fault coverage and memory test. No fault simulation, pattern
+  generation or memory test was run.
+* Typical corner. The typical Liberty view and SPEF are estimates and are
+  not signed off.
+* The extra rules of the kit's DRC deck, which the sign-off leaves out at a
+  release of over 10,000 cells. They passed in run 014.
+
+2 Release 1.0
+=============
+
+Release 1.0 of Tallapoosa-SRE is commit 5edb49c.
 It is the flat IHP SG13G2 hard macro described in the Tallapoosa-SRE
 specification, built with ``COEFF_SETS`` = 4 at the frozen outline of
 2,539.68 x 1,595.16 um. A clean checkout of that commit gave SIGNOFF PASS
@@ -17,8 +133,8 @@ from ``make signoff`` (run 011), with the project's own checks passing on
 the same layout, and then passed the sign-off's release bars (run 012).
 Both runs are recorded in the runs table.
 
-2 Contents
-==========
+2.1 Contents
+------------
 
 The release holds the sources and scripts from which every view is
 rebuilt. No netlist, database, GDS, SPEF or log is committed.
@@ -45,10 +161,10 @@ documents                   specification, interface document, integration
                             notes; the runs table and its records
 ==========================  ==================================================
 
-3 Known weaknesses
-==================
+2.2 Known weaknesses
+--------------------
 
-The following weaknesses are known at this release, each with its reason.
+The following weaknesses were known at release 1.0, each with its reason.
 
 * Surviving mutants. Two of 30 mutants, and two of the 20 control
   mutants, survive each draw of the sign-off's mutant check. Over the draws
@@ -82,10 +198,10 @@ The following weaknesses are known at this release, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-4 Not run
-=========
+2.3 Not run
+-----------
 
-The following items were not checked for this release.
+The following items were not checked for release 1.0.
 
 * IR drop with the chip's grid. The static drop is computed with the
   block fed at each TopMetal1 pin.

@@ -328,25 +328,26 @@ words cross the channel.
 --------
 
 The block was planned at about 32,000 placed cells. Synthesis gives 28,668
-cells, and the layout of run 008 places 35,193, which is 10% over the plan.
+cells, and the layout of run 013 places 35,187, which is 10% over the plan.
 The layout keeps 28,474 of the synthesized cells, and the difference is
-the buffers that it adds, as the following table shows. Setup repair at placement adds the most. The hold buffers follow
-from the repair margin, which run 008 derived from the flow's and the
-sign-off's slack (1,694 with the earlier flat margin of 0.1 ns). The
-scan-enable tree has a fanout of 8 to its 5,861 loads.
+the buffers that it adds, as the following table shows. Setup repair at
+placement adds the most. The hold buffers follow from the repair margin,
+which run 008 derived from the flow's and the sign-off's slack (1,694 with
+the earlier flat margin of 0.1 ns). The scan-enable tree has a fanout of 8
+to its 5,861 loads. Decap and filler cells are not counted (section 10.1).
 
 =====================================  ========
-Cells of the layout (run 008)          Count
+Cells of the layout (run 013)          Count
 =====================================  ========
 logic and registers from synthesis     27,392
 tie cells                              1,082
 setup repair buffers                   2,999
-hold buffers                           1,056
+hold buffers                           1,050
 clock tree buffers                     888
 scan-enable tree                       878
 slew, capacitance and fanout repair    735
 port buffers                           163
-total                                  35,193
+total                                  35,187
 =====================================  ========
 
 8 Floorplan
@@ -445,6 +446,59 @@ vertical straps 4 um wide every 75.6 um, which are also the block's supply
 pins. Signals use Metal1 to Metal5. TopMetal2 belongs to the chip and holds
 nothing of the block. The static IR drop limit is 3% on each rail, and the
 block's share of a chip budget is stated in the integration notes.
+
+10.1 Decoupling
+---------------
+
+The row space that the logic leaves free holds the kit's decap cells, with
+plain filler in the rest. Their amount follows from two needs. At the
+workload's 50.5 mW the block draws 0.41 nC from VDD in each ``clk`` cycle,
+the charge of 0.34 nF switched across 1.2 V. Decap of at least ten times
+that capacitance holds the droop of one cycle's charge, drawn from the
+decap alone, to a tenth of the supply. The kit also asks for at least 35%
+of Activ over the die. The cells and plain filler give 30.5%, and a decap
+cell covers half of its footprint with Activ against 37% for plain
+filler, so about four fifths of the free row space must be decap. A target
+of 4.0 nF meets both. The rest, about a fifth of the free row space, stays
+plain filler, which the repair after detailed routing takes for its
+buffers.
+
+Each decap cell's capacitance is taken from the kit's transistor models
+at 1.2 V: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
+``sg13g2_decap_4``. The cells are placed after global routing, guided by
+the static drop map of VDD at the slow corner with the block fed at its
+TopMetal1 pins, so that the worst-fed rows are served first. They go in
+before detailed routing, so that the router keeps its Metal1 and vias clear
+of the cells' own Metal1 (kit rule M1.b). The keep-out and the macro halos
+have no rows and hold none. The result is given in the following table
+(run 013).
+
+========================================  ========================
+Decoupling (run 013)                      Value
+========================================  ========================
+``sg13g2_decap_8``                        109,401
+``sg13g2_decap_4``                        6,134
+capacitance                               3.99 nF, 11.7 times the
+                                          capacitance switched in a
+                                          cycle
+row area of decap                         81% of the free row area
+leakage of the decap, slow / typ / fast   22 / 89 / 330 uW
+Activ over the die                        35.26% (30.51% without)
+Activ, lowest 800 um window               27.25%, at the keep-out
+========================================  ========================
+
+10.2 Metal fill
+---------------
+
+Metal1 to Metal5 and TopMetal1 carry fill squares, which the layout
+places as fill shapes of its database before the final stage. The final
+DEF and the GDS therefore hold the same fill, and the flow's own
+extraction takes it as floating metal in the parasitics of the final
+stage and of the hand-off views. The squares, their spacing and the
+densities they give are stated in the integration notes, section 7.
+Sign-off's extraction leaves the DEF's fill shapes out, so setup and hold
+with the fill are checked by the flow's extraction at the slow and fast
+corners in both modes.
 
 11 Test
 =======

@@ -26,6 +26,9 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 010  41ad626  density (3)    n/a       n/a       n/a     n/a       3    1,979,392    010-density.rst
 011  5edb49c  sign-off       +1.295    0.0       +0.108  0         0    1,979,392    011-release-signoff.rst
 012  5edb49c  release        +1.295    0.0       +0.108  0         0    1,979,392    011-release-signoff.rst
+013  288d819  final (4)      +1.232    0.0       +0.102  0         0    1,979,325    013-decap-fill.rst
+014  288d819  sign-off       +1.295    0.0       +0.108  0         0    1,979,325    013-decap-fill.rst
+015  288d819  density (3)    n/a       n/a       n/a     n/a       1    1,979,325    013-decap-fill.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -33,5 +36,7 @@ are cell and macro area of the layout. Runs 003 and 004 include working
 changes of the layout flow made after the commit named. (2) the sign-off's
 timing, electrical and layout checks only; run 009 is the complete
 sign-off of the same layout with ``--record``. (3) the kit's DRC with its
-density rules on the filled GDS; the three markers are the density of
-Activ and TopMetal2.
+density rules on the filled GDS; the three markers of run 010 are the
+density of Activ and TopMetal2. (4) the flow's final stage, whose
+extraction takes the metal fill as floating metal; the sign-off's
+extraction leaves it out.
