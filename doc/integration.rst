@@ -12,7 +12,7 @@ with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
 time and fill it. Figures name the run that measured them, from the runs
 table. Run 013 is the current layout, with decap cells in the rows and the
 metal fill in its database, which the flow rebuilds from the repository
-and which sign-off run 014 passed. Figures that no later run has measured
+and which sign-off runs 014 and 016 to 018 passed. Figures that no later run has measured
 again are from runs 007 and 008, the layouts before it, whose pins, grid
 and antenna data run 013 keeps.
 

@@ -9,8 +9,10 @@ Tallapoosa-SRE release notes
 1 Release 1.1
 =============
 
-Release 1.1 of Tallapoosa-SRE is the commit that the README names, with
-the runs that signed it off. It keeps the RTL, the outline and the
+Release 1.1 of Tallapoosa-SRE is commit 8322449. A clean checkout of it
+gave SIGNOFF PASS from ``make signoff`` (run 016), with the project's own
+checks passing on the same layout, and then passed the sign-off's release
+bars (run 017). It keeps the RTL, the outline and the
 constraints of release 1.0 and changes the rows, the metal fill and the
 testbench. The release is known by its commit alone, since a git tag does
 not reach the landed repository.
@@ -53,8 +55,8 @@ Figure                                    1.0           1.1
 ========================================  ============  ============
 placed cells (no filler, decap or fill)   35,193        35,187
 decap cells                               0             115,535
-workload power, typical corner            50.52 mW      50.61 mW
-leakage, typical corner                   0.013 mW      0.102 mW
+workload power, typical corner            50.52 mW      50.76 mW
+leakage, typical corner                   0.013 mW      0.101 mW
 setup slack, func, slow, sign-off         +1.295 ns     +1.295 ns
 setup slack, func, slow, with fill        not measured  +1.232 ns
 hold slack, fast, sign-off                +0.108 ns     +0.108 ns
@@ -62,10 +64,14 @@ hold slack, fast, with fill               not measured  +0.102 ns
 Activ over the die                        30.51%        35.26%
 ========================================  ============  ============
 
-The decap's leakage is 0.089 mW of the 0.102 mW. The sign-off's power
-rests on its own parasitics, without the fill. The fill adds 5.3% to the
-nets' total capacitance in the flow's extraction, so the switching part of
-the power, 7.77 mW, would rise by at most about 0.4 mW.
+The figures of 1.0 are from run 011 and those of 1.1 from run 016, but
+for the slack with fill, which the flow's extraction gives (run 013, again
+in run 016's own checks). The decap's leakage is 0.089 mW of the 0.101 mW.
+The rest of the added power comes from the bench's workload run, whose AXI
+master now drives random payloads while its valids are low. The sign-off's
+power rests on its own parasitics, without the fill. The fill adds 5.3% to
+the nets' total capacitance in the flow's extraction, so the switching
+part of the power, 7.84 mW, would rise by at most about 0.4 mW.
 
 1.3 Known weaknesses
 --------------------
@@ -120,7 +126,7 @@ The following items were not checked for release 1.1.
 * Typical corner. The typical Liberty view and SPEF are estimates and are
   not signed off.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
-  release of over 10,000 cells. They passed in run 014.
+  release of over 10,000 cells. They passed in runs 014, 016 and 018.
 
 2 Release 1.0
 =============

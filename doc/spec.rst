@@ -524,7 +524,9 @@ matching valid is low. The sign-off's mutant check runs every bench run on
 30 mutants drawn over the RTL and 20 drawn in the control logic. The
 following table lists the mutants that survived the default draw or the
 draws of seeds 2 and 3, each with the run that catches it or the reason why
-no legal input sequence shows it at the ports.
+no legal input sequence shows it at the ports. With this bench the default
+draw catches 28 of 30 and 18 of 20 (run 016), the draw of seed 2 29 and 18,
+and that of seed 3 29 and 19.
 
 ======================================  ====================================  ==========================================================
 Mutant                                  Change                                Run or reason

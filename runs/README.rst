@@ -29,6 +29,9 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 013  288d819  final (4)      +1.232    0.0       +0.102  0         0    1,979,325    013-decap-fill.rst
 014  288d819  sign-off       +1.295    0.0       +0.108  0         0    1,979,325    013-decap-fill.rst
 015  288d819  density (3)    n/a       n/a       n/a     n/a       1    1,979,325    013-decap-fill.rst
+016  8322449  sign-off       +1.295    0.0       +0.108  0         0    1,979,325    016-release-signoff.rst
+017  8322449  release        +1.295    0.0       +0.108    0         0    1,979,325    016-release-signoff.rst
+018  8322449  sign-off (5)   +1.295    0.0       +0.108    0         0    1,979,325    016-release-signoff.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -39,4 +42,5 @@ sign-off of the same layout with ``--record``. (3) the kit's DRC with its
 density rules on the filled GDS; the three markers of run 010 are the
 density of Activ and TopMetal2. (4) the flow's final stage, whose
 extraction takes the metal fill as floating metal; the sign-off's
-extraction leaves it out.
+extraction leaves it out. (5) with ``--record``, which a release run does
+not take, so that ``signoff.csv`` holds the figures of this layout.

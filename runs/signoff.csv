@@ -1,15 +1,15 @@
 name,figure,value
 tallapoosa_sre,bench_latency_cycles,6
 tallapoosa_sre,bench_line_cycles,2144
-tallapoosa_sre,cell_area_um2,659661
+tallapoosa_sre,cell_area_um2,659594
 tallapoosa_sre,core_area_um2,3.96189e+06
 tallapoosa_sre,die_area_um2,4.0512e+06
 tallapoosa_sre,excepted_endpoints,0
 tallapoosa_sre,exceptions,3
 tallapoosa_sre,hold_slack_ns,0.10751
 tallapoosa_sre,period_ns,9.71
-tallapoosa_sre,power_mw,50.5231
-tallapoosa_sre,setup_slack_ns,1.29475
+tallapoosa_sre,power_mw,50.7596
+tallapoosa_sre,setup_slack_ns,1.29476
 tallapoosa_sre,synth_cells,28668
 tallapoosa_sre,timed_endpoints,40821
-tallapoosa_sre,wire_length_um,2.02241e+06
+tallapoosa_sre,wire_length_um,2.02236e+06
