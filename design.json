@@ -5,6 +5,7 @@
     "rtl/sre_clock_gate.sv",
     "rtl/sre_sram_1024x64.sv",
     "rtl/sre_input.sv",
+    "rtl/sre_mbist_compare.sv",
     "rtl/sre_line_strip.sv",
     "rtl/sre_line_store.sv",
     "rtl/sre_align.sv",
@@ -12,6 +13,7 @@
     "rtl/sre_mac_lane.sv",
     "rtl/sre_control.sv",
     "rtl/sre_output.sv",
+    "rtl/sre_mbist.sv",
     "rtl/sre_axi_regs.sv",
     "rtl/tallapoosa_sre.sv"
   ],

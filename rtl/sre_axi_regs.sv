@@ -41,7 +41,15 @@ module sre_axi_regs #(
   input  logic                      commit_ack_toggle,
   input  logic [8:0]                status_errors,
   input  logic [2:0]                history_count,
-  output logic [8:0]                status_clear
+  output logic [8:0]                status_clear,
+  output logic                      mbist_start,
+  input  logic                      mbist_busy,
+  input  logic                      mbist_done,
+  input  logic [4:0]                mbist_fail,
+  input  logic                      mbist_first_valid,
+  input  logic [2:0]                mbist_first_macro,
+  input  logic [5:0]                mbist_first_bit,
+  input  logic [9:0]                mbist_first_address
 );
 
   // ---------------------------------------------------------------------------
@@ -55,6 +63,8 @@ module sre_axi_regs #(
   localparam logic [9:0]  WORD_COMMIT = 10'h003;
   localparam logic [9:0]  WORD_STATUS = 10'h004;
   localparam logic [9:0]  WORD_PARAM  = 10'h005;
+  localparam logic [9:0]  WORD_MBIST  = 10'h006;
+  localparam logic [9:0]  WORD_MFAIL  = 10'h007;
   localparam logic [5:0]  COEFF_BASE  = 6'h04;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
@@ -172,11 +182,13 @@ module sre_axi_regs #(
   logic write_commit;
   logic write_status;
   logic write_shadow;
+  logic write_mbist;
 
   always_comb begin
     write_mapped = write_coeff;
     case (write_word)
-      WORD_ID, WORD_CTRL, WORD_CONFIG, WORD_COMMIT, WORD_STATUS, WORD_PARAM: write_mapped = 1'b1;
+      WORD_ID, WORD_CTRL, WORD_CONFIG, WORD_COMMIT, WORD_STATUS, WORD_PARAM,
+      WORD_MBIST, WORD_MFAIL: write_mapped = 1'b1;
       default: ;
     endcase
 
@@ -189,6 +201,7 @@ module sre_axi_regs #(
     write_commit = write_request && !write_error && write_word == WORD_COMMIT;
     write_status = write_request && !write_error && write_word == WORD_STATUS;
     write_shadow = write_request && !write_error && write_coeff;
+    write_mbist  = write_request && !write_error && write_word == WORD_MBIST;
   end
 
   // ---------------------------------------------------------------------------
@@ -241,6 +254,15 @@ module sre_axi_regs #(
       status_clear[8]   <= request_strobe[1] & request_data[8];
     end else begin
       status_clear <= '0;
+    end
+  end
+
+  // Memory test start, high for one axi_clk cycle after the write
+  always_ff @(posedge axi_clk) begin
+    if (!sync_reset_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= write_mbist & request_strobe[0] & request_data[0];
     end
   end
 
@@ -317,6 +339,9 @@ module sre_axi_regs #(
       WORD_COMMIT: read_value = {31'd0, pending};
       WORD_STATUS: read_value = {13'd0, history_count, 7'd0, status_errors};
       WORD_PARAM:  read_value = 32'(COEFF_SETS);
+      WORD_MBIST:  read_value = {19'd0, mbist_fail, 6'd0, mbist_done, mbist_busy};
+      WORD_MFAIL:  read_value = {mbist_first_valid, 4'd0, mbist_first_macro, 2'd0, mbist_first_bit,
+                                 6'd0, mbist_first_address};
       default: begin
         read_error = !read_coeff;
         for (int s = 0; s < COEFF_SETS; s++) begin

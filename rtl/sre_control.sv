@@ -8,6 +8,7 @@ module sre_control (
   input  logic       sync_reset_n,
 
   input  logic       ctrl_enable,
+  input  logic       test_hold,
   input  logic [1:0] cfg_delay,
   input  logic [2:0] cfg_shift_trail,
   input  logic [2:0] cfg_shift_lead,
@@ -68,7 +69,9 @@ module sre_control (
   logic error_previous;
   logic blocked;
 
-  assign error_detected = input_error | skew_detected;
+  // A memory test holds the pixel path as a detection does, without a
+  // status bit
+  assign error_detected = input_error | skew_detected | test_hold;
 
   // A sol re-arms only when it reached the port after the detection cycle,
   // so the input register contents of that cycle and the next are ignored.

@@ -8,6 +8,7 @@ module sre_line_strip #(
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        read_a,
   input  logic        read_b,
@@ -31,7 +32,20 @@ module sre_line_strip #(
   output logic [13:0] sample_a,
   output logic [13:0] sample_b,
   output logic [13:0] first_a,
-  output logic [13:0] first_b
+  output logic [13:0] first_b,
+
+  // Memory test
+  input  logic        test_select,
+  input  logic        test_enable,
+  input  logic        test_write,
+  input  logic [9:0]  test_address,
+  input  logic        data_even,
+  input  logic        data_odd,
+  input  logic        check,
+  input  logic        expect_even,
+  input  logic        expect_odd,
+  output logic        test_fail,
+  output logic [5:0]  test_fail_bit
 );
 
   // ---------------------------------------------------------------------------
@@ -127,23 +141,63 @@ module sre_line_strip #(
     end
   end
 
+  // The test writes the even bits of a word with one value and the odd
+  // bits with another, and leaves bits [63:56] at zero as the pixel path does
+  logic [55:0] test_word;
+
+  for (genvar i = 0; i < 56; i++) begin : g_test_word
+    assign test_word[i] = (i % 2 == 0) ? data_even : data_odd;
+  end
+
   sre_sram_1024x64 u_sram (
-    .clk        (clk),
-    .enable     (enable),
-    .write      (write),
-    .address    (address),
-    .write_data ({8'd0, write_word}),
-    .read_data  (read_data)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .enable       (enable),
+    .write        (write),
+    .address      (address),
+    .write_data   ({8'd0, write_word}),
+    .read_data    (read_data),
+    .test_select  (test_select),
+    .test_enable  (test_enable),
+    .test_write   (test_write),
+    .test_address (test_address),
+    .test_data    ({8'd0, test_word})
   );
 
-  // Read data arrives late in the cycle, so it goes straight into a register
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Read data arrives late in the cycle, so it goes straight into a
+  // register. In test mode that register holds, so that scan capture never
+  // loads the unknown macro output.
+  logic capture_clock;
+
+  sre_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (~test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge reset_n) begin
     if (!reset_n) begin
       capture <= '0;
     end else begin
       capture <= read_data[55:0];
     end
   end
+
+  sre_mbist_compare u_compare (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .test_select (test_select),
+    .check       (check),
+    .expect_even (expect_even),
+    .expect_odd  (expect_odd),
+    .capture     (capture),
+    .fail        (test_fail),
+    .fail_bit    (test_fail_bit)
+  );
 
   // ---------------------------------------------------------------------------
   // Word rings

@@ -4,21 +4,60 @@
 
 module sre_sram_1024x64 (
   input  logic        clk,
+  // The hand-over assertion is disabled in reset
+  // verilator lint_off SYNCASYNCNET
+  input  logic        reset_n,
+  // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,
+  input  logic        test_mode,
+
   input  logic        enable,
   input  logic        write,
   input  logic [9:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  input  logic        test_select,
+  input  logic        test_enable,
+  input  logic        test_write,
+  input  logic [9:0]  test_address,
+  input  logic [63:0] test_data
 );
+
+  // ---------------------------------------------------------------------------
+  // Memory test multiplexer
+  // ---------------------------------------------------------------------------
+
+  logic        macro_enable;
+  logic        macro_write;
+  logic        macro_read;
+  logic [9:0]  macro_address;
+  logic [63:0] macro_data;
+
+  assign macro_enable  = test_select ? test_enable : enable;
+  assign macro_write   = test_select ? test_write : write;
+  assign macro_address = test_select ? test_address : address;
+  assign macro_data    = test_select ? test_data : write_data;
+  assign macro_read    = macro_enable & ~macro_write;
+
+  // The multiplexer switches only between cycles without a test access, so
+  // that the macro never sees a test access next to a switch.
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   $changed(test_select) |-> !test_enable && !$past(test_enable))
+    else $error("memory test multiplexer switched next to a test access");
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
 
   // Full-word writes, BIST port unused
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (enable & ~write),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_MEN       (macro_enable),
+    .A_WEN       (macro_write),
+    .A_REN       (macro_read),
+    .A_ADDR      (macro_address),
+    .A_DIN       (macro_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({64{1'b1}}),
@@ -31,5 +70,43 @@ module sre_sram_1024x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // ---------------------------------------------------------------------------
+  // Scan observation of the macro inputs
+  // ---------------------------------------------------------------------------
+
+  // Scan sees nothing behind the macro, so in test mode these registers
+  // capture parities of every macro input that carries logic.
+  logic [3:0] parity;
+  logic       observe_clock;
+  // Loaded only by the scan chains
+  // verilator lint_off UNUSEDSIGNAL
+  (* keep *) logic [3:0] observe;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    parity[0] = ^macro_address[4:0];
+    parity[1] = ^macro_address[9:5];
+    parity[2] = macro_enable ^ macro_write ^ macro_read;
+    parity[3] = 1'b0;
+    for (int i = 0; i < 56; i++) begin
+      parity[i % 4] = parity[i % 4] ^ macro_data[i];
+    end
+  end
+
+  sre_clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (observe_clock)
+  );
+
+  always_ff @(posedge observe_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      observe <= '0;
+    end else begin
+      observe <= parity;
+    end
+  end
 
 endmodule

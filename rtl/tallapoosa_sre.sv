@@ -94,40 +94,56 @@ module tallapoosa_sre #(
   logic [8:0]               status_errors;
   logic [2:0]               history_count;
   logic [8:0]               status_clear;
+  logic                     mbist_start;
+  logic                     mbist_busy;
+  logic                     mbist_done;
+  logic [4:0]               mbist_fail;
+  logic                     mbist_first_valid;
+  logic [2:0]               mbist_first_macro;
+  logic [5:0]               mbist_first_bit;
+  logic [9:0]               mbist_first_address;
 
   sre_axi_regs #(.COEFF_SETS(COEFF_SETS)) u_axi_regs (
-    .axi_clk           (axi_clk),
-    .reset_n           (axi_reset_n),
-    .sync_reset_n      (axi_sync_reset_n),
-    .core_in_reset     (core_in_reset),
-    .s_axi_awaddr      (s_axi_awaddr),
-    .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (s_axi_awready),
-    .s_axi_wdata       (s_axi_wdata),
-    .s_axi_wstrb       (s_axi_wstrb),
-    .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (s_axi_wready),
-    .s_axi_bresp       (s_axi_bresp),
-    .s_axi_bvalid      (s_axi_bvalid),
-    .s_axi_bready      (s_axi_bready),
-    .s_axi_araddr      (s_axi_araddr),
-    .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (s_axi_arready),
-    .s_axi_rdata       (s_axi_rdata),
-    .s_axi_rresp       (s_axi_rresp),
-    .s_axi_rvalid      (s_axi_rvalid),
-    .s_axi_rready      (s_axi_rready),
-    .irq               (irq),
-    .ctrl_enable       (ctrl_enable),
-    .cfg_delay         (cfg_delay),
-    .cfg_shift_trail   (cfg_shift_trail),
-    .cfg_shift_lead    (cfg_shift_lead),
-    .shadow_coeffs     (shadow_coeffs),
-    .commit_toggle     (commit_toggle),
-    .commit_ack_toggle (commit_ack_toggle),
-    .status_errors     (status_errors),
-    .history_count     (history_count),
-    .status_clear      (status_clear)
+    .axi_clk             (axi_clk),
+    .reset_n             (axi_reset_n),
+    .sync_reset_n        (axi_sync_reset_n),
+    .core_in_reset       (core_in_reset),
+    .s_axi_awaddr        (s_axi_awaddr),
+    .s_axi_awvalid       (s_axi_awvalid),
+    .s_axi_awready       (s_axi_awready),
+    .s_axi_wdata         (s_axi_wdata),
+    .s_axi_wstrb         (s_axi_wstrb),
+    .s_axi_wvalid        (s_axi_wvalid),
+    .s_axi_wready        (s_axi_wready),
+    .s_axi_bresp         (s_axi_bresp),
+    .s_axi_bvalid        (s_axi_bvalid),
+    .s_axi_bready        (s_axi_bready),
+    .s_axi_araddr        (s_axi_araddr),
+    .s_axi_arvalid       (s_axi_arvalid),
+    .s_axi_arready       (s_axi_arready),
+    .s_axi_rdata         (s_axi_rdata),
+    .s_axi_rresp         (s_axi_rresp),
+    .s_axi_rvalid        (s_axi_rvalid),
+    .s_axi_rready        (s_axi_rready),
+    .irq                 (irq),
+    .ctrl_enable         (ctrl_enable),
+    .cfg_delay           (cfg_delay),
+    .cfg_shift_trail     (cfg_shift_trail),
+    .cfg_shift_lead      (cfg_shift_lead),
+    .shadow_coeffs       (shadow_coeffs),
+    .commit_toggle       (commit_toggle),
+    .commit_ack_toggle   (commit_ack_toggle),
+    .status_errors       (status_errors),
+    .history_count       (history_count),
+    .status_clear        (status_clear),
+    .mbist_start         (mbist_start),
+    .mbist_busy          (mbist_busy),
+    .mbist_done          (mbist_done),
+    .mbist_fail          (mbist_fail),
+    .mbist_first_valid   (mbist_first_valid),
+    .mbist_first_macro   (mbist_first_macro),
+    .mbist_first_bit     (mbist_first_bit),
+    .mbist_first_address (mbist_first_address)
   );
 
   // ---------------------------------------------------------------------------
@@ -216,6 +232,7 @@ module tallapoosa_sre #(
     .reset_n           (core_reset_n),
     .sync_reset_n      (core_sync_reset_n),
     .ctrl_enable       (ctrl_enable),
+    .test_hold         (mbist_busy),
     .cfg_delay         (cfg_delay),
     .cfg_shift_trail   (cfg_shift_trail),
     .cfg_shift_lead    (cfg_shift_lead),
@@ -266,11 +283,23 @@ module tallapoosa_sre #(
   logic [55:0] trail_firsts;
   logic [83:0] lead_samples;
   logic [83:0] lead_firsts;
+  logic        test_select;
+  logic        test_enable;
+  logic        test_write;
+  logic [9:0]  test_address;
+  logic        data_even;
+  logic        data_odd;
+  logic        check;
+  logic        expect_even;
+  logic        expect_odd;
+  logic [4:0]  compare_fail;
+  logic [29:0] compare_bit;
 
   sre_line_store u_line_store (
     .clk            (clk),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .schedule_begin (schedule_begin),
     .parity         (parity),
     .trail_advance  (trail_advance),
@@ -283,7 +312,48 @@ module tallapoosa_sre #(
     .trail_samples  (trail_samples),
     .trail_firsts   (trail_firsts),
     .lead_samples   (lead_samples),
-    .lead_firsts    (lead_firsts)
+    .lead_firsts    (lead_firsts),
+    .test_select    (test_select),
+    .test_enable    (test_enable),
+    .test_write     (test_write),
+    .test_address   (test_address),
+    .data_even      (data_even),
+    .data_odd       (data_odd),
+    .check          (check),
+    .expect_even    (expect_even),
+    .expect_odd     (expect_odd),
+    .compare_fail   (compare_fail),
+    .compare_bit    (compare_bit)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------------------
+
+  sre_mbist u_mbist (
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .sync_reset_n  (core_sync_reset_n),
+    .scan_en       (scan_en),
+    .start_request (mbist_start),
+    .test_select   (test_select),
+    .test_enable   (test_enable),
+    .test_write    (test_write),
+    .test_address  (test_address),
+    .data_even     (data_even),
+    .data_odd      (data_odd),
+    .check         (check),
+    .expect_even   (expect_even),
+    .expect_odd    (expect_odd),
+    .compare_fail  (compare_fail),
+    .compare_bit   (compare_bit),
+    .busy          (mbist_busy),
+    .done          (mbist_done),
+    .fail          (mbist_fail),
+    .first_valid   (mbist_first_valid),
+    .first_macro   (mbist_first_macro),
+    .first_bit     (mbist_first_bit),
+    .first_address (mbist_first_address)
   );
 
   // ---------------------------------------------------------------------------
