@@ -152,7 +152,6 @@ module sre_line_strip #(
   sre_sram_1024x64 u_sram (
     .clk          (clk),
     .reset_n      (reset_n),
-    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .enable       (enable),
     .write        (write),
@@ -167,13 +166,15 @@ module sre_line_strip #(
   );
 
   // Read data arrives late in the cycle, so it goes straight into a
-  // register. In test mode that register holds, so that scan capture never
-  // loads the unknown macro output.
+  // register. In test mode that register holds at scan capture, so that it
+  // never loads the unknown macro output. The gate's enable also takes
+  // scan_en, which the cell ORs in anyway, so that the shift mode's timing
+  // sees the clock here.
   logic capture_clock;
 
   sre_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (~test_mode),
+    .enable      (~test_mode | scan_en),
     .test_enable (scan_en),
     .gated_clk   (capture_clock)
   );

@@ -8,7 +8,6 @@ module sre_sram_1024x64 (
   // verilator lint_off SYNCASYNCNET
   input  logic        reset_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic        scan_en,
   input  logic        test_mode,
 
   input  logic        enable,
@@ -76,9 +75,11 @@ module sre_sram_1024x64 (
   // ---------------------------------------------------------------------------
 
   // Scan sees nothing behind the macro, so in test mode these registers
-  // capture parities of every macro input that carries logic.
+  // capture parities of every macro input that carries logic. They run on
+  // the free clock and load zeros outside test mode, so that both modes
+  // time the scan path through them.
   logic [3:0] parity;
-  logic       observe_clock;
+
   // Loaded only by the scan chains
   // verilator lint_off UNUSEDSIGNAL
   (* keep *) logic [3:0] observe;
@@ -94,18 +95,11 @@ module sre_sram_1024x64 (
     end
   end
 
-  sre_clock_gate u_observe_gate (
-    .clk         (clk),
-    .enable      (test_mode),
-    .test_enable (scan_en),
-    .gated_clk   (observe_clock)
-  );
-
-  always_ff @(posedge observe_clock or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       observe <= '0;
     end else begin
-      observe <= parity;
+      observe <= parity & {4{test_mode}};
     end
   end
 
