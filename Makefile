@@ -59,7 +59,7 @@ include tools/tools.mk
 # Stages
 # ---------------------------------------------------------------------------
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/frozen_pins.txt tools/tools.mk $(wildcard tools/hooks/*.tcl)
 FLOW_VIEWS  := $(SDC) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) \
                $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
 

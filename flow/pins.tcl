@@ -45,23 +45,32 @@ if {[[dict get $sram L2] getOrient] ne "MX"} {
 # Place
 # ---------------------------------------------------------------------------
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# The chip's floorplan holds the pins of release 1.1, so every signal pin
+# goes back to its shape in that release's abstract. The spans above are
+# only reported; the floorplan check judges each side.
+set table [open [file join [file dirname [info script]] frozen_pins.txt]]
+set placed 0
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^(#|MACRO|\s*$)} $line]} {
+    continue
   }
-  return $names
+  lassign $line name direction use layer x0 y0 x1 y1
+  if {$use ne "SIGNAL"} {
+    continue
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed
+}
+close $table
+
+set ports [llength [get_ports *]]
+if {$placed != $ports} {
+  error "pins: $placed pins in frozen_pins.txt for $ports ports"
 }
 
-set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names [port_names $east_pins]  -region right:$east_y0-$east_y1
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_x0-$south_x1
-
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
-
-puts [format "pins: west %.1f-%.1f, east %.1f-%.1f, south %.1f-%.1f um" \
-  $channel_y0 $channel_y1 $east_y0 $east_y1 $south_x0 $south_x1]
+puts [format "pins: %d frozen, west %.1f-%.1f, east %.1f-%.1f, south %.1f-%.1f um" \
+  $placed $channel_y0 $channel_y1 $east_y0 $east_y1 $south_x0 $south_x1]
 
 save_stage 2_3_pins

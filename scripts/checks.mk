@@ -156,3 +156,19 @@ scan-enable: $(PNR)/6_final.odb
 	@SHIFT_SDC=$(abspath constraints/shift.sdc) \
 	  $(call route,scripts/scan_enable.tcl,$(CHECKS)/scan_enable.log) || { tail -5 $(CHECKS)/scan_enable.log; exit 1; }
 	@grep '^scan_enable:' $(CHECKS)/scan_enable.log
+
+# ---------------------------------------------------------------------------
+# Pins of the abstract against release 1.1
+# ---------------------------------------------------------------------------
+
+# A re-implementation at the frozen outline must keep every pin shape of
+# release 1.1, supplies included. The antenna figures may change.
+PINS_LEF       ?= $(VIEWS)/$(TOP).lef
+PINS_REFERENCE ?= flow/frozen_pins.txt
+
+.PHONY: check-pins
+
+check-pins: $(PINS_LEF) $(PINS_REFERENCE) scripts/lef_pins.py
+	@mkdir -p $(CHECKS)
+	@python3 scripts/lef_pins.py compare $(PINS_LEF) $(PINS_REFERENCE) > $(CHECKS)/pins.rpt; status=$$?; \
+	  cat $(CHECKS)/pins.rpt; exit $$status
