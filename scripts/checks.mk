@@ -172,3 +172,48 @@ check-pins: $(PINS_LEF) $(PINS_REFERENCE) scripts/lef_pins.py
 	@mkdir -p $(CHECKS)
 	@python3 scripts/lef_pins.py compare $(PINS_LEF) $(PINS_REFERENCE) > $(CHECKS)/pins.rpt; status=$$?; \
 	  cat $(CHECKS)/pins.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Memory test against injected SRAM faults
+# ---------------------------------------------------------------------------
+
+# Every run of the case table takes the RTL of design.json with the faulty
+# SRAM model in place of the kit's. A run passes on exit 0 with its own PASS
+# line, and a table that yields no run fails. The simulator sizes its thread
+# pool by the CPUs that it may use, so the runs are held to four of them.
+MBIST_DIR   := $(abspath $(CHECKS))/mbist
+MBIST_CASES ?= tests/mbist/cases.txt
+MBIST_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MBIST_FILES  = $(MBIST_RTL) tests/models/sg13g2_slgcp_1.v tests/models/sre_sram_faulty.sv \
+               tests/mbist/mbist_fault_tb.sv
+
+.PHONY: mbist-faults
+
+mbist-faults: $(MBIST_CASES)
+	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
+	@test -n "$(strip $(MBIST_RTL))" || { echo "mbist: no RTL files in design.json"; exit 1; }
+	@printf '%s\n' $(abspath $(MBIST_FILES)) > $(MBIST_DIR)/files.f
+	@awk '!/^#/ && NF { \
+	    if (NF != 9) { print "mbist: " $$1 " has " NF " columns, not 9" > "/dev/stderr"; exit 1 } \
+	    split("fault fault_instance fault_address fault_bit expect_macro expect_address expect_bit", field, " "); \
+	    line = $$1 " +case=" $$1; \
+	    for (i = 2; i <= 8; i++) if ($$i != "-") line = line " +" field[i - 1] "=" $$i; \
+	    if ($$9 != "-") { count = split($$9, option, ","); for (i = 1; i <= count; i++) line = line " +" option[i] } \
+	    print line }' $(MBIST_CASES) > $(MBIST_DIR)/runs.txt
+	@taskset -c -p 0-3 $$$$ > /dev/null || exit 1; \
+	runs=0; failed=0; \
+	while read -r name args; do \
+	  { echo "-f files.f"; printf '%s\n' $$args; } > $(MBIST_DIR)/$$name.f; \
+	  ( $(call simulate,$(MBIST_DIR),$$name.f,mbist_fault_tb,$$name.log) ); code=$$?; \
+	  result=$$(grep -E "^(PASS|FAIL) $$name:" $(MBIST_DIR)/$$name.log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$${result%% *}" = PASS ]; then \
+	    echo "pass  $${result#PASS }"; \
+	  else \
+	    test $$code -ne 124 || result="no end after $(CHECK_TIMEOUT) s"; \
+	    echo "FAIL  $$name: exit $$code, $${result:-no result} ($(MBIST_DIR)/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  runs=$$((runs + 1)); \
+	done < $(MBIST_DIR)/runs.txt; \
+	echo "mbist: $$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
