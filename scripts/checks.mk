@@ -217,3 +217,45 @@ mbist-faults: $(MBIST_CASES)
 	done < $(MBIST_DIR)/runs.txt; \
 	echo "mbist: $$runs runs, $$failed failed"; \
 	test $$runs -gt 0 && test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ---------------------------------------------------------------------------
+
+# Each mutant is cut from the current RTL and proved equal to it at the
+# ports by k-induction. Only a completed proof passes: a counterexample is
+# FAILED, and an unknown, a time-out or an error is UNDECIDED.
+PROOFS        ?= $(CHECKS)/proofs
+PROOF_MUTANTS ?= read_address request_data pair_age
+PROOF_TIMEOUT ?= 300
+PROOF_SBY     ?= sby
+
+PROOF_DIR := $(abspath $(PROOFS))
+
+.PHONY: proof-mutants
+
+proof-mutants:
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	@status=0; \
+	for mutant in $(PROOF_MUTANTS); do \
+	  start=$$(date +%s); \
+	  folder=$(PROOF_DIR)/$$mutant; \
+	  log=$$folder.log; \
+	  python3 tests/proofs/make_miter.py $$mutant $(RTL_DIR) $$folder COEFF_SETS=$(COEFF_SETS) \
+	    --timeout $(PROOF_TIMEOUT) > $$log 2>&1 && \
+	  ( cd $$folder && timeout $$(( $(PROOF_TIMEOUT) + 60 )) $(PROOF_SBY) -f -j 3 proof.sby >> $$log 2>&1 ); \
+	  code=$$?; \
+	  if [ -f $$folder/proof_prove/FAIL ]; then \
+	    result=FAILED; \
+	  elif [ $$code -eq 0 ] && [ -f $$folder/proof_prove/PASS ] && [ -f $$folder/proof_cover/PASS ]; then \
+	    result=PROVED; \
+	  else \
+	    result=UNDECIDED; \
+	  fi; \
+	  echo "proof: $$mutant $$result after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$result != PROVED ]; then \
+	    { grep -E '^FAIL|failed assertion|counterexample|unreached|DONE' $$log || tail -3 $$log; } | head -6; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
