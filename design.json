@@ -57,14 +57,14 @@
       "+test=geometry +seed=2",
       "+test=commit +seed=3",
       "+test=fullscale +seed=4",
-      "+test=framing_trail +seed=5",
-      "+test=framing_lead +seed=6",
+      "+test=framing +seed=5",
       "+test=axi +seed=7",
       "+test=reset +seed=8",
       "+test=reset +seed=9 +variant=1",
       "+test=golden",
       "+test=bypass +seed=10",
-      "+test=reset_sweep +seed=11 +verilator+rand+reset+2"
+      "+test=reset_sweep +seed=11 +verilator+rand+reset+2",
+      "+test=mbist +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,13 +24,15 @@ package sre_tb_pkg;
   // =========================================================================
   // Register map
   // =========================================================================
-  localparam int ADDR_ID     = 'h000;
-  localparam int ADDR_CTRL   = 'h004;
-  localparam int ADDR_CONFIG = 'h008;
-  localparam int ADDR_COMMIT = 'h00C;
-  localparam int ADDR_STATUS = 'h010;
-  localparam int ADDR_PARAM  = 'h014;
-  localparam int ADDR_COEFF  = 'h100;
+  localparam int ADDR_ID         = 'h000;
+  localparam int ADDR_CTRL       = 'h004;
+  localparam int ADDR_CONFIG     = 'h008;
+  localparam int ADDR_COMMIT     = 'h00C;
+  localparam int ADDR_STATUS     = 'h010;
+  localparam int ADDR_PARAM      = 'h014;
+  localparam int ADDR_MBIST      = 'h018;
+  localparam int ADDR_MBIST_FAIL = 'h01C;
+  localparam int ADDR_COEFF      = 'h100;
 
   localparam logic [31:0] ID_VALUE = 32'h5352_4501;
 
@@ -39,6 +41,8 @@ package sre_tb_pkg;
 
   localparam int CTRL_ENABLE     = 1;
   localparam int CTRL_IRQ_ENABLE = 2;
+
+  localparam int MBIST_START = 1;
 
   // =========================================================================
   // STATUS bits

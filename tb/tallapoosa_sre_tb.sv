@@ -149,6 +149,7 @@ module tallapoosa_sre_tb;
   int          cover_commit_on_edge = 0;
   int          cover_w1c_race       = 0;
   int          cover_shadow_on_copy = 0;
+  int          mbist_cycles         = -1;
 
   function automatic void fail(string message);
     mismatches++;
@@ -181,6 +182,8 @@ module tallapoosa_sre_tb;
                      cover_config_between, cover_config_on_edge, cover_commit_on_edge, cover_w1c_race,
                      cover_shadow_on_copy));
     $display("FIGURE latency_cycles %0d", max_latency);
+    if (mbist_cycles >= 0)
+      $display("FIGURE mbist_cycles %0d", mbist_cycles);
     if (test_name == "workload") begin
       if (lines_seen > 1)
         $display("FIGURE line_cycles %0d",
@@ -401,6 +404,18 @@ module tallapoosa_sre_tb;
   logic [8:0] status_before_reset = 9'd0;
   int         axi_reset_cycle = -NEVER;
 
+  // Memory test. MBIST_CYCLES counts the clk edges from the effect edge of
+  // a START to the edge on which BUSY falls.
+  localparam int MBIST_CYCLES = 20485;
+
+  bit         mbist_busy         = 1'b0;
+  bit         mbist_done         = 1'b0;
+  bit         mbist_before_reset = 1'b0;
+  int         mbist_start_edge   = -NEVER;
+  int         mbist_end_edge     = -NEVER;
+  int         mbist_hold_from    = NEVER;
+  int         mbist_hold_until   = -NEVER;
+
   // changes due on the next clk edge. An error detected in cycle D sets its
   // STATUS bit on the edge that ends cycle D, and a W1C clears on the clk
   // edge after its own, so both wait one more edge.
@@ -460,9 +475,9 @@ module tallapoosa_sre_tb;
     int merged;
     a = addr & 'hFFC;
     checked = 1'b1;
-    if (a == ADDR_CTRL || a == ADDR_COMMIT || a == ADDR_STATUS)
+    if (a == ADDR_CTRL || a == ADDR_COMMIT || a == ADDR_STATUS || a == ADDR_MBIST)
       return RESP_OKAY;
-    if (a == ADDR_ID || a == ADDR_PARAM)
+    if (a == ADDR_ID || a == ADDR_PARAM || a == ADDR_MBIST_FAIL)
       return RESP_OKAY;
     if (a == ADDR_CONFIG) begin
       merged = merge_lanes(config_word(), data, strb);
@@ -498,6 +513,9 @@ module tallapoosa_sre_tb;
         note("COMMIT write during a core reset taken over by its reload");
       else
         reg_commit = 1'b1;
+    end
+    else if (a == ADDR_MBIST && strb[0] && data[0]) begin
+      mbist_request(effect);
     end
     else if (a == ADDR_STATUS) begin
       if (strb[0])
@@ -543,6 +561,14 @@ module tallapoosa_sre_tb;
         end
       end
       ADDR_PARAM:  data = 32'(COEFF_SETS);
+      ADDR_MBIST: begin
+        data = {30'd0, mbist_done, mbist_busy};
+        if (cycle + 1 > core_reach_from && cycle + 1 <= core_reach_from + core_reach && mbist_before_reset) begin
+          mask = 32'hFFFF_FFFC;
+          note("MBIST read in reach of a core reset: BUSY and DONE before or after it allowed");
+        end
+      end
+      ADDR_MBIST_FAIL: data = 32'd0;
       default: begin
         if (!coeff_mapped(a, set, tap))
           return RESP_SLVERR;
@@ -808,6 +834,58 @@ module tallapoosa_sre_tb;
     note($sformatf("framing error %03h detected in cycle %0d", errors, detection));
   endfunction
 
+  // The core takes a START on the clk edge after its effect edge. Every
+  // cycle with BUSY high then acts on the pixel path as a framing-error
+  // detection without a STATUS bit. The inputs are held from the port cycle
+  // before the first of them, and a sol is taken again from the cycle that
+  // follows the edge on which BUSY falls.
+  function automatic void mbist_request(int effect);
+    int start;
+    start = effect + 1;
+    if (!rst_n) begin
+      note("START during a core reset is lost");
+      return;
+    end
+    if (start <= core_ignore_until)
+      bench_fault("START too close to a core reset release");
+    if (start <= cycle)
+      bench_fault("START modelled after the edge that takes it");
+    if (mbist_busy && mbist_end_edge > start) begin
+      note("START while BUSY ignored");
+      return;
+    end
+    mbist_start_edge = start;
+    mbist_end_edge   = effect + MBIST_CYCLES;
+    mbist_hold_from  = start - 1;
+    mbist_hold_until = mbist_end_edge - 1;
+    note($sformatf("memory test from edge %0d to edge %0d", start, mbist_end_edge));
+  endfunction
+
+  // First cycle of the test, as a detection in that cycle
+  function automatic void mbist_hold(int detection);
+    history_set(0);
+    disarm();
+    window_open = 1'b0;
+    last_detection = detection;
+    for (int slot = 0; slot < PAIRS; slot++) begin
+      if (pair_accepted[slot] && !(pair_done[slot][0] && pair_done[slot][1]))
+        pair_damaged[slot] = 1'b1;
+      if (pair_cut[slot] > detection)
+        pair_cut[slot] = detection;
+    end
+  endfunction
+
+  function automatic void mbist_step(int k);
+    if (k == mbist_start_edge) begin
+      mbist_busy = 1'b1;
+      mbist_done = 1'b0;
+    end
+    if (mbist_busy && k == mbist_end_edge) begin
+      mbist_busy = 1'b0;
+      mbist_done = 1'b1;
+    end
+  endfunction
+
   function automatic void record_sample(int x, int slot, int position, int data, int gain);
     int line;
     line = ring(pair_index[slot]);
@@ -832,6 +910,11 @@ module tallapoosa_sre_tb;
       for (int x = 0; x < 2; x++)
         if (s0_valid[x] && s0_sol[x] && c >= core_release - 1)
           bench_fault("sol too close to a core reset release");
+      return;
+    end
+    if (c >= mbist_hold_from && c <= mbist_hold_until) begin
+      if (c == mbist_hold_from)
+        mbist_hold(k);
       return;
     end
 
@@ -943,6 +1026,13 @@ module tallapoosa_sre_tb;
     event_status_clear = 1'b1;
     status_detected = 9'd0;
     core_ignore_until = NEVER;
+    mbist_before_reset = mbist_busy || mbist_done;
+    mbist_busy       = 1'b0;
+    mbist_done       = 1'b0;
+    mbist_start_edge = -NEVER;
+    mbist_end_edge   = -NEVER;
+    mbist_hold_from  = NEVER;
+    mbist_hold_until = -NEVER;
   endfunction
 
   // =========================================================================
@@ -1044,7 +1134,12 @@ module tallapoosa_sre_tb;
         golden_pairs++;
     end
 
-    if ($isunknown({out_valid, out_sol, out_data})) begin
+    // With test_mode high the read-capture registers of the line store
+    // hold, so the stored rows and the output data are not defined
+    if (test_mode)
+      expect_data = out_data;
+
+    if ($isunknown({out_valid, out_sol}) || (!test_mode && $isunknown(out_data))) begin
       fail($sformatf("output unknown: valid %b sol %b data %h", out_valid, out_sol, out_data));
       return;
     end
@@ -1384,6 +1479,7 @@ module tallapoosa_sre_tb;
     bit blocked;
     if (!finished) begin
       apply_events();
+      mbist_step(cycle);
       if (cycle >= 2)
         started = 1'b1;
       if (started)
@@ -2130,6 +2226,13 @@ module tallapoosa_sre_tb;
     read_check(ADDR_STATUS);
   endtask
 
+  // The leading errors start again from both resets, as from power-up
+  task automatic test_framing();
+    test_framing_trail();
+    at_both_resets();
+    test_framing_lead();
+  endtask
+
   // =========================================================================
   // Test: AXI4-Lite slave
   // =========================================================================
@@ -2156,6 +2259,8 @@ module tallapoosa_sre_tb;
     read_check(ADDR_CONFIG);
     read_check(ADDR_COMMIT);
     read_check(ADDR_STATUS);
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
     for (int s = 0; s < COEFF_SETS; s++)
       for (int i = 0; i < TAPS; i++)
         read_check(coeff_address(s, i));
@@ -2187,14 +2292,14 @@ module tallapoosa_sre_tb;
     read_check(ADDR_CONFIG);
 
     // unmapped addresses
-    read_check('h018);
+    read_check('h020);
     read_check('h0FC);
     read_check(coeff_address(0, 9));
     read_check(coeff_address(3, 15));
     read_check(coeff_address(COEFF_SETS, 0));
     read_check(coeff_address(7, 8));
     read_check('hFFC);
-    write_ok('h018, 'hFFFF_FFFF);
+    write_ok('h020, 'hFFFF_FFFF);
     write_ok(coeff_address(0, 9), 'h123);
     write_ok(coeff_address(COEFF_SETS, 0), 'h123);
     write_ok(coeff_address(7, 8), 'h123);
@@ -2204,8 +2309,15 @@ module tallapoosa_sre_tb;
     // read-only registers keep their values
     write_ok(ADDR_ID, 0);
     write_ok(ADDR_PARAM, 0);
+    write_ok(ADDR_MBIST_FAIL, 'hFFFF_FFFF);
     read_check(ADDR_ID);
     read_check(ADDR_PARAM);
+    read_check(ADDR_MBIST_FAIL);
+
+    // MBIST writes that start no test: bit 0 clear, or byte lane 0 off
+    write_ok(ADDR_MBIST, 'hFFFF_FFFE);
+    write_ok(ADDR_MBIST, 'hFFFF_FFFF, 14);
+    read_check(ADDR_MBIST | 2);
 
     // read and write offered together, on the same register and on two
     fork
@@ -2256,7 +2368,7 @@ module tallapoosa_sre_tb;
       end
 
     // every register with one address bit flipped
-    for (int r = ADDR_ID; r <= ADDR_PARAM; r += 4)
+    for (int r = ADDR_ID; r <= ADDR_MBIST_FAIL; r += 4)
       for (int b = 2; b < 12; b++) begin
         write_ok(r ^ (1 << b), 0);
         read_check(r ^ (1 << b));
@@ -2881,6 +2993,8 @@ module tallapoosa_sre_tb;
 
     // the register file and the core afterwards, STATUS once the pair's lines are complete
     read_check(ADDR_CONFIG);
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
     if (transfer != TRANSFER_STATUS)
       wait_cycle(first + LINE + 40);
     read_check(ADDR_STATUS);
@@ -2943,6 +3057,8 @@ module tallapoosa_sre_tb;
     if (data !== 32'd0 || resp !== RESP_OKAY)
       fail($sformatf("COMMIT reads %08h (response %0d) after the core reset and then the register reset",
                      data, resp));
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
 
     for (int s = 0; s < COEFF_SETS; s++)
       random_kernel(s);
@@ -2995,6 +3111,235 @@ module tallapoosa_sre_tb;
       end
     note($sformatf("reset sweep: %0d cases (%0d transfers lost to the register reset, %0d pairs moved past a core reset release)",
                    sweep_cases, sweep_lost, sweep_postponed));
+    sweep_mbist();
+  endtask
+
+  // Each reset at its shortest in the middle of a memory test. The register
+  // reset alone leaves the test running, so the START of the last case is
+  // ignored and both resets end the same test.
+  task automatic sweep_mbist();
+    int at;
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      write_ok(ADDR_MBIST, MBIST_START);
+      at = cycle + 600 + kind;
+      note($sformatf("%s in cycle %0d during a memory test", reset_name(kind), at));
+      if (kind != RESET_REGISTER)
+        core_reset(at, 4);
+      if (kind != RESET_CORE)
+        axi_reset(at, 8);
+      access_after_release(at + (kind == RESET_CORE ? 4 : 8), ADDR_MBIST);
+      read_check(ADDR_MBIST_FAIL);
+    end
+  endtask
+
+  // =========================================================================
+  // Test: memory self-test
+  // =========================================================================
+
+  // Writes START to take effect near edge target, with a read of MBIST
+  // handed over read_delay axi_clk cycles after it, and returns the effect edge
+  task automatic mbist_start(input int target, input int read_delay, output int effect);
+    int offer;
+    offer = target - 4 - accept_latency;
+    if (offer % 2 != 0)
+      offer--;
+    if (cycle > offer)
+      bench_fault($sformatf("START for edge %0d offered late", target));
+    wait_cycle(offer);
+    fork
+      write_ok(ADDR_MBIST, MBIST_START);
+      begin
+        repeat (read_delay)
+          axi_step();
+        read_check(ADDR_MBIST);
+      end
+    join
+    effect = mon_aw_edge + 4;
+    if (mon_ar_edge != mon_aw_edge + 2 * read_delay)
+      bench_fault($sformatf("MBIST read handed over on edge %0d, START on edge %0d", mon_ar_edge, mon_aw_edge));
+  endtask
+
+  // Idle core. The read handed over with the START samples the state before
+  // it. The length is measured at the end from one-sample lines in every
+  // cycle around the expected end, trailing in even and leading in odd
+  // cycles. The first one taken, at the port in the cycle after the edge on
+  // which BUSY falls, opens a pair and ends in a SHORT error of its own
+  // array. irq gives the detection to within an axi_clk cycle and the array
+  // gives the parity.
+  task automatic mbist_idle();
+    int          effect;
+    int          expected_end;
+    int          last_busy;
+    int          first_idle;
+    int          irq_rise;
+    int          first_taken;
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, 0, 0, 0);
+    mbist_start(cycle + 40, 0, effect);
+    expected_end = effect + MBIST_CYCLES;
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
+    read_check(ADDR_STATUS);
+
+    // a second START is ignored
+    wait_cycle(effect + 3000);
+    write_ok(ADDR_MBIST, MBIST_START);
+    read_check(ADDR_MBIST);
+
+    // COMMIT with the core disabled copies on the next edge
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    load_kernels();
+    write_ok(ADDR_COMMIT, 1);
+    wait_cycle(cycle + 24);
+    read_check(ADDR_COMMIT);
+
+    for (int c = expected_end - 8; c <= expected_end + 8; c++)
+      void'(plan_line(c % 2 == 0 ? TRAIL : LEAD, c, int'($urandom_range(7)), -1, FAULT_CUT, 1));
+
+    // BUSY polled over the end
+    last_busy  = -NEVER;
+    first_idle = NEVER;
+    irq_rise   = NEVER;
+    wait_cycle(expected_end - 40);
+    fork
+      while (cycle < expected_end + 24) begin
+        axi_read(ADDR_MBIST, data, resp);
+        if (data[0] === 1'b1)
+          last_busy = mon_ar_edge + 4;
+        else if (first_idle == NEVER)
+          first_idle = mon_ar_edge + 4;
+      end
+      begin
+        while (irq !== 1'b1 && cycle < expected_end + 40)
+          @(negedge clk);
+        if (irq === 1'b1)
+          irq_rise = cycle;
+      end
+    join
+
+    axi_read(ADDR_STATUS, data, resp);
+    if (data[0] === data[4] || irq_rise == NEVER) begin
+      fail($sformatf("no single SHORT error after the memory test: STATUS %03h, irq from cycle %0d",
+                     data[8:0], irq_rise));
+    end
+    else begin
+      first_taken = data[0] ? irq_rise - 6 : irq_rise - 5;
+      mbist_cycles = first_taken - effect;
+      note($sformatf("BUSY fell on edge %0d: last read with BUSY sampled on edge %0d, first without on edge %0d",
+                     first_taken, last_busy, first_idle));
+      if (last_busy > first_taken || first_idle <= first_taken)
+        fail("BUSY read against the measured end of the memory test");
+      if (mbist_cycles != MBIST_CYCLES)
+        fail($sformatf("memory test of %0d cycles, expected %0d", mbist_cycles, MBIST_CYCLES));
+    end
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
+  endtask
+
+  // START in the middle of an output line while both arrays stream. New
+  // settings and a COMMIT during the test apply from the first pair after
+  // it, and the STATUS bit of the idle test stays set. A one-sample trailing
+  // line in the last port cycle that is still held comes just before the
+  // first pair.
+  task automatic mbist_streaming();
+    int          delay;
+    int          skew;
+    int          effect;
+    int          test_end;
+    int          lines_before;
+    logic [1:0]  resp;
+
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    load_kernels();
+    write_ok(ADDR_COMMIT, 1);
+    delay = int'($urandom_range(2));
+    configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, delay, int'($urandom_range(4)), int'($urandom_range(4)));
+    skew = random_skew();
+    timeline = cycle + 100 - (MIN_PERIOD + 8);
+    for (int n = 0; n < 5 + delay; n++)
+      next_pair(skew);
+
+    // a DONE test before, and BUSY sampled on the edge after the START
+    lines_before = lines_seen;
+    mbist_start(timeline + 1000, 1, effect);
+    if (lines_seen == lines_before)
+      bench_fault("no output line in progress at the START");
+    test_end = effect + MBIST_CYCLES;
+    $display("FIGURE mbist_power_from_ns %0d", int'((real'(effect) + 2.5) * period_ns));
+    $display("FIGURE mbist_power_to_ns %0d", int'((real'(test_end) - 0.5) * period_ns));
+    while (timeline + 2 * (MIN_PERIOD + 8) < test_end)
+      next_pair(skew);
+
+    wait_cycle(effect + 200);
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
+    read_check(ADDR_STATUS);
+
+    // settings and a COMMIT during the test
+    delay = int'($urandom_range(2));
+    write_ok(ADDR_CONFIG, config_value(delay, int'($urandom_range(4)), int'($urandom_range(4))));
+    write_ok(ADDR_CTRL, CTRL_IRQ_ENABLE);
+    read_check(ADDR_CTRL);
+    for (int s = 0; s < COEFF_SETS; s++)
+      random_kernel(s);
+    load_kernels();
+    write_ok(ADDR_COMMIT, 1);
+    read_check(ADDR_COMMIT);
+    axi_write(coeff_address(0, 0), 'h0AA, resp);
+    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_IRQ_ENABLE);
+    read_check(ADDR_CONFIG);
+
+    // the hand-back
+    void'(plan_line(TRAIL, test_end - 1, int'($urandom_range(7)), -1, FAULT_CUT, 1));
+    skew = int'($urandom_range(4));
+    timeline = test_end;
+    plan_pair(timeline, timeline + skew, int'($urandom_range(7)), int'($urandom_range(7)));
+    for (int n = 0; n < 4 + delay; n++)
+      next_pair(skew);
+    wait_cycle(test_end - 100);
+    read_check(ADDR_COMMIT);
+    read_check(ADDR_STATUS);
+
+    // one output line, from the pair 4 + d after the test
+    lines_before = lines_seen;
+    wait_cycle(test_end + 100);
+    read_check(ADDR_COMMIT);
+    read_check(ADDR_MBIST);
+    wait_cycle(timeline + 2200);
+    if (lines_seen != lines_before + 1)
+      fail($sformatf("%0d output lines after the memory test, expected 1", lines_seen - lines_before));
+    status_check_clear();
+  endtask
+
+  // The core reset ends a test, the register reset alone leaves it running
+  task automatic mbist_reset(input int kind);
+    int effect;
+    int at;
+    mbist_start(cycle + 40, 0, effect);
+    at = effect + 1000 + int'($urandom_range(1));
+    note($sformatf("%s in cycle %0d during a memory test", reset_name(kind), at));
+    if (kind != RESET_REGISTER)
+      core_reset(at, 4);
+    if (kind != RESET_CORE)
+      axi_reset(at, 8);
+    access_after_release(at + (kind == RESET_CORE ? 4 : 8), ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
+    wait_cycle(kind == RESET_REGISTER ? effect + MBIST_CYCLES + 20 : cycle + 200);
+    read_check(ADDR_MBIST);
+    read_check(ADDR_MBIST_FAIL);
+  endtask
+
+  task automatic test_mbist();
+    start_up();
+    mbist_idle();
+    mbist_streaming();
+    mbist_reset(RESET_CORE);
+    mbist_reset(RESET_REGISTER);
+    mbist_reset(RESET_BOTH);
   endtask
 
   // =========================================================================
@@ -3097,13 +3442,13 @@ module tallapoosa_sre_tb;
       "geometry":  begin watchdog_cycles = 46000;  test_geometry();       end
       "commit":    begin watchdog_cycles = 32000;  test_commit();         end
       "fullscale": begin watchdog_cycles = 34000;  test_fullscale();      end
-      "framing_trail": begin watchdog_cycles = 52000; test_framing_trail(); end
-      "framing_lead":  begin watchdog_cycles = 54000; test_framing_lead();  end
+      "framing":   begin watchdog_cycles = 106000; test_framing();       end
       "axi":       begin watchdog_cycles = 24000;  test_axi();            end
       "reset":     begin watchdog_cycles = 50000;  test_reset();          end
       "golden":    begin watchdog_cycles = 34000;  test_golden();         end
       "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
       "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
+      "mbist":     begin watchdog_cycles = 120000; test_mbist();          end
       default:     bench_fault({"unknown test ", test_name});
     endcase
     finish_run();
