@@ -40,11 +40,35 @@ proc endpoint_slacks {spef} {
     }
     dict set slacks $delay $ends
   }
+
+  # Worst path that starts or ends at a register of the memory test or of
+  # the scan observation of the macro inputs
+  foreach delay {max min} {
+    set worst ""
+    foreach direction {-from -to} {
+      foreach path [find_timing_paths -path_delay $delay $direction $::test_registers \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [expr {[$path slack] * 1e9}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "fill_timing: no $delay path of the test logic in $spef"
+    }
+    dict set slacks test_$delay $worst
+  }
   return $slacks
 }
 
 proc worst {ends} {
   return [tcl::mathfunc::min {*}[dict values $ends]]
+}
+
+set test_registers [get_cells {u_mbist.*_DFF* u_line_store.*.u_compare.*_DFF* u_line_store.*.u_sram.observe*_DFF*}]
+if {[llength $test_registers] == 0} {
+  error "fill_timing: no register of the test logic found"
 }
 
 set with    [endpoint_slacks $pnr_dir/6_final_$corner.spef]
@@ -85,6 +109,8 @@ foreach delay {max min} check {setup hold} {
     }
   }
   puts [format "  %-5s largest change %+7.3f ns at %s" $check $largest $largest_pin]
+  puts [format "fill_timing: %-5s %-4s %-5s test logic, %d registers, with fill %7.3f ns, without %7.3f ns" \
+    $mode $corner $check [llength $test_registers] [dict get $with test_$delay] [dict get $without test_$delay]]
 }
 
 if {$failed} {
