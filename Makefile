@@ -22,7 +22,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Project checks that sign-off does not make, run by make signoff. Each is a
 # make target that exits with an error on a miss.
-OWN_CHECKS := check-floorplan check-congestion check-scan check-reset check-clocks check-fill check-fill-timing
+OWN_CHECKS := check-floorplan check-congestion check-scan check-reset check-clocks check-fill check-fill-timing check-pins
 
 # The netlist checks judge the final layout with its extracted parasitics
 FINAL_CHECK_VARS := CHECK_NETLIST=$(PNR)/6_final.def \
@@ -229,6 +229,15 @@ DENSITY_CONFIG := signoff/$(TOP)_density.toml
 
 density: $(GDS)/$(TOP).gds
 	signoff run $(DENSITY_CONFIG) --only drc -j $(THREADS)
+
+# Power and static drop over the memory test, from the bench run that
+# starts it with pixel lines streaming
+.PHONY: test-power
+
+TEST_POWER_CONFIG := signoff/$(TOP)_test_power.toml
+
+test-power: $(PNR)/6_final.def
+	signoff run $(TEST_POWER_CONFIG) --only power,ir --out $(BUILD)/test_power
 
 # Setup and hold of each mode at each corner with the fill, against the
 # same layout extracted without it, which is what sign-off's extraction sees
