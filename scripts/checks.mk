@@ -189,17 +189,18 @@ MBIST_FILES  = $(MBIST_RTL) tests/models/sg13g2_slgcp_1.v tests/models/sre_sram_
 
 .PHONY: mbist-faults
 
-mbist-faults: $(MBIST_CASES)
+mbist-faults: $(MBIST_CASES) tests/mbist/bit_cases.py
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
 	@test -n "$(strip $(MBIST_RTL))" || { echo "mbist: no RTL files in design.json"; exit 1; }
 	@printf '%s\n' $(abspath $(MBIST_FILES)) > $(MBIST_DIR)/files.f
+	@python3 tests/mbist/bit_cases.py > $(MBIST_DIR)/bit_cases.txt
 	@awk '!/^#/ && NF { \
 	    if (NF != 9) { print "mbist: " $$1 " has " NF " columns, not 9" > "/dev/stderr"; exit 1 } \
 	    split("fault fault_instance fault_address fault_bit expect_macro expect_address expect_bit", field, " "); \
 	    line = $$1 " +case=" $$1; \
 	    for (i = 2; i <= 8; i++) if ($$i != "-") line = line " +" field[i - 1] "=" $$i; \
 	    if ($$9 != "-") { count = split($$9, option, ","); for (i = 1; i <= count; i++) line = line " +" option[i] } \
-	    print line }' $(MBIST_CASES) > $(MBIST_DIR)/runs.txt
+	    print line }' $(MBIST_CASES) $(MBIST_DIR)/bit_cases.txt > $(MBIST_DIR)/runs.txt
 	@taskset -c -p 0-3 $$$$ > /dev/null || exit 1; \
 	runs=0; failed=0; \
 	while read -r name args; do \
