@@ -33,7 +33,7 @@ R2     medium    d = 0 with both shifts at 2 needs a register after    A delay l
                  wrong in 66 of 450 legal combinations                 the specification, sections 4.1 and 4.2         ``+test=geometry``
 R3     medium    a 90-bit coefficient set needs three or more writes,  Shadow sets with a commit at the next line      ``+test=commit``
                  and a line start between them mixes two kernels       start (interface, section 5)
-R4     medium    a duplicated sample makes a line long only at its     Pairs after the detection cycle are dropped,    ``+test=framing_trail``, ``+test=framing_lead``, ``+test=golden``
+R4     medium    a duplicated sample makes a line long only at its     Pairs after the detection cycle are dropped,    ``+test=framing``, ``+test=golden``
                  2,049th sample, after most of its output has left     earlier pairs stand (specification, 5.2)
 R5     medium    a status read is answered from core logic held in     Readies stay low while either domain is in      ``+test=reset``
                  reset                                                 reset (interface, section 2)
@@ -112,4 +112,38 @@ F7     low       the interface did not say what a core reset does to   Stated in
                  register reset just before a line start leaves        values before it, and a register reset within
                                                                        8 ``clk`` cycles of a line start leaves either
                                                                        the earlier or the reset values
+=====  ========  ====================================================  ==============================================  ==============================
+
+4 Findings on the memory test plan
+==================================
+
+The plan for the memory test of release 1.2 was reviewed before work
+began, with cases at limits, errors, mode changes and budgets. The
+following table lists the findings with the test or run that covers each.
+
+=====  ========  ====================================================  ==============================================  ==============================
+ID     Severity  Failing case                                          Fix                                             Covered by
+=====  ========  ====================================================  ==============================================  ==============================
+M1     high      strip T1's address bit 9 stuck at 1 passes a memory   The memory test enters through a multiplexer    ``make mbist-faults``: case
+                 test through the BIST port or through a multiplexer   ahead of the functional port, and in test mode  ``strip_address_9`` passes the
+                 after the strip's address logic, and scan cannot see  observation registers capture the parities of   memory test, and case
+                 it behind the macro; two history rows then share a    the macro inputs while the capture registers    ``scan_capture`` sees it in the
+                 half of the macro                                     hold; the pins that neither test reaches are    observation registers; the
+                                                                       listed (specification, section 11.3)            pin count in section 11.3
+M2     high      a start in mid-line breaks the datasheet's rule of    The BIST port is not used. The test's           ``+test=mbist`` starts the test
+                 no access in the cycle before and after               multiplexer switches only next to cycles        in mid-line and checks the
+                 ``A_BIST_EN`` changes, and a good macro can fail at   without a test access, which an assertion in    hand-back; the wrapper's
+                 address 0; the kit's model does not check it          the wrapper checks (specification, section      assertion runs in every RTL
+                                                                       11.3)                                           bench run
+M3     medium    status registers with a synchronous reset behind a    Busy, done, the fail flags and the first        ``+test=reset_sweep`` reads
+                 closed clock gate stay unknown after power-up, or     failure run on the free ``clk`` with the        MBIST and MBIST_FAIL after each
+                 stale after a core reset that follows a failing test  synchronous core reset                          reset, from a random start
+M4     medium    the test accesses all five macros in most cycles, so  Power and static drop measured on a bench run   ``make test-power``; run 019
+                 power, static drop and the decap rule's charge per    with the test running, and the decap rule
+                 cycle all rise                                        re-derived from the larger charge
+                                                                       (specification, section 10.1)
+M5     low       a start bit in ``s_axi_wdata[31]`` makes an unread    START is bit 0 of byte lane 0; the pins are     ``make check-pins``, seen to
+                 input reach a gate, and the new layout changes the    frozen to release 1.1's shapes; antenna         fail once; release notes 1.2
+                 antenna figures and clock arrivals                    figures and clock arrivals regenerated and
+                                                                       listed
 =====  ========  ====================================================  ==============================================  ==============================

@@ -17,6 +17,16 @@ record (run 004). From the freeze on, an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and is made as an ECO
 with its own sign-off configuration.
 
+The RTL was reopened once, for release 1.2, to add the memory test of the
+five SRAMs (specification, section 11.2). The reason was the missing test
+access to the macros, which the integration notes of release 1.1 listed as
+a weakness: the chip's scan test had to mask the 280 capture registers and
+could reach the macros' arrays only through the pixel path, with no test
+written and an unknown coverage. The RTL is frozen again at commit
+cc80a0d, the last commit that changes ``rtl/``. At that commit the bench
+passes all its runs, and the memory test passes on fault-free macros and
+finds every injected fault of ``make mbist-faults``.
+
 2 Frozen outline
 ================
 
@@ -39,5 +49,7 @@ macros                   5 x 784.48 x 336.46 um
 The layout flow holds these figures as fixed values in its floorplan
 settings, so that a later netlist, from an ECO or a synthesis setting,
 keeps the outline. The floorplan check compares the settings and the
-layout's die and rows with them. The locked limits bound the die area to
-4,051,200 um2.
+layout's die and rows with them, and checks the 46% rule on the frozen
+netlist's cell area. The netlist of release 1.2 has 540,740 um2 of
+standard cells, which gives 46.96% of the same core. The locked limits
+bound the die area to 4,051,200 um2.

@@ -87,8 +87,9 @@ Reset            Minimum low time                Clears
 ===============  ==============================  ===========================
 ``rst_n``        4 ``clk`` cycles                datapath, framing checks,
                                                  history count, status,
-                                                 active coefficient sets
-                                                 (marked for reload)
+                                                 memory test and its
+                                                 result, active coefficient
+                                                 sets (marked for reload)
 ``axi_rst_n``    4 ``axi_clk`` cycles            register file, shadow
                                                  sets, AXI handshakes
 ===============  ==============================  ===========================
@@ -199,10 +200,11 @@ access during either reset                       Not accepted: ready stays low (
 ===========
 
 The register map is given in the following table. Reset values apply at
-``axi_rst_n``, except STATUS, which is cleared by ``rst_n``. Any address not
+``axi_rst_n``, except STATUS, MBIST and MBIST_FAIL, which are cleared by
+``rst_n``. Any address not
 listed returns SLVERR for both reads and writes, and a write to it changes
-nothing. Reserved bits read as zero and ignore writes. A write to ID or
-PARAM changes nothing and returns OKAY.
+nothing. Reserved bits read as zero and ignore writes. A write to ID, PARAM
+or MBIST_FAIL changes nothing and returns OKAY.
 
 =========  ==============  ======  ============  ==========================================
 Offset     Name            Access  Reset         Description
@@ -215,6 +217,10 @@ Offset     Name            Access  Reset         Description
                                                  read [0]: a COMMIT write is pending
 0x010      STATUS          RW1C    0x00000000    sticky framing errors, history count
 0x014      PARAM           RO      COEFF_SETS    [3:0] number of coefficient sets
+0x018      MBIST           RW      0x00000000    write [0] = 1: START a memory test;
+                                                 read [0] BUSY, [1] DONE, [12:8] FAIL
+0x01C      MBIST_FAIL      RO      0x00000000    first failure: [31] VALID, [26:24] MACRO,
+                                                 [21:16] BIT, [9:0] ADDRESS
 0x100 +    COEFF[s][i]     RW      see below     shadow coefficient i of set s,
 0x40*s +                                         [9:0] two's complement, 8 fractional
 4*i                                              bits; i from 0 to 8, s below COEFF_SETS
@@ -274,3 +280,72 @@ the reload. A line start always lies more than 80
 cycles after the last pair of the previous output line has left the
 multipliers and at least 2 cycles before the first pair of its own line
 reaches them, so every output line is filtered by one complete kernel.
+
+6 Memory test
+=============
+
+A write of 1 to MBIST[0] with byte lane 0 enabled starts the memory test
+of the five SRAMs (specification, section 11.2). The write takes effect on
+its ``axi_clk`` edge as any write does, and the test starts on the next
+``clk`` edge (edge E). From edge E, MBIST reads BUSY = 1, and DONE, FAIL
+and MBIST_FAIL read 0. BUSY falls and DONE rises on edge E + 20,484. The
+test passes when DONE is 1 and FAIL is 0. A test can be started again once
+BUSY is 0, which clears DONE, FAIL and MBIST_FAIL at its start.
+
+FAIL[m] is set when a word of macro m compares wrong and stays set until
+the next start or core reset. MBIST_FAIL holds the first failure of the
+test: VALID, the macro, the lowest failing bit of its word and the word
+address. Where several macros fail in the same compare, MACRO gives the
+lowest number. The macros are numbered as in the following table.
+
+=====  =====  ===========================
+MACRO  Strip  Lines held
+=====  =====  ===========================
+0      T0     trailing n-1, n-2
+1      T1     trailing n-3, n-4
+2      L0     leading n-1, n-2
+3      L1     leading n-3, n-4
+4      L2     leading n-5, n-6
+=====  =====  ===========================
+
+The core treats every cycle in which BUSY is 1 as a framing-error
+detection that sets no STATUS bit (specification, section 5.2). No line
+pair opens, the pixel inputs are not checked, and the history count reads
+0. The output register still shows on edge E the pair that it loaded
+there, and from edge E + 1 ``out_valid``, ``out_sol`` and ``out_data`` stay
+low, since every pair not yet at the output is dropped. The line history
+is lost. With F the edge on which BUSY falls, the first ``sol`` that the
+input register takes on edge F + 1 or later opens a pair, and valid output
+resumes with the first line pair for which the history count has reached
+4 + d again. From that pair on the output is exact.
+
+The following table gives the outcome wherever a request meets a test.
+
+===============================================  ======================================================
+Case                                             Outcome
+===============================================  ======================================================
+START while pixel lines stream                   The test starts at edge E even in mid-line. Pairs in
+                                                 flight are dropped and the line history is lost, as
+                                                 above.
+START while BUSY is 1                            OKAY. The write is ignored and the running test
+                                                 goes on unchanged.
+START on the ``clk`` edge at which BUSY falls    Ignored, as while BUSY is 1. A new START is needed.
+COMMIT write during a test                       OKAY. The commit stays pending until the first line
+                                                 start after the test, or the next ``clk`` edge if
+                                                 the core is disabled (section 5).
+CTRL or CONFIG write during a test               OKAY. The new values apply from the first pair that
+                                                 opens after the test.
+STATUS, MBIST or MBIST_FAIL read during a test   Answered as usual. MBIST reads BUSY = 1 and the FAIL
+                                                 bits set so far, MBIST_FAIL the first failure so far.
+STATUS bits set before the test                  Kept through the test.
+``rst_n`` asserted during a test                 The test stops at once. After the reset, MBIST and
+                                                 MBIST_FAIL read 0, and no test runs.
+``axi_rst_n`` asserted alone during a test       The test runs on and ends normally. Its result is
+                                                 readable once the reset has ended.
+both resets asserted during a test               As ``rst_n`` alone.
+===============================================  ======================================================
+
+With ``test_mode`` high the read-capture registers of the strips hold, so
+the pixel path gives no defined output. ``test_mode`` belongs to the scan
+test alone.
+

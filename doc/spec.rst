@@ -262,7 +262,10 @@ sre_mac_lane         pre-adders, nine multipliers, sum, round, saturate         
 sre_control          line pairing, time base, history count, priming, status    clk
 sre_output           output registers                                           clk
 sre_axi_regs         AXI4-Lite slave, register file, shadow sets, interrupt     axi_clk
-sre_sram_1024x64     wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist                clk
+sre_mbist            memory test controller, March C-                           clk
+sre_mbist_compare    memory test compare beside each SRAM                       clk
+sre_sram_1024x64     wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist, memory test   clk
+                     multiplexer, scan observation of the macro inputs
 sre_clock_gate       wrapper of sg13g2_slgcp_1                                  any
 sre_reset_sync       reset synchronizer, bypassed by ``test_mode``              any
 ===================  =========================================================  ==========
@@ -327,28 +330,31 @@ words cross the channel.
 7.4 Size
 --------
 
-The block was planned at about 32,000 placed cells. Synthesis gives 28,668
-cells, and the layout of run 013 places 35,187, which is 10% over the plan.
-The layout keeps 28,474 of the synthesized cells, and the difference is
-the buffers that it adds, as the following table shows. Setup repair at
-placement adds the most. The hold buffers follow from the repair margin,
-which run 008 derived from the flow's and the sign-off's slack (1,694 with
-the earlier flat margin of 0.1 ns). The scan-enable tree has a fanout of 8
-to its 5,861 loads. Decap and filler cells are not counted (section 10.1).
+The block was planned at about 32,000 placed cells. Synthesis gives 32,558
+cells, and the layout of run 019 places 39,078, which is 22% over the plan.
+Release 1.1 placed 35,187 from 28,668. The memory test and the scan
+observation of the macros add about 2,400 cells of logic (section 11.3),
+and the rest of the rise is synthesis and repair, which size the lanes
+differently for each netlist. The layout keeps 31,802 of the synthesized
+cells, and the difference is the buffers that it adds, as the following
+table shows. Setup repair at placement adds the most. The hold buffers
+follow from the repair margin, which run 008 derived from the flow's and
+the sign-off's slack. The scan-enable tree has a fanout of 8. Decap and
+filler cells are not counted (section 10.1).
 
-=====================================  ========
-Cells of the layout (run 013)          Count
-=====================================  ========
-logic and registers from synthesis     27,392
-tie cells                              1,082
-setup repair buffers                   2,999
-hold buffers                           1,050
-clock tree buffers                     888
-scan-enable tree                       878
-slew, capacitance and fanout repair    735
-port buffers                           163
-total                                  35,187
-=====================================  ========
+=====================================  ========  ========
+Cells of the layout                    Run 013   Run 019
+=====================================  ========  ========
+logic and registers from synthesis     27,392    30,720
+tie cells                              1,082     1,082
+setup repair buffers                   2,999     3,454
+hold buffers                           1,050     1,100
+clock tree buffers                     888       923
+scan-enable tree                       878       878
+slew, capacitance and fanout repair    735       758
+port buffers                           163       163
+total                                  35,187    39,078
+=====================================  ========  ========
 
 8 Floorplan
 ===========
@@ -428,8 +434,10 @@ the clocks in both directions.
 
 Clock gates (``sre_clock_gate``) stop the strip word registers between
 loads, the window and the lanes in the line gaps, the active coefficient
-sets between copies and the lane coefficient registers between lines. Their
-test enable is ``scan_en``.
+sets between copies, the lane coefficient registers between lines, and the
+memory test's controller and compare units while no test runs. A gate in
+each strip holds the read-capture registers at a scan capture in test
+mode. Their test enable is ``scan_en``.
 
 Each reset passes through ``sre_reset_sync`` on its own clock, which gives
 an asynchronously asserted, synchronously released reset for most
@@ -451,17 +459,20 @@ block's share of a chip budget is stated in the integration notes.
 ---------------
 
 The row space that the logic leaves free holds the kit's decap cells, with
-plain filler in the rest. Their amount follows from two needs. At the
-workload's 50.5 mW the block draws 0.41 nC from VDD in each ``clk`` cycle,
-the charge of 0.34 nF switched across 1.2 V. Decap of at least ten times
-that capacitance holds the droop of one cycle's charge, drawn from the
-decap alone, to a tenth of the supply. The kit also asks for at least 35%
-of Activ over the die. The cells and plain filler give 30.5%, and a decap
-cell covers half of its footprint with Activ against 37% for plain
-filler, so about four fifths of the free row space must be decap. A target
-of 4.0 nF meets both. The rest, about a fifth of the free row space, stays
-plain filler, which the repair after detailed routing takes for its
-buffers.
+plain filler in the rest. Their amount follows from two needs. The larger
+charge per ``clk`` cycle is drawn while the memory test runs, when every
+macro is accessed in every cycle: at 53.8 mW the block then draws 0.435 nC
+from VDD in each cycle, the charge of 0.363 nF switched across 1.2 V. The
+pixel workload draws 51.5 mW, 0.416 nC and 0.347 nF (run 019). Decap of
+at least ten times the larger capacitance, 3.63 nF, holds the droop of one
+cycle's charge, drawn from the decap alone, to a tenth of the supply. The
+kit also asks for at least 35% of Activ over the die. The cells and plain
+filler give about 30.5%, and a decap cell covers half of its footprint with
+Activ against 37% for plain filler, so about four fifths of the free row
+space must be decap. A target of 4.0 nF meets both, so the memory test
+needs no slower access rate. The rest, about a fifth of the free row
+space, stays plain filler, which the repair after detailed routing takes
+for its buffers.
 
 Each decap cell's capacitance is taken from the kit's transistor models
 at 1.2 V: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
@@ -471,21 +482,23 @@ TopMetal1 pins, so that the worst-fed rows are served first. They go in
 before detailed routing, so that the router keeps its Metal1 and vias clear
 of the cells' own Metal1 (kit rule M1.b). The keep-out and the macro halos
 have no rows and hold none. The result is given in the following table
-(run 013).
+for releases 1.1 (run 013) and 1.2 (run 019).
 
-========================================  ========================
-Decoupling (run 013)                      Value
-========================================  ========================
-``sg13g2_decap_8``                        109,401
-``sg13g2_decap_4``                        6,134
-capacitance                               3.99 nF, 11.7 times the
-                                          capacitance switched in a
-                                          cycle
-row area of decap                         81% of the free row area
-leakage of the decap, slow / typ / fast   22 / 89 / 330 uW
-Activ over the die                        35.26% (30.51% without)
-Activ, lowest 800 um window               27.25%, at the keep-out
-========================================  ========================
+========================================  ========================  ========================
+Decoupling                                Run 013                   Run 019
+========================================  ========================  ========================
+``sg13g2_decap_8``                        109,401                   109,211
+``sg13g2_decap_4``                        6,134                     6,499
+capacitance                               3.99 nF                   3.99 nF, 11.0 times the
+                                                                    capacitance switched in
+                                                                    a cycle of the memory
+                                                                    test
+row area of decap                         81% of the free row area  83% of the free row area
+leakage of the decap, slow / typ / fast   22 / 89 / 330 uW          89 uW at typ, the others
+                                                                    not measured
+Activ over the die                        35.26%                    35.38%
+Activ, lowest 800 um window               27.25%, at the keep-out   29.36%, at the keep-out
+========================================  ========================  ========================
 
 10.2 Metal fill
 ---------------
@@ -503,6 +516,9 @@ corners in both modes.
 11 Test
 =======
 
+11.1 Scan
+---------
+
 Every register is a scan register. The flops are swapped for their scan
 twins after the floorplan and stitched by location after the first global
 placement into eight chains: one on ``axi_clk`` and seven on ``clk``. No
@@ -514,6 +530,148 @@ bypassed. The constraints of the shift mode hold only ``test_mode``, so
 that the enable's tree is timed against its 4.9 ns port budget before each
 capture edge, and the functional paths are timed at 40 ns as well.
 
+11.2 Memory test
+----------------
+
+A memory built-in self-test (MBIST) checks the five SRAMs. It is started
+and read over the register port (interface document, section 6) and runs
+at the core clock on all five macros at once, with one access a cycle.
+The controller (``sre_mbist``) applies the March C- algorithm, whose six
+elements are given in the following table, with ``N`` = 1,024 words.
+
+=======  ==========  ===================  ======================
+Element  Order       Operations           Cycles
+=======  ==========  ===================  ======================
+M0       up          write 0              1,024
+M1       up          read 0, write 1      2,048
+M2       up          read 1, write 0      2,048
+M3       down        read 0, write 1      2,048
+M4       down        read 1, write 0      2,048
+M5       up          read 0               1,024
+=======  ==========  ===================  ======================
+
+Up is address 0 to 1,023 and down is 1,023 to 0. The algorithm runs
+twice, first with a solid data background, in which every tested bit of a
+word takes the March value, and then with an alternating background, in
+which the even bits take the March value and the odd bits its complement.
+Bits [55:0] of every word are tested, which are the bits that the pixel
+path stores and reads. Bits [63:56] are written as zero in both modes and
+never read, so a fault in them cannot reach the output, and they are not
+compared.
+
+With its idle cycle ahead of the first access and three cycles after the
+last, the test takes 20,484 ``clk`` cycles, 198.9 us at 9.71 ns. It finds
+the classic fault classes of March C- in each macro: stuck-at and
+transition faults of every cell, the address decoder faults in which an
+address reaches no word, two addresses reach one word or one address
+reaches two words, and the unlinked inversion, idempotent and state
+coupling faults between cells of different words. The macro multiplexes
+two words onto each column group. With the usual bit interleave, a cell's
+neighbours in its row
+belong to the word at the other column address, and coupling between them
+is coupling between words. The alternating background also sets
+neighbouring bits of one word to opposite values, so state coupling
+between them is found in all four states. Inversion and idempotent
+coupling between bits of one word is not found in general, because both
+bits are written in the same cycle. Data retention and read disturbance
+are not tested.
+
+Each strip compares the word in its read-capture register with the
+expected word, one cycle after the capture, in a compare unit placed
+beside its macro (``sre_mbist_compare``). The unit registers a fail flag
+and the lowest failing bit. The controller broadcasts the access, the two
+data values and the expected values, 19 wires in all, and takes seven
+wires back from each macro, so that the 56-bit words never leave the
+macro's pin edge. The SRAM read path is unchanged, because the comparison
+starts from the capture register.
+
+While the test runs, the core treats the pixel path as at a framing-error
+detection without a status bit (section 5.2). The line history is lost, and
+the output resumes after the test as after such a detection. The outcome
+of every request during a test is given in the interface document,
+section 6.
+
+The controller's sequence and compare registers and the compare units run
+on gated clocks, which open only while a test runs. The status that the
+bus reads (busy, done, the fail flags and the first failure) stays on the
+free ``clk`` with the synchronous core reset, so each core reset clears
+it.
+
+11.3 Test access around the macros
+----------------------------------
+
+A memory test through the macro's BIST port, or through a multiplexer
+placed after a strip's address and enable logic, leaves that logic
+untested, and scan cannot see it behind a macro whose read data it cannot
+predict. Strip T1's address bit 9 stuck at 1, for example, would pass such
+a memory test, yet two history rows would then share one half of the
+macro. The block covers the nets on both sides of each macro with two
+tests, as follows.
+
+* The memory test enters through a multiplexer ahead of the macro's
+  functional port, inside the wrapper. It therefore also tests the
+  multiplexer's output nets, the macro's functional input pins, its read
+  data pins [55:0], and the path from them into the capture register.
+* In test mode (``test_mode`` high), four observation registers in each
+  wrapper capture the parities of the macro's 69 functional input nets
+  (address, enable, write, read and data bits [55:0]) after the
+  multiplexer. The capture registers are then clocked through a clock gate
+  that ``test_mode`` closes outside shift, so at a scan capture they hold
+  their shifted-in value instead of loading the unknown macro output. Scan
+  therefore observes the strip's address, enable and data logic and both
+  legs of the multiplexer, and no capture register needs a mask.
+
+The macro's BIST port was not used. A test through it would not reach the
+functional input pins or the multiplexer that the macro holds inside, and
+the datasheet forbids an access in the cycle before and after
+``A_BIST_EN`` changes, which a start in mid-line would break. The
+multiplexer keeps one rule of its own: it switches only in a cycle in
+which the test makes no access, and the test makes none in the cycle after
+a switch either. An assertion in the wrapper checks the rule in every
+bench run on the RTL.
+
+The cost is given in the following table, from separate synthesis of each
+unit at the slow corner, and from the synthesis of the whole block against
+that of release 1.1.
+
+=========================================  ==========
+Item                                       Cells
+=========================================  ==========
+controller (``sre_mbist``)                 277
+compare units, 5 x 183                     915
+wrappers: multiplexer and observation,     1,250
+5 x 250
+block after synthesis, against release     31,079
+1.1 (28,668)                               (+2,411)
+=========================================  ==========
+
+The read path from ``A_DOUT`` to the capture register holds no added
+logic. Its capture clock now passes the clock gate, which the clock tree
+balances, and the address, enable and data inputs pass one multiplexer,
+on paths with more than 3 ns of slack (section 7.4 gives the layout's
+figures).
+
+The following table lists every macro pin that neither test reaches,
+counted over the five macros. None of them can change the pixel path.
+
+===========================================  =====  ==========================================
+Macro pins                                   Count  Reason
+===========================================  =====  ==========================================
+``A_DOUT[63:56]``                            40     not read by the block
+``A_DIN[63:56]``                             40     tied to 0 in both modes, bits not read
+``A_BM[63:56]``                              40     tied to 1, bits not read
+``A_DLY``                                    5      tied to 1, the model ignores it
+``A_BIST_CLK``, ``A_BIST_MEN``,              710    tied to 0, act only with ``A_BIST_EN``
+``A_BIST_WEN``, ``A_BIST_REN``,                     high
+``A_BIST_ADDR``, ``A_BIST_DIN``,
+``A_BIST_BM``
+===========================================  =====  ==========================================
+
+``A_BIST_EN`` stuck at 1 and any of ``A_BM[55:0]`` stuck at 0 fail the
+memory test, so they are reached. All 69 functional input nets of each
+macro (345 in all), its clock and ``A_DOUT[55:0]`` (280) are reached by
+both tests or, for the read data, by the memory test.
+
 12 Verification
 ===============
 
@@ -523,10 +681,14 @@ AXI4-Lite master drives random addresses, data and strobes whenever the
 matching valid is low. The sign-off's mutant check runs every bench run on
 30 mutants drawn over the RTL and 20 drawn in the control logic. The
 following table lists the mutants that survived the default draw or the
-draws of seeds 2 and 3, each with the run that catches it or the reason why
-no legal input sequence shows it at the ports. With this bench the default
-draw catches 28 of 30 and 18 of 20 (run 016), the draw of seed 2 29 and 18,
-and that of seed 3 29 and 19.
+draws of seeds 2 and 3, in release 1.1 or 1.2, each with the run or check
+that catches it or the reason why no legal input sequence shows it at the
+ports. With the memory test in the draw, the default draw catches 27 of 30
+and 18 of 20 (run 019), the draw of seed 2 28 and 19, and that of seed 3
+29 and 19. Three of the reasons are proved by ``make proof-mutants``, which
+shows each mutant equal to the RTL at the ports by k-induction, and two
+mutants of the compare units are caught by the fault runs of ``make
+mbist-faults``, which the sign-off's mutant check does not run.
 
 ======================================  ====================================  ==========================================================
 Mutant                                  Change                                Run or reason
@@ -538,7 +700,7 @@ sre_reset_sync.sv:36 ``reset_n``        ``test_mode`` stuck at 0 at the       ``
                                                                               read held through the core reset is taken on the second
                                                                               ``axi_clk`` edge after the first ``clk`` edge of the
                                                                               release.
-sre_input.sv:174 ``since_sol``          counts on past 2,144 and wraps at     ``+test=framing_trail`` checks that a pair after a gap of
+sre_input.sv:174 ``since_sol``          counts on past 2,144 and wraps at     ``+test=framing`` checks that a pair after a gap of
                                         4,096, so a later ``sol`` can set     two line periods sets no EARLY error.
                                         EARLY
 sre_clock_gate.sv:12 ``clk``            clock of the coefficient copy gate    No legal input shows it. The active sets are read only
@@ -546,34 +708,41 @@ sre_clock_gate.sv:12 ``clk``            clock of the coefficient copy gate    No
                                         the falling ``clk`` edge within the   output line, at least 2 cycles after every copy (interface
                                         copy cycle                            document, section 5). The shadow sets change on rising
                                                                               edges only, so both edges copy the same values.
-sre_control.sv:177 ``pair_age``         SKEW age check stuck at 0 in the age  No input shows it. Ages 5 to 7 all keep the join window
+sre_control.sv:180 ``pair_age``         SKEW age check stuck at 0 in the age  No input shows it. Ages 5 to 7 all keep the join window
                                         count, so the age runs 5, 6, 7, 0     closed. A SKEW check at age 6 or 7 needs the state that
                                         instead of 5, 0                       already failed the check at age 5, and that detection
-                                                                              clears the age.
-sre_axi_regs.sv:349 ``read_address``    load condition inverted, so the       No master that keeps to AXI4-Lite shows it.
+                                                                              clears the age. Proved by ``make proof-mutants``.
+sre_axi_regs.sv:374 ``read_address``    load condition inverted, so the       No master that keeps to AXI4-Lite shows it.
                                         register takes the address of the     ``s_axi_arready`` rises only for an ``s_axi_arvalid`` that
                                         edge before the handshake             an edge registered earlier, and from then until the
                                                                               handshake the master holds the valid and the address, so
-                                                                              both edges carry the same address.
-sre_axi_regs.sv:123 ``request_data``    load condition inverted, so the       As above, with ``s_axi_awvalid``, ``s_axi_wvalid`` and
-                                        register takes the data of the edge   ``s_axi_wdata``.
+                                                                              both edges carry the same address. Proved by
+                                                                              ``make proof-mutants`` for such a master.
+sre_axi_regs.sv:133 ``request_data``    load condition inverted, so the       As above, with ``s_axi_awvalid``, ``s_axi_wvalid`` and
+                                        register takes the data of the edge   ``s_axi_wdata``. Proved by ``make proof-mutants``.
                                         before the handshake
-sre_axi_regs.sv:108 ``write_request``   kept through the register reset       No legal input shows it. The first ``axi_clk`` edge of a
+sre_axi_regs.sv:118 ``write_request``   kept through the register reset       No legal input shows it. The first ``axi_clk`` edge of a
                                                                               reset, which lasts at least 4 cycles, loads it from
                                                                               ``write_transfer``, which the reset holds at 0. Until then
                                                                               the held request address selects ID, which a write does
                                                                               not change, and the response registers are held.
-sre_axi_regs.sv:108 ``write_transfer``  kept through the register reset       No legal input shows it. It reaches only the held request
+sre_axi_regs.sv:118 ``write_transfer``  kept through the register reset       No legal input shows it. It reaches only the held request
                                                                               registers and the readies, which the reset blocks, and the
                                                                               first ``axi_clk`` edge of the reset loads it with 0.
-sre_control.sv:165 ``lead_arrived``     kept through the core reset           No input shows it. It is read only while a pair is open,
+sre_control.sv:168 ``lead_arrived``     kept through the core reset           No input shows it. It is read only while a pair is open,
                                                                               waits for its start or reaches the SKEW check, and each of
                                                                               these begins with an opening, which loads it.
-sre_line_strip.sv:184 ``word_b``        slot 0 of strip L1 kept through the   No input shows it. After a core reset the first output
+sre_line_strip.sv:239 ``word_b``        slot 0 of strip L1 kept through the   No input shows it. After a core reset the first output
                                         core reset                            line needs at least 4 complete pairs, and the schedule of
                                                                               the first pair already reloads every slot from the SRAM.
-sre_line_strip.sv:214 ``sample_a``      ``window_busy`` stuck at 0 in the     No input shows it. In the window the advance is low only
+sre_line_strip.sv:269 ``sample_a``      ``window_busy`` stuck at 0 in the     No input shows it. In the window the advance is low only
                                         preset of strip L1, so sample 1 is    in the first ``s_L - 1`` columns, where the register holds
                                         reloaded in every window cycle        sample 1 already and slot 0 still holds word 0, and in the
                                         without an advance                    last column, which takes no new sample.
+sre_mbist_compare.sv:31 ``lowest``      a bit of the constant bit number      No bench run shows it, because the kit's SRAM model has no
+                                        inverted, or stuck at 1, in the       fault and the bench may not plant one, so no compare
+                                        compare unit of T1 or L1, so a        fails. The 280 bit runs of ``make mbist-faults`` make
+                                        failure reports a wrong BIT           each bit of each macro the only failing bit once and
+                                                                              check the BIT reported; a copy with a wrong constant for
+                                                                              bit 37 fails five of them.
 ======================================  ====================================  ==========================================================
