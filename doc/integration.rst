@@ -136,14 +136,18 @@ clk        008    1.276 ns     0.533 ns
 axi_clk    008    1.271 ns     0.528 ns
 clk        013    1.306 ns     0.544 ns
 axi_clk    013    1.302 ns     0.538 ns
+clk        019    1.274 ns     0.555 ns
+axi_clk    019    1.309 ns     0.540 ns
 =========  =====  ===========  ===========
 
 The arrivals of run 013 are later than those of run 008 because the metal
-fill beside the clock wires adds to their capacitance. The budgets
+fill beside the clock wires adds to their capacitance. Run 019 is the
+layout of release 1.2, whose new netlist was given a new clock tree, so
+the chip must balance its tree to the figures of run 019. The budgets
 themselves are given in the interface document, section 2, and in the
 constraints. Read in plain OpenSTA with the netlist and the slow SPEF,
-which holds the fill, the hand-off SDC of run 013 gives a worst setup slack
-of +1.233 ns in the functional mode and +26.970 ns in the shift mode.
+which holds the fill, the hand-off SDC of run 019 gives a worst setup slack
+of +1.360 ns in the functional mode and +28.221 ns in the shift mode.
 
 4 Power
 =======
@@ -167,12 +171,19 @@ VDD    009    50.5 mW     0.758 mV      0.063%
 VSS    009    50.5 mW     0.462 mV      0.039%
 VDD    014    50.6 mW     1.248 mV      0.104%
 VSS    014    50.6 mW     0.495 mV      0.041%
+VDD    019    51.5 mW     0.789 mV      0.066%
+VSS    019    51.5 mW     0.594 mV      0.050%
 =====  =====  ==========  ============  ==============
 
 In run 014 the worst VDD drop lies at the west edge near the pixel input
-buffers, where run 009 had it at the south pins. The grid model of run 014
-has 789,697 resistors on VDD against 270,766, since every decap cell joins
-the rails. The cause of the higher drop was not analysed further.
+buffers, where run 009 had it at the south pins. Run 019 found the cause
+in the solver's model, not in the current or the metal: where a decap cell
+overlaps a rail, the solver takes the current through the cell's own
+Metal1 pin shapes, so 71,489 um of the VDD rail is no longer modelled as
+rail. With the decap cells removed and nothing else changed, it gives the
+figure of run 009 again (run record 019). Run 019 is the layout of
+release 1.2. The drop with the memory test running is given in section
+5.1.
 
 5 Resets and test
 =================
@@ -192,35 +203,48 @@ on ``clk``.
 5.1 Memory test
 ---------------
 
-The five SRAMs have no test access of their own. Each macro's BIST port
-(``A_BIST_*``) is tied inactive inside the block, and no block pin reaches
-it. The scan chains stop at the macros. The registers that drive each
-macro's address, data, enable and write inputs are scan registers, and its
-read data goes straight into the 56-bit capture register of its strip
-(specification, section 7.3), also a scan register. Bits [63:56] of every
-word are written as zero and never read.
+The block tests its five SRAMs itself (specification, section 11.2). The
+chip starts the test over the AXI4-Lite port and reads the result there,
+with the clocks running at their functional rates and both resets
+released. The procedure is as follows.
 
-The macros' clock pins hang on the ``clk`` tree without a gate, so the
-macros are clocked in the shift mode too. Their enable, write and address
-inputs then follow the shifting contents of the registers that drive them,
-so the macros read and write at random addresses in every shift cycle, and
-their contents are lost. Their read data changes after each such read, but
-no register takes it while ``scan_en`` is high. At a capture edge the 280
-capture registers (56 in each strip) load the read data of the access that
-the last shift cycle set up, which a pattern generator cannot foresee
-without a model of the macro. The chip's scan test must therefore treat
-the macros as black boxes, mask those 280 registers at capture, and count
-the logic that only drives the macro inputs as untested.
+1. Write 0x00000001 to MBIST (0x018) with ``s_axi_wstrb[0]`` set.
+2. Wait at least 20,484 ``clk`` cycles (198.9 us at 103 MHz), or read
+   MBIST until BUSY (bit 0) is 0.
+3. Read MBIST and MBIST_FAIL (0x01C). The test passes when MBIST reads
+   0x00000002, which is DONE with no FAIL bit set. Otherwise FAIL[12:8]
+   names the failing macros, and MBIST_FAIL gives the first failure for
+   diagnosis (interface document, section 6).
 
-The macros can be tested from the chip only through the pixel path. Each
-line of 2,048 samples fills one half of a macro (512 words), and the line
-store moves every line through all the strips of its array (specification,
-section 7.3), so every word of bits [55:0] is written and read in normal
-operation. Lines of chosen patterns, with kernels that bring the stored
-rows to the output (interface document, section 4), can be compared on the
-output with the reference model. Such a test has not been written or run
-for this block, and its fault coverage of the macros is unknown. The
-missing memory test access is a known weakness of the block.
+The pixel path is held while the test runs and its line history is lost,
+so the chip should run the test with the sensor stopped, or accept that
+output resumes only after 4 + d complete line pairs. A core reset stops a
+running test and clears its result.
+
+The test accesses every macro in every cycle, which is more than the pixel
+workload does. Power and static drop over the test are given in the
+following table with those of the pixel workload (run 019).
+
+=================  ===============  ===================
+Figure             Pixel workload   Memory test running
+=================  ===============  ===================
+power              51.5 mW          53.8 mW
+of it, the SRAMs   22.4 mW          41.3 mW
+static drop, VDD   0.066%           0.066%
+static drop, VSS   0.050%           0.033%
+=================  ===============  ===================
+
+The drop while the test runs stays within the block's share of 0.2%
+(section 4).
+
+In scan test (``test_mode`` high) the 280 read-capture registers hold
+their shifted-in value at a capture edge, so the patterns need no mask for
+them. The 20 observation registers capture the parities of the macro
+inputs, so the logic that drives the macros is observed. The macros keep
+their clock in the shift mode and take accesses then, so their contents
+are lost in a scan test. The memory test writes every word before it
+reads one, so it may run before or after a scan test. The macros' own BIST port
+(``A_BIST_*``) is tied inactive inside the block.
 
 6 Antennas
 ==========
@@ -262,39 +286,38 @@ Metal5) to 5.4 um (Metal1) inside the outline.
 The kit's density rules measure the die, keep-out included, and every
 window of 800 x 800 um at a step of 400 um. The densities over the die
 are given in the following table. Run 010 had plain filler in the rows,
-and run 013 has the decap cells. The figures of run 013 come from
-``make check-fill`` on the final GDS, which lays out its windows as the kit's deck
-does, and those of run 010 from the fill step and the deck.
+runs 013 and 019 have the decap cells, and run 019 is the layout of
+release 1.2. The figures of runs 013 and 019 come from ``make check-fill``
+on the final GDS, which lays out its windows as the kit's deck does, and
+those of run 010 from the fill step and the deck.
 
-==========  ===========  ============  ===========  ===============  =======
-Layer       Run 010      Run 013,      Run 013      Kit's window     Within
-            with fill    before fill   with fill
-==========  ===========  ============  ===========  ===============  =======
-Activ       30.51%       35.26%        35.26%       35% to 55%       yes
-GatPoly     24.85%       26.28%        26.28%       15% or more      yes
-Metal1      41.81%       36.27%        40.29%       35% to 60%       yes
-Metal2      41.56%       15.34%        41.56%       35% to 60%       yes
-Metal3      42.77%       17.11%        42.77%       35% to 60%       yes
-Metal4      46.04%       18.25%        46.04%       35% to 60%       yes
-Metal5      50.24%       13.77%        50.24%       35% to 60%       yes
-TopMetal1   32.11%       9.98%         32.11%       25% to 70%       yes
-TopMetal2   0%           0%            0%           25% to 70%       no
-==========  ===========  ============  ===========  ===============  =======
+==========  ===========  ===========  ===========  ===============  =======
+Layer       Run 010      Run 013      Run 019      Kit's window     Within
+==========  ===========  ===========  ===========  ===============  =======
+Activ       30.51%       35.26%       35.38%       35% to 55%       yes
+GatPoly     24.85%       26.28%       26.05%       15% or more      yes
+Metal1      41.81%       40.29%       40.08%       35% to 60%       yes
+Metal2      41.56%       41.56%       40.66%       35% to 60%       yes
+Metal3      42.77%       42.77%       41.75%       35% to 60%       yes
+Metal4      46.04%       46.04%       45.44%       35% to 60%       yes
+Metal5      50.24%       50.24%       49.99%       35% to 60%       yes
+TopMetal1   32.11%       32.11%       32.11%       25% to 70%       yes
+TopMetal2   0%           0%           0%           25% to 70%       no
+==========  ===========  ===========  ===========  ===============  =======
 
-The lowest window of each layer is given in the following table (run 013).
-The kit asks for at least 25% of Activ and of Metal1 to Metal5 in every
-window.
+The lowest window of each layer is given in the following table. The kit
+asks for at least 25% of Activ and of Metal1 to Metal5 in every window.
 
-==========  ==============  =========================
-Layer       Lowest window   Window's lower left (um)
-==========  ==============  =========================
-Activ       27.25%          (1,739.68, 795.16)
-Metal1      35.20%          (1,739.68, 795.16)
-Metal2      25.33%          (800, 400)
-Metal3      26.29%          (800, 400)
-Metal4      31.08%          (800, 400)
-Metal5      36.08%          (800, 400)
-==========  ==============  =========================
+==========  ===========  ===========  =========================
+Layer       Run 013      Run 019      Window's lower left (um)
+==========  ===========  ===========  =========================
+Activ       27.25%       29.36%       (1,739.68, 795.16)
+Metal1      35.20%       33.85%       (1,739.68, 795.16)
+Metal2      25.33%       25.44%       (800, 400)
+Metal3      26.29%       26.05%       (800, 400)
+Metal4      31.08%       31.47%       (800, 400)
+Metal5      36.08%       37.11%       (800, 400)
+==========  ===========  ===========  =========================
 
 The Activ window at the north-east corner holds the keep-out, which has no
 rows. The metal windows that bind lie at the centre of the die, where the

@@ -580,7 +580,7 @@ Each strip compares the word in its read-capture register with the
 expected word, one cycle after the capture, in a compare unit placed
 beside its macro (``sre_mbist_compare``). The unit registers a fail flag
 and the lowest failing bit. The controller broadcasts the access, the two
-data values and the expected values, 19 wires in all, and takes seven
+data values and the expected values, 18 wires in all, and takes seven
 wires back from each macro, so that the 56-bit words never leave the
 macro's pin edge. The SRAM read path is unchanged, because the comparison
 starts from the capture register.
@@ -647,9 +647,12 @@ block after synthesis, against release     31,079
 
 The read path from ``A_DOUT`` to the capture register holds no added
 logic. Its capture clock now passes the clock gate, which the clock tree
-balances, and the address, enable and data inputs pass one multiplexer,
-on paths with more than 3 ns of slack (section 7.4 gives the layout's
-figures).
+balances. In the flow's view without fill at the slow corner, its worst
+setup slack is +1.374 ns in the layout of run 019 against +1.273 ns in
+that of release 1.1. The address, enable and data inputs pass one
+multiplexer. Their worst setup slack in the same view is +2.438 ns, on
+the test's data value from the controller to a data input of T0, against
++5.152 ns in release 1.1.
 
 The following table lists every macro pin that neither test reaches,
 counted over the five macros. None of them can change the pixel path.

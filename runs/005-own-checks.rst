@@ -29,6 +29,25 @@ Check                   Damage                                            Result
                         fill squares that the database was given          ``check_fill: FAIL, 1 layers differ``
 ``check-fill-timing``   the slow SPEF with fill scaled to 30 pF a unit    setup -136.547 ns with fill, ``fill_timing:
                                                                           func mode at the slow corner fails with fill``
+``check-floorplan``     the frozen cell area set to that of the netlist   ``FAIL utilization``, frozen netlist 0.4696
+                        of release 1.2 (540,905 um2)
+``check-pins``          one rectangle moved by a grid step, a pin         each fails with the lines that differ; a
+                        renamed, a strap end moved, a direction or size   truncated file or an unread statement fails
+                        changed, a POLYGON line, a truncated file         with the line it cannot read
+``mbist-faults``        the case table expects macro 1 for a fault in     ``FAIL 00001, expected 00010``, make exits 2;
+                        macro 0; an RTL copy that reports bit 39 for a    the copy fails five bit runs
+                        lowest failing bit of 37
+``proof-mutants``       an edit that changes the ports, a copy of the     FAILED, with the step of the counterexample;
+                        RTL with a real bug, a time-out of 2 s, a         a time-out or missing tool is UNDECIDED and
+                        missing solver                                    fails
+``+test=mbist``,        the bench's expected test length, DONE, start     each run fails, from a register read, an
+``+test=reset_sweep``   edge or hold damaged; RTL copies without the      output compare, ``irq`` or the length check
+                        reset of BUSY and DONE or of the first failure,
+                        starting on any MBIST write, without the hold of
+                        the pixel path, or with MBIST_FAIL moved
+wrapper assertion       an RTL copy in which the test makes its first     ``memory test multiplexer switched next to a
+                        access in the cycle after the multiplexer         test access``, ``+test=mbist`` fails
+                        switches
 ======================  ================================================  =============================================
 
 Not run: a damaged input for the bench's own scoreboard beyond a stand-in

@@ -32,6 +32,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 016  8322449  sign-off       +1.295    0.0       +0.108  0         0    1,979,325    016-release-signoff.rst
 017  8322449  release        +1.295    0.0       +0.108    0         0    1,979,325    016-release-signoff.rst
 018  8322449  sign-off (5)   +1.295    0.0       +0.108    0         0    1,979,325    016-release-signoff.rst
+019  f54e0b1  sign-off (6)   +1.386    0.0       +0.089  0         0    2,018,848    019-memory-test.rst
+020  f54e0b1  sign-off (5)   +1.386    0.0       +0.089  0         0    2,018,848    019-memory-test.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -43,4 +45,6 @@ density rules on the filled GDS; the three markers of run 010 are the
 density of Activ and TopMetal2. (4) the flow's final stage, whose
 extraction takes the metal fill as floating metal; the sign-off's
 extraction leaves it out. (5) with ``--record``, which a release run does
-not take, so that ``signoff.csv`` holds the figures of this layout.
+not take, so that ``signoff.csv`` holds the figures of this layout. (6)
+all checks passed but the record, whose figures moved with the memory
+test's netlist; run 020 renewed them on the same layout.
