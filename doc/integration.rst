@@ -326,4 +326,4 @@ channel's routing leaves only narrow gaps.
 TopMetal2 is at 0% because it belongs to the chip, whose grid and fill on
 that layer count in the die's density, so the kit's global TopMetal2 rule
 fails on the block alone. It was the only marker of ``make density`` on
-this GDS (run 015).
+the GDS of run 015 and on that of run 019.

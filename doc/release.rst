@@ -6,7 +6,128 @@
 Tallapoosa-SRE release notes
 =============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of Tallapoosa-SRE adds a memory built-in self-test of the five
+SRAMs, started and read over the register port, and a test-mode path that
+makes the macro inputs observable to scan and the capture registers
+known. The RTL was reopened for it (freeze record), and the block was laid
+out again from synthesis at the frozen outline, with the pins of release
+1.1. Run 019 is the complete sign-off of its layout, which passed every
+check but the record, whose figures moved with the new netlist, and run
+020 renewed ``runs/signoff.csv`` on the same layout with SIGNOFF PASS. The
+kit's density rules leave only TopMetal2's, as in release 1.1.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are given in the following table.
+
+================================  ==========================================================
+Change                            Reason
+================================  ==========================================================
+March C- memory test of all five  The SRAMs had no test access, so the chip could not
+SRAMs at once, on the solid and   screen them (specification, section 11.2; interface
+the alternating background,       document, section 6).
+20,484 cycles, with two new
+registers, MBIST and MBIST_FAIL
+test multiplexer ahead of each    A test through the BIST port, or behind the strip's
+macro's functional port, and      address logic, leaves that logic untested, and scan could
+observation registers and held    not see it behind the macros (specification, section
+capture registers in test mode    11.3; design review, M1).
+pins placed from a table of       The chip's floorplan holds the pins of release 1.1. The
+release 1.1's abstract, and       new netlist had moved them. ``make check-pins`` compares
+compared with it                  the abstract with the table.
+``+test=mbist`` and mid-test      Every case of the interface document, section 6, and the
+resets in the reset sweep;        reset of the test's status (design review, M2, M3).
+framing runs merged into one
+fault injection into a model of   The bench's kit model has no fault. ``make mbist-faults``
+the SRAM                          runs 293 cases, 280 of them one stuck bit each.
+proofs of three argued mutants    The arguments rested on a proof that was not kept
+                                  (``make proof-mutants``).
+power and drop with the test      The test accesses every macro in every cycle (design
+running                           review, M4; ``make test-power``).
+================================  ==========================================================
+
+1.2 Cost
+--------
+
+The cost of the changes is given in the following table, from the layout
+of each release on the same outline.
+
+========================================  ============  ============
+Figure                                    1.1           1.2
+========================================  ============  ============
+standard cells after synthesis            28,668        32,558
+registers                                 5,832         5,971
+standard-cell area after synthesis        502,729 um2   540,740 um2
+starting utilization of the core          46.00%        46.96%
+placed cells (no filler, decap or fill)   35,187        39,078
+hold buffers                              1,050         1,100
+workload power, test idle                 50.76 mW      51.47 mW
+power with the memory test running        n/a           53.77 mW
+static drop, VDD, workload                0.104%        0.066%
+setup slack, func, slow, sign-off         +1.295 ns     +1.386 ns
+hold slack, fast, sign-off                +0.108 ns     +0.089 ns
+setup slack, func, slow, with fill        +1.232 ns     +1.361 ns
+hold slack, fast, with fill               +0.102 ns     +0.090 ns
+========================================  ============  ============
+
+The 1.1 figures are from runs 013 and 016 and the 1.2 figures from run
+019. The test logic's own worst slack, with the fill, is +1.872 ns setup
+at the slow corner and +0.116 ns hold at the fast corner. The memory test
+and the observation add about 2,400 cells of logic. The rest of the rise
+in cells comes from synthesis and repair, which sized the lanes differently
+for the new netlist.
+
+The abstract's pins are unchanged. Its antenna data were regenerated: the
+same 88 inputs carry gate area and the same 80 outputs diffusion area, and
+the figures changed on 128 pins, 40 of them in gate area. The clock
+arrivals that the chip must balance to changed, as the integration notes,
+section 3, give (clk 1.274 ns slow and 0.555 ns fast, ``axi_clk`` 1.309
+ns and 0.540 ns). The unread inputs are the same 29.
+
+1.3 Known weaknesses
+--------------------
+
+The following weaknesses are known at release 1.2, each with its reason.
+
+* Surviving mutants. The default draw catches 27 of 30 and 18 of 20, the
+  draw of seed 2 28 and 19, and that of seed 3 29 and 19. Each survivor
+  has its reason, proof or catching check in the specification, section
+  12. Two mutants of the compare units' bit number can only be caught by
+  ``make mbist-faults``, since no bench run can make a macro fail. The
+  copy gate's clock still has an argument and no test.
+* The memory test. It does not find inversion or idempotent coupling
+  between two bits of one word, data retention faults or read disturbance.
+  An address that reaches no word is found only where a read of it
+  returns a value other than the last one read (for the model of
+  ``make mbist-faults`` it returns 0). Bits [63:56] are not tested, as
+  they are never read.
+* The scan observation rests on an RTL run that captures in test mode and
+  reads the registers by name. No patterns were generated.
+* Timing with the fill rests on the flow's extraction, as in release 1.1.
+* The drop rise of release 1.1 is explained by the solver's model of the
+  rails under the decap cells. A second solver was not run.
+* The RTL check's random compare points, the reset sweep's single random
+  start, the ready bound after a core reset (F6), the TopMetal2 density and
+  the commit handshake in four states stand as in release 1.1.
+* Size. The layout places 39,078 cells, 22% over the planned 32,000.
+
+1.4 Not run
+-----------
+
+The following items were not checked for release 1.2.
+
+* Dynamic supply droop, the drop with the chip's grid, glitch power, scan
+  fault coverage and the typical corner, as in release 1.1.
+* The memory test on the final netlist with injected faults. The faults
+  were injected on the RTL; the sign-off's netlist runs include
+  ``+test=mbist`` on fault-free macros.
+* The leakage of the decap at the slow and fast corners.
+
+2 Release 1.1
 =============
 
 Release 1.1 of Tallapoosa-SRE is commit 8322449. A clean checkout of it
@@ -17,7 +138,7 @@ constraints of release 1.0 and changes the rows, the metal fill and the
 testbench. The release is known by its commit alone, since a git tag does
 not reach the landed repository.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are given in the following table.
@@ -44,7 +165,7 @@ memory test in the integration    The SRAMs' test access and their behaviour in 
 notes                             not stated (integration notes, section 5.1).
 ================================  ==========================================================
 
-1.2 Cost
+2.2 Cost
 --------
 
 The cost of the changes is given in the following table, from the
@@ -73,7 +194,7 @@ power rests on its own parasitics, without the fill. The fill adds 5.3% to
 the nets' total capacitance in the flow's extraction, so the switching
 part of the power, 7.84 mW, would rise by at most about 0.4 mW.
 
-1.3 Known weaknesses
+2.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.1, each with its reason.
@@ -111,7 +232,7 @@ The following weaknesses are known at release 1.1, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-1.4 Not run
+2.4 Not run
 -----------
 
 The following items were not checked for release 1.1.
@@ -128,7 +249,7 @@ The following items were not checked for release 1.1.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
   release of over 10,000 cells. They passed in runs 014, 016 and 018.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Tallapoosa-SRE is commit 5edb49c.
@@ -139,7 +260,7 @@ from ``make signoff`` (run 011), with the project's own checks passing on
 the same layout, and then passed the sign-off's release bars (run 012).
 Both runs are recorded in the runs table.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the sources and scripts from which every view is
@@ -167,7 +288,7 @@ documents                   specification, interface document, integration
                             notes; the runs table and its records
 ==========================  ==================================================
 
-2.2 Known weaknesses
+3.2 Known weaknesses
 --------------------
 
 The following weaknesses were known at release 1.0, each with its reason.
@@ -204,7 +325,7 @@ The following weaknesses were known at release 1.0, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-2.3 Not run
+3.3 Not run
 -----------
 
 The following items were not checked for release 1.0.
