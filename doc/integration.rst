@@ -209,8 +209,8 @@ with the clocks running at their functional rates and both resets
 released. The procedure is as follows.
 
 1. Write 0x00000001 to MBIST (0x018) with ``s_axi_wstrb[0]`` set.
-2. Wait at least 20,484 ``clk`` cycles (198.9 us at 103 MHz), or read
-   MBIST until BUSY (bit 0) is 0.
+2. Wait at least 20,485 ``clk`` cycles from the write's response (198.9
+   us at 103 MHz), or read MBIST until BUSY (bit 0) is 0.
 3. Read MBIST and MBIST_FAIL (0x01C). The test passes when MBIST reads
    0x00000002, which is DONE with no FAIL bit set. Otherwise FAIL[12:8]
    names the failing macros, and MBIST_FAIL gives the first failure for

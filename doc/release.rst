@@ -9,15 +9,18 @@ Tallapoosa-SRE release notes
 1 Release 1.2
 =============
 
-Release 1.2 of Tallapoosa-SRE adds a memory built-in self-test of the five
-SRAMs, started and read over the register port, and a test-mode path that
-makes the macro inputs observable to scan and the capture registers
-known. The RTL was reopened for it (freeze record), and the block was laid
-out again from synthesis at the frozen outline, with the pins of release
-1.1. Run 019 is the complete sign-off of its layout, which passed every
-check but the record, whose figures moved with the new netlist, and run
-020 renewed ``runs/signoff.csv`` on the same layout with SIGNOFF PASS. The
-kit's density rules leave only TopMetal2's, as in release 1.1.
+Release 1.2 of Tallapoosa-SRE is commit 4b46eed. It adds a memory
+built-in self-test of the five SRAMs, started and read over the register
+port, and a test-mode path that makes the macro inputs observable to scan
+and the capture registers known. The RTL was reopened for it (freeze
+record), and the block was laid out again from synthesis at the frozen
+outline, with the pins of release 1.1. A clean checkout of the release
+commit gave SIGNOFF PASS from ``make signoff`` (run 021), with the
+project's own checks passing on the same layout, and a second clean
+checkout passed the sign-off's release bars (run 022). The figures of
+``runs/signoff.csv`` were renewed in run 020 on the layout of run 019,
+which the clean checkouts rebuilt byte for byte. The kit's density rules
+leave only TopMetal2's, as in release 1.1.
 
 1.1 Changes
 -----------
@@ -126,6 +129,8 @@ The following items were not checked for release 1.2.
   were injected on the RTL; the sign-off's netlist runs include
   ``+test=mbist`` on fault-free macros.
 * The leakage of the decap at the slow and fast corners.
+* The extra rules of the kit's DRC deck, which the sign-off leaves out at a
+  release of over 10,000 cells. They passed in runs 019 to 021.
 
 2 Release 1.1
 =============

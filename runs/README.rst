@@ -34,6 +34,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 018  8322449  sign-off (5)   +1.295    0.0       +0.108    0         0    1,979,325    016-release-signoff.rst
 019  f54e0b1  sign-off (6)   +1.386    0.0       +0.089  0         0    2,018,848    019-memory-test.rst
 020  f54e0b1  sign-off (5)   +1.386    0.0       +0.089  0         0    2,018,848    019-memory-test.rst
+021  4b46eed  sign-off       +1.386    0.0       +0.089  0         0    2,018,848    021-release-signoff.rst
+022  4b46eed  release        +1.386    0.0       +0.089  0         0    2,018,848    021-release-signoff.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
