@@ -54,6 +54,11 @@ if {[llength $clock_gates] > 0} {
 # Build
 # ---------------------------------------------------------------------------
 
+# Register groups with a load enable get a clock gate in place of their
+# hold multiplexers. The gate's test enable comes out tied low, and the scan
+# swap of the layout joins it to the scan enable.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+
 synthesize -stages $out_dir/stages
 
 report_results                     > $out_dir/results.rpt
