@@ -103,14 +103,41 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ---------------------------------------------------------------------------
+# Clock gates that synthesis added
+# ---------------------------------------------------------------------------
+
+# Synthesis ties their test enable low. In shift every gate must be open,
+# so the test enable goes to the scan enable as on the gates of the RTL.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set source [source_of $net]
+  if {$source eq {} || ![string match *ITerm* $source] ||
+      [[[$source getInst] getMaster] getName] ni $tie_cells} {
+    error "scan swap: the test enable of clock gate [$inst getName] is driven by logic"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+
 set record [open $pnr_dir/scan_swap.rpt w]
 puts $record "swapped $swapped"
+puts $record "gates_opened $opened"
 puts $record "left_out [llength $first_stages]"
 foreach name $first_stages {
   puts $record "  $name"
 }
 close $record
 
-puts "scan swap: $swapped flops, [llength $first_stages] synchronizer first stages left out"
+puts "scan swap: $swapped flops, [llength $first_stages] synchronizer first stages left out, $opened clock gates opened by the scan enable"
 
 save_stage 2_4_scan_swap

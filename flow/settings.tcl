@@ -106,6 +106,9 @@ set scan_band         40.0
 # Resets whose synchronizers keep their first stage out of the chains
 set sync_reset_ports  {rst_n axi_rst_n}
 
+# Clock gate whose test enable opens it in shift
+set clock_gate_cell   sg13g2_slgcp_1
+
 # Plain flop and its scan twin
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -124,13 +127,25 @@ set place_density     0.62
 set setup_margin      0.0
 set repair_buffer_max 20
 
+# Tied SRAM pins of one kind share a tie cell: at most eight, and within
+# 39.4 um of it along the pin edge, half the span of eight bit slices at
+# their 11.24 um pitch. Legalizing moved shared ties by up to 12 um, which
+# the groups leave free. The test and delay controls keep their own.
+set tie_cells         {sg13g2_tielo sg13g2_tiehi}
+set tie_fanout        8
+set tie_reach_along   39.4
+set tie_legalize_move 12.0
+set tie_own_pins      {^A_(BIST_(EN|CLK|MEN|WEN|REN)|DLY)$}
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
 # The Liberty fanout limit of 8 binds clock nets too
 set clock_fanout          8
-set clock_buffers         {sg13g2_buf_8 sg13g2_buf_16}
+# The builder sizes each buffer to its load. With sg13g2_buf_8 as the
+# smallest cell, the 780 leaves drew 4.6 mW of the workload's 51.5 mW.
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer     sg13g2_buf_16
 set clock_max_slew        0.25
 set clock_max_skew        0.15

@@ -593,8 +593,63 @@ if {$flops_enabled != [dict size $scan_flops]} {
   lappend faults "[expr {[dict size $scan_flops] - $flops_enabled}] scan flops without the scan enable"
 }
 
+# Every clock gate opens in shift, those of synthesis too
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  incr gates
+  if {[$inst getName] ni $enable_sinks} {
+    lappend faults "clock gate [$inst getName] without the scan enable"
+  }
+}
+
 verdict scan_chains [expr {[llength $faults] == 0}] \
-  "[llength $lengths] chains, lengths $lengths, clocks [lsort -unique $chain_clocks][expr {[llength $faults] ? "; [join $faults {, }]" : ""}]"
+  "[llength $lengths] chains, lengths $lengths, clocks [lsort -unique $chain_clocks], $gates clock gates[expr {[llength $faults] ? "; [join $faults {, }]" : ""}]"
+
+# ---------------------------------------------------------------------------
+# Tie cells
+# ---------------------------------------------------------------------------
+
+# A tie drives at most the fanout limit, and a tie shared by SRAM pins
+# keeps them within its reach along the pin edge
+set faults {}
+set ties 0
+set shared 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tie_cells} {
+    continue
+  }
+  incr ties
+  set loads {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > $tie_fanout} {
+    lappend faults "[$inst getName] drives [llength $loads] pins"
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  incr shared
+  lassign [box_of [$inst getBBox]] tie_x0 -> tie_x1
+  set tie_x [um [expr {($tie_x0 + $tie_x1) / 2}]]
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] ne $sram_master} {
+      continue
+    }
+    lassign [box_of [$iterm getBBox]] pin_x0 -> pin_x1
+    set along [expr {abs([um [expr {($pin_x0 + $pin_x1) / 2}]] - $tie_x)}]
+    if {$along > $tie_reach_along} {
+      lappend faults [format "%s %.1f um from %s" [$inst getName] $along [[$iterm getMTerm] getName]]
+    }
+  }
+}
+verdict ties [expr {[llength $faults] == 0}] \
+  "$ties tie cells, $shared shared[expr {[llength $faults] ? "; [llength $faults] faults, first [lindex $faults 0]" : ""}]"
 
 # ---------------------------------------------------------------------------
 # Verdict
