@@ -7,6 +7,17 @@ SIMULATOR := poppy sim --timescale 1ns/1ps --seed 1
 # $(call simulate,FOLDER,FILE_LIST,TOP,LOG)
 simulate = cd $(1) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) -f $(2) --top $(3) > $(4) 2>&1
 
+# The same with the switching activity of the instance SCOPE written as SAIF
+# to FILE, from time FROM to the end of the run, on at most SIM_THREADS
+# threads. FROM counts the simulator's ticks, which are its precision (1 ps
+# by --timescale above), not its time unit.
+SIM_THREADS      ?= 4
+SIM_TICKS_PER_NS := 1000
+
+# $(call simulate_activity,FOLDER,FILE_LIST,TOP,LOG,FILE,SCOPE,FROM)
+simulate_activity = cd $(1) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) --threads $(SIM_THREADS) \
+  --activity $(5) --activity-scope $(6) --activity-from $(7) -f $(2) --top $(3) > $(4) 2>&1
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
