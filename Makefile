@@ -67,7 +67,8 @@ FLOW_VIEWS  := $(SDC) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(STDCELL_FAST_LIB) $
 stage_input = $(if $(filter 2_1_floorplan,$(1)),$(SYNTH)/$(TOP).v,$(PNR)/$(2).odb)
 
 .PHONY: all synth floorplan place clock global-route route final gds views picture \
-        check-floorplan check-congestion early signoff own-checks $(OWN_CHECKS) clean FORCE
+        check-floorplan check-congestion early signoff own-checks $(OWN_CHECKS) clean FORCE \
+        shift-power
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,7 +81,7 @@ global-route: $(PNR)/5_1_congestion.rpt
 route: $(PNR)/5_4_fill.odb
 final: $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_timing.rpt
 gds: $(GDS)/$(TOP).gds
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v \
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_scan.txt \
        $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 # ---------------------------------------------------------------------------

@@ -45,6 +45,8 @@ View                              Target              Content
 ``tallapoosa_sre_slow.spef``,     ``make views``      parasitics of each corner of the Liberty
 ``tallapoosa_sre_fast.spef``,                         views
 ``tallapoosa_sre_typ.spef``
+``tallapoosa_sre_scan.txt``       ``make views``      the eight scan chains for pattern
+                                                      generation (section 5.2)
 ================================  ==================  =========================================
 
 The runs table, the run records and the design review are in ``runs/`` and
@@ -197,8 +199,8 @@ interface document, section 2, gives. The first AXI4-Lite access is
 accepted no later than 4 ``axi_clk`` cycles after the later release.
 
 In scan shift ``scan_en`` and ``test_mode`` are high. The eight chains are
-listed by the layout flow. Chain 0 runs on ``axi_clk`` and chains 1 to 7
-on ``clk``.
+listed in the view ``tallapoosa_sre_scan.txt`` (section 5.2). Chain 0 runs
+on ``axi_clk`` and chains 1 to 7 on ``clk``.
 
 5.1 Memory test
 ---------------
@@ -245,6 +247,49 @@ their clock in the shift mode and take accesses then, so their contents
 are lost in a scan test. The memory test writes every word before it
 reads one, so it may run before or after a scan test. The macros' own BIST port
 (``A_BIST_*``) is tied inactive inside the block.
+
+5.2 Scan chains
+---------------
+
+``tallapoosa_sre_scan.txt`` describes the chains for the chip's pattern
+generation. The router has no SCANDEF writer, and the chains are stitched
+by the flow's own database script, so ``scripts/scan_chains.tcl`` traces
+them in the final database, from each ``scan_out`` port back through the
+scan flops' ``SCD`` pins, and writes them in the plain format below. The
+scan shift check (``make check-scan``) traces the same chains in the
+netlist and fails on any difference from this file, register by register,
+so the shift that it simulates is the one the file describes.
+
+Lines are words separated by blanks, and ``#`` starts a comment. Names are
+those of the final netlist ``tallapoosa_sre.v``: an escaped name keeps its
+backslash and ends at the blank after it.
+
+======================================  ==================================================
+Line                                    Meaning
+======================================  ==================================================
+``design NAME``, ``chains COUNT``       the block and its number of chains
+``scan_cell MASTER ...``                the scan flops: scan data in ``SCD``, scan enable
+                                        ``SCE``, output ``Q``, rising edge, reset
+                                        ``RESET_B`` held high by the tester
+``mode shift test_mode 1 scan_en 1``    the port values while shifting
+``mode capture test_mode 1 scan_en 0``  the port values at a capture edge
+``chain INDEX`` ... ``end``             one chain, with the lines below
+``scan_in PORT``, ``scan_out PORT``     its scan ports
+``clock PORT EDGE``                     its clock port and the edge that shifts it
+``length FLOPS``                        its number of registers
+``inverted 0|1``                        1 where ``scan_out`` reads ``scan_in`` inverted
+``cell POSITION INVERSION NAME MASTER``  each register from ``scan_in`` (position 1) to
+                                        ``scan_out``; ``INVERSION`` is 1 where an odd
+                                        number of inverters lies between the element
+                                        before it (``scan_in`` for position 1) and its
+                                        ``SCD``
+``out INVERSION``                       the same between the last register and
+                                        ``scan_out``
+======================================  ==================================================
+
+In the layout of run 019 the chains hold 497 registers (chain 0, on
+``axi_clk``) and 779 or 780 (chains 1 to 7, on ``clk``), 5,956 in all,
+none inverted.
 
 6 Antennas
 ==========

@@ -61,9 +61,39 @@ endef
 # Scan shift
 # ---------------------------------------------------------------------------
 
-check-scan: check-netlist
+# The chains of a layout, traced by the router from its database or DEF
+# $(call scan_chains,LAYOUT,FILE,LOG)
+scan_chains = SCAN_LAYOUT=$(abspath $(1)) SCAN_CHAINS_FILE=$(abspath $(2)) \
+  timeout $(CHECK_TIMEOUT) $(call route,scripts/scan_chains.tcl,$(3)) || \
+  { grep -E '^scan_chains: FAIL|Error' $(3) || tail -5 $(3); rm -f $(2); exit 1; }
+
+# Hand-off view of the chains, for the chip's pattern generation
+SCAN_VIEW := $(VIEWS)/$(TOP)_scan.txt
+
+$(SCAN_VIEW): $(PNR)/6_final.odb scripts/scan_chains.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: scan chains"
+	@$(call scan_chains,$<,$@,$(VIEWS)/$(TOP)_scan.log)
+	@grep '^scan_chains:' $(VIEWS)/$(TOP)_scan.log | tail -1
+
+# The chain list that the shift check compares its own trace with: the
+# hand-off view for the final layout, else the same script's list of the
+# layout checked. A netlist that is no layout needs SCAN_CHAINS given.
+FINAL_NETLISTS := $(PNR)/6_final.def $(PNR)/6_final.odb $(PNR)/6_final.v $(VIEWS)/$(TOP).v
+ifneq ($(filter $(FINAL_NETLISTS),$(CHECK_NETLIST)),)
+SCAN_CHAINS ?= $(SCAN_VIEW)
+else
+SCAN_CHAINS ?= $(CHECKS)/scan_chains.txt
+endif
+
+$(CHECKS)/scan_chains.txt: $(CHECK_NETLIST) scripts/scan_chains.tcl flow/settings.tcl
+	@mkdir -p $(CHECKS)
+	@$(call scan_chains,$<,$@,$(CHECKS)/scan_chains.log)
+
+check-scan: check-netlist $(SCAN_CHAINS)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	@python3 scripts/check_scan_shift.py $(NETLIST_DIR)/netlist.v $(NETLIST_DIR)/cells.v \
+	@python3 scripts/check_scan_shift.py --chains $(SCAN_CHAINS) --model tests/models/sg13g2_slgcp_1.v \
+	  $(NETLIST_DIR)/netlist.v $(NETLIST_DIR)/cells.v \
 	  $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.rpt; status=$$?; \
 	  cat $(SCAN_DIR)/chains.rpt; exit $$status
 	@$(call file_list,$(SCAN_DIR),tests/netlist/scan_shift_tb.sv)
@@ -260,3 +290,61 @@ proof-mutants:
 	  fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Power of the scan shift
+# ---------------------------------------------------------------------------
+
+# Random data through every chain of the final netlist at 25 MHz, as the
+# tester shifts: the activity of the whole netlist from the end of the first
+# fill to the end of the run, then power at the typical corner with the
+# final parasitics and the shift constraints, the charge of a shift cycle,
+# and the static drop of both rails with that power, fed at the TopMetal1
+# pins. The sign-off's typical parasitics are taken where a sign-off run
+# left them, else the flow's slow extraction. Fails where a step cannot
+# run, where the activity covers less than SHIFT_MIN_ANNOTATED percent of
+# the pins, or where the report lacks a figure.
+SHIFT_DIR           := $(abspath $(CHECKS))/shift_power
+SHIFT_NETLIST       ?= $(PNR)/6_final.v
+SHIFT_FILLS         ?= 4
+SHIFT_SDC           ?= constraints/shift.sdc
+SHIFT_TYP_SPEF      := $(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
+SHIFT_SPEF          ?= $(firstword $(wildcard $(SHIFT_TYP_SPEF)) $(PNR)/6_final_slow.spef)
+SHIFT_MIN_ANNOTATED ?= 95
+SHIFT_TIMEOUT       ?= 3600
+
+shift-power: $(SHIFT_NETLIST) $(PNR)/6_final.odb $(SCAN_VIEW) $(SHIFT_SPEF) $(SHIFT_SDC) \
+             scripts/shift_power.tcl scripts/shift_power.py scripts/check_scan_shift.py \
+             tests/netlist/shift_power_tb.sv $(PNR)/5_2_decap.rpt
+	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
+	@echo "shift power: $(SHIFT_NETLIST), chains of $(SCAN_VIEW)"
+	@cp $(SHIFT_NETLIST) $(SHIFT_DIR)/netlist.v
+	@yosys -q -l $(SHIFT_DIR)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(STDCELL_SLOW_LIB); write_verilog -noattr $(SHIFT_DIR)/cells.v"
+	@python3 scripts/check_scan_shift.py --chains $(SCAN_VIEW) --model tests/models/sg13g2_slgcp_1.v \
+	  $(SHIFT_DIR)/netlist.v $(SHIFT_DIR)/cells.v $(SHIFT_DIR)/chains.svh > $(SHIFT_DIR)/chains.rpt; status=$$?; \
+	  if [ $$status -ne 0 ]; then cat $(SHIFT_DIR)/chains.rpt; exit 1; fi; tail -2 $(SHIFT_DIR)/chains.rpt
+	@{ echo "+define+FUNCTIONAL"; echo "+define+SHIFT_FILLS=$(SHIFT_FILLS)"; echo "+incdir+$(SHIFT_DIR)"; \
+	   echo "$(SHIFT_DIR)/cells.v"; echo "$(abspath tests/models/sg13g2_slgcp_1.v)"; \
+	   for model in $(SRAM_MODELS); do echo $$model; done; \
+	   echo "$(SHIFT_DIR)/netlist.v"; echo "$(abspath tests/netlist/shift_power_tb.sv)"; } > $(SHIFT_DIR)/files.f
+	@longest=$$(sed -n 's/^localparam int LONGEST = \([0-9]*\);/\1/p' $(SHIFT_DIR)/chains.svh); \
+	  test -n "$$longest" || { echo "shift power: no chain length"; exit 1; }; \
+	  from=$$(( (longest + 1) * 40 )); echo "$$from" > $(SHIFT_DIR)/window_from_ns; \
+	  echo "+window_from_ns=$$from" >> $(SHIFT_DIR)/files.f; \
+	  start=$$(date +%s); \
+	  ( $(call simulate_activity,$(SHIFT_DIR),files.f,shift_power_tb,shift.log,activity.saif,shift_power_tb.dut,$$(( from * $(SIM_TICKS_PER_NS) ))) ); \
+	  status=$$?; \
+	  grep -E '^(shift_power|PASS|FAIL|chain|Error|error)' $(SHIFT_DIR)/shift.log | grep -v -E '^chain |macro' | tail -4; \
+	  echo "simulation: exit $$status after $$(( $$(date +%s) - start )) s, activity from $$from ns"; \
+	  test $$status -ne 124 || echo "simulation: no end after $(CHECK_TIMEOUT) s"; \
+	  test $$status -eq 0 && grep -q '^PASS' $(SHIFT_DIR)/shift.log && test -s $(SHIFT_DIR)/activity.saif
+	@start=$$(date +%s); \
+	  SHIFT_SAIF=$(SHIFT_DIR)/activity.saif SHIFT_SCOPE=shift_power_tb/dut SHIFT_SPEF=$(abspath $(SHIFT_SPEF)) \
+	  SHIFT_SDC=$(abspath $(SHIFT_SDC)) SHIFT_OUT=$(SHIFT_DIR) \
+	  timeout $(SHIFT_TIMEOUT) $(call route,scripts/shift_power.tcl,$(SHIFT_DIR)/power.log); status=$$?; \
+	  echo "power and drop: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then grep -E 'shift_power: FAIL|Error' $(SHIFT_DIR)/power.log || tail -5 $(SHIFT_DIR)/power.log; exit 1; fi
+	@python3 scripts/shift_power.py $(SHIFT_DIR) --spef $(SHIFT_SPEF) --chains $(SCAN_VIEW) \
+	  --min-annotated $(SHIFT_MIN_ANNOTATED) --decap $(PNR)/5_2_decap.rpt > $(SHIFT_DIR)/shift_power.rpt; status=$$?; \
+	  cat $(SHIFT_DIR)/shift_power.rpt; exit $$status
