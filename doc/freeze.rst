@@ -27,6 +27,37 @@ cc80a0d, the last commit that changes ``rtl/``. At that commit the bench
 passes all its runs, and the memory test passes on fault-free macros and
 finds every injected fault of ``make mbist-faults``.
 
+The RTL was reopened a second time, for release 1.3, for four power changes
+whose reasons come from the power analysis of release 1.2's layout (run
+023). The testbench was locked for that release, so each change had to
+pass it unchanged and keep the mutant bars.
+
+* At the workload's delay of 2 no window row takes the newer line of strip
+  L0, and at the other delays some reads of strip L2 go unused, yet every
+  strip read both of its lines in every group of four cycles. The five
+  SRAMs drew 22.4 of the 51.5 mW. Within a line the line store now skips
+  every read that neither a window row nor the next strip's write takes
+  at the pair's delay (specification, section 7.3).
+* The 280 read-capture registers loaded in every cycle, although each
+  macro is read in 47% of the cycles, and their clock pins drew 0.94 mW.
+  Their clock gates now open only in the cycle after a read.
+* The 360 shadow coefficient registers on ``axi_clk`` were clocked in
+  every cycle for a write that comes a few times a frame. They now sit
+  behind a clock gate that opens for a shadow write or in reset.
+* In the shift mode of scan test the macros took an access in most cycles,
+  because their enable and write inputs follow the shifting registers.
+  The shift charge per cycle (0.637 nC) was above every functional one
+  and set the decap. The SRAM wrapper now holds the macro's enable and
+  write inputs low while ``scan_en`` is high.
+
+The bench passes all its runs, the mutants meet their bars (27 of 30 and
+17 of 20 in the default draw), the memory test finds every injected fault
+of ``make mbist-faults``, and the three mutant proofs hold. The one new
+survivor of the default draw, a read of strip L2 that no row uses, is
+caught by ``make read-use`` (specification, section 12). The scan capture
+case of the memory test's fault runs was changed with the RTL, because it
+expected the capture registers to load in every functional cycle.
+
 2 Frozen outline
 ================
 

@@ -9,6 +9,7 @@ module sre_axi_regs #(
   input  logic                      reset_n,
   input  logic                      sync_reset_n,
   input  logic                      core_in_reset,
+  input  logic                      scan_en,
   // Address bits [1:0], data above bit 10 and strobes [3:2] are ignored
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]               s_axi_awaddr,
@@ -267,7 +268,16 @@ module sre_axi_regs #(
   end
 
   // Shadow sets, identity kernel after reset
-  always_ff @(posedge axi_clk) begin
+  logic shadow_clock;
+
+  sre_clock_gate u_shadow_gate (
+    .clk         (axi_clk),
+    .enable      (~sync_reset_n | write_shadow),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
     if (!sync_reset_n) begin
       for (int s = 0; s < COEFF_SETS; s++) begin
         for (int i = 0; i < 9; i++) begin

@@ -33,6 +33,7 @@ module sre_control (
 
   output logic       schedule_begin,
   output logic       parity,
+  output logic [1:0] pair_delay,
   output logic       trail_advance,
   output logic       lead_advance,
   output logic       preset,
@@ -137,6 +138,7 @@ module sre_control (
   assign count_ready     = history_count >= (3'd4 + {1'b0, cfg_delay});
   assign produce_now     = holding ? produce : (ctrl_enable & count_ready);
   assign window_delay    = delay_now;
+  assign pair_delay      = delay;
   assign core_enabled    = pair_accepted;
 
   always_ff @(posedge clk or negedge reset_n) begin

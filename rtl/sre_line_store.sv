@@ -10,6 +10,7 @@ module sre_line_store (
 
   input  logic        schedule_begin,
   input  logic        parity,
+  input  logic [1:0]  delay,
   input  logic        trail_advance,
   input  logic        lead_advance,
   input  logic        preset,
@@ -111,6 +112,22 @@ module sre_line_store (
   assign half_b = parity ^ swap;
 
   // ---------------------------------------------------------------------------
+  // Lines in use
+  // ---------------------------------------------------------------------------
+
+  // Within a line, L0 skips the read of line n-1 at d = 2, and L2 reads line
+  // n-5 only at d >= 1 and line n-6 only at d = 2. The gap reads fetch words
+  // 0 and 1 for the next pair, whose delay is not sampled until it opens, so
+  // they always run.
+  logic lead0_use_a;
+  logic lead2_use_a;
+  logic lead2_use_b;
+
+  assign lead0_use_a = swap | (delay != 2'd2);
+  assign lead2_use_a = swap | (delay != 2'd0);
+  assign lead2_use_b = swap | (delay == 2'd2);
+
+  // ---------------------------------------------------------------------------
   // Strips
   // ---------------------------------------------------------------------------
 
@@ -135,6 +152,8 @@ module sre_line_store (
     .load_b        (load_b),
     .word          (word),
     .half_b        (half_b),
+    .use_a         (1'b1),
+    .use_b         (1'b1),
     .write_slot    (load_b),
     .live_half     (parity),
     .live_sol      (trail_sol),
@@ -171,6 +190,8 @@ module sre_line_store (
     .load_b        (load_b),
     .word          (word),
     .half_b        (half_b),
+    .use_a         (1'b1),
+    .use_b         (1'b1),
     .write_slot    (load_b),
     .live_half     (parity),
     .live_sol      (1'b0),
@@ -207,6 +228,8 @@ module sre_line_store (
     .load_b        (load_b),
     .word          (word),
     .half_b        (half_b),
+    .use_a         (lead0_use_a),
+    .use_b         (1'b1),
     .write_slot    (load_b),
     .live_half     (parity),
     .live_sol      (lead_sol),
@@ -243,6 +266,8 @@ module sre_line_store (
     .load_b        (load_b),
     .word          (word),
     .half_b        (half_b),
+    .use_a         (1'b1),
+    .use_b         (1'b1),
     .write_slot    (load_b),
     .live_half     (parity),
     .live_sol      (1'b0),
@@ -279,6 +304,8 @@ module sre_line_store (
     .load_b        (load_b),
     .word          (word),
     .half_b        (half_b),
+    .use_a         (lead2_use_a),
+    .use_b         (lead2_use_b),
     .write_slot    (load_b),
     .live_half     (parity),
     .live_sol      (1'b0),

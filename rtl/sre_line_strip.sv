@@ -16,6 +16,8 @@ module sre_line_strip #(
   input  logic        load_b,
   input  logic [8:0]  word,
   input  logic        half_b,
+  input  logic        use_a,
+  input  logic        use_b,
 
   // A strip takes either the live stream or its upstream neighbour
   // verilator lint_off UNUSEDSIGNAL
@@ -122,14 +124,21 @@ module sre_line_strip #(
   // Macro and read capture
   // ---------------------------------------------------------------------------
 
+  logic        fetch_a;
+  logic        fetch_b;
   logic        enable;
+  logic        read_valid;
   logic [9:0]  address;
   // Bits [63:56] are written as zero and never read
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] read_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign enable = read_a | read_b | write;
+  // A read of a line that no row or cascade uses is not issued. Its slot
+  // stays free of writes, so the write timing does not depend on the delay.
+  assign fetch_a = read_a & use_a;
+  assign fetch_b = read_b & use_b;
+  assign enable  = fetch_a | fetch_b | write;
 
   always_comb begin
     if (read_a) begin
@@ -153,11 +162,13 @@ module sre_line_strip #(
     .clk          (clk),
     .reset_n      (reset_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .enable       (enable),
     .write        (write),
     .address      (address),
     .write_data   ({8'd0, write_word}),
     .read_data    (read_data),
+    .read_valid   (read_valid),
     .test_select  (test_select),
     .test_enable  (test_enable),
     .test_write   (test_write),
@@ -166,15 +177,16 @@ module sre_line_strip #(
   );
 
   // Read data arrives late in the cycle, so it goes straight into a
-  // register. In test mode that register holds at scan capture, so that it
-  // never loads the unknown macro output. The gate's enable also takes
-  // scan_en, which the cell ORs in anyway, so that the shift mode's timing
-  // sees the clock here.
+  // register. The register loads only in the cycle after a read, functional
+  // or memory test, because the macro output holds its word in between. In
+  // test mode it holds at scan capture, so that it never loads the unknown
+  // macro output. The gate's enable also takes scan_en, which the cell ORs
+  // in anyway, so that the shift mode's timing sees the clock here.
   logic capture_clock;
 
   sre_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (~test_mode | scan_en),
+    .enable      ((read_valid & ~test_mode) | scan_en),
     .test_enable (scan_en),
     .gated_clk   (capture_clock)
   );

@@ -9,12 +9,14 @@ module sre_sram_1024x64 (
   input  logic        reset_n,
   // verilator lint_on SYNCASYNCNET
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        enable,
   input  logic        write,
   input  logic [9:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data,
+  output logic        read_valid,
 
   input  logic        test_select,
   input  logic        test_enable,
@@ -33,8 +35,11 @@ module sre_sram_1024x64 (
   logic [9:0]  macro_address;
   logic [63:0] macro_data;
 
-  assign macro_enable  = test_select ? test_enable : enable;
-  assign macro_write   = test_select ? test_write : write;
+  // The macro stays idle while scan shifts, because its inputs then come
+  // from shifting flops. The observation registers take the gated nets, so
+  // a scan capture, with scan_en low, also tests the gate.
+  assign macro_enable  = ~scan_en & (test_select ? test_enable : enable);
+  assign macro_write   = ~scan_en & (test_select ? test_write : write);
   assign macro_address = test_select ? test_address : address;
   assign macro_data    = test_select ? test_data : write_data;
   assign macro_read    = macro_enable & ~macro_write;
@@ -69,6 +74,20 @@ module sre_sram_1024x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // ---------------------------------------------------------------------------
+  // Read flag
+  // ---------------------------------------------------------------------------
+
+  // High in the cycle after a read. A_REN stays low in a write, so the macro
+  // output changes only after a read and holds its word in every other cycle.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= macro_read;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Scan observation of the macro inputs

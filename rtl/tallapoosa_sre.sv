@@ -108,6 +108,7 @@ module tallapoosa_sre #(
     .reset_n             (axi_reset_n),
     .sync_reset_n        (axi_sync_reset_n),
     .core_in_reset       (core_in_reset),
+    .scan_en             (scan_en),
     .s_axi_awaddr        (s_axi_awaddr),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
@@ -208,6 +209,7 @@ module tallapoosa_sre #(
 
   logic       schedule_begin;
   logic       parity;
+  logic [1:0] pair_delay;
   logic       trail_advance;
   logic       lead_advance;
   logic       preset;
@@ -255,6 +257,7 @@ module tallapoosa_sre #(
     .lead_tap          (lead_tap),
     .schedule_begin    (schedule_begin),
     .parity            (parity),
+    .pair_delay        (pair_delay),
     .trail_advance     (trail_advance),
     .lead_advance      (lead_advance),
     .preset            (preset),
@@ -302,6 +305,7 @@ module tallapoosa_sre #(
     .test_mode      (test_mode),
     .schedule_begin (schedule_begin),
     .parity         (parity),
+    .delay          (pair_delay),
     .trail_advance  (trail_advance),
     .lead_advance   (lead_advance),
     .preset         (preset),

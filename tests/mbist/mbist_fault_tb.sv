@@ -366,6 +366,23 @@ module mbist_fault_tb;
          + (dut.u_line_store.u_lead2.capture === value);
   endfunction
 
+  // The read flags stand for any value that the shift leaves in them
+  task automatic force_read_flags();
+    force dut.u_line_store.u_trail0.read_valid = 1'b1;
+    force dut.u_line_store.u_trail1.read_valid = 1'b1;
+    force dut.u_line_store.u_lead0.read_valid  = 1'b1;
+    force dut.u_line_store.u_lead1.read_valid  = 1'b1;
+    force dut.u_line_store.u_lead2.read_valid  = 1'b1;
+  endtask
+
+  task automatic release_read_flags();
+    release dut.u_line_store.u_trail0.read_valid;
+    release dut.u_line_store.u_trail1.read_valid;
+    release dut.u_line_store.u_lead0.read_valid;
+    release dut.u_line_store.u_lead1.read_valid;
+    release dut.u_line_store.u_lead2.read_valid;
+  endtask
+
   function automatic int captures_held();
     return (dut.u_line_store.u_trail0.capture === held[0])
          + (dut.u_line_store.u_trail1.capture === held[1])
@@ -378,7 +395,9 @@ module mbist_fault_tb;
   // it reaches every register directly and the capture registers never
   // load the unknown macro outputs. From reset the schedule is idle and the
   // pair parity is 0, so the strip drives its write address
-  // {parity ^ swap, word} with bit 9 at 0.
+  // {parity ^ swap, word} with bit 9 at 0. The reset clears the read flags
+  // that open the capture gates in functional mode, so they are forced high
+  // over the capture edge, and test_mode alone must hold the registers.
   task automatic capture_pass(bit forced, output logic [3:0] observed);
     @(negedge clk);
     test_mode = 1'b1;
@@ -394,6 +413,7 @@ module mbist_fault_tb;
     check(captures_equal(LOADED[55:0]) == 0, "a capture register already holds the loaded word");
     check(dut.u_line_store.u_trail1.address[9] === 1'b0, "T1 functional address bit 9 is not 0 before capture");
     if (forced) force dut.u_line_store.u_trail1.address[9] = 1'b1;
+    force_read_flags();
 
     @(posedge clk);
     @(negedge clk);
@@ -401,6 +421,7 @@ module mbist_fault_tb;
     check(!$isunknown(observed), $sformatf("observation registers unknown: %b", observed));
     check(captures_held() == 5,
           $sformatf("%0d of 5 capture registers changed over the capture edge", 5 - captures_held()));
+    release_read_flags();
     if (forced) release dut.u_line_store.u_trail1.address[9];
   endtask
 
@@ -414,15 +435,24 @@ module mbist_fault_tb;
     check(observed_free !== observed_forced,
           $sformatf("observation registers %b with and without the address fault", observed_free));
 
-    // The same edge in functional mode must load the capture registers, or
-    // the hold above proves nothing. Two more edges first take the reset
+    // In functional mode the capture registers hold without a read in the
+    // cycle before, and the same edge after a read must load them, or the
+    // hold above proves nothing. Two more edges first take the reset
     // synchronizer out of reset, which functional mode selects.
     repeat (2) @(negedge clk);
     test_mode = 1'b0;
     @(posedge clk);
     @(negedge clk);
+    check(captures_held() == 5,
+          $sformatf("%0d of 5 capture registers loaded in functional mode without a read",
+                    5 - captures_held()));
+
+    force_read_flags();
+    @(posedge clk);
+    @(negedge clk);
     check(captures_equal(LOADED[55:0]) == 5,
           $sformatf("%0d of 5 capture registers loaded in functional mode", captures_equal(LOADED[55:0])));
+    release_read_flags();
 
     finish_run($sformatf("observe %b without, %b with T1 address bit 9 at 1, capture registers held",
                          observed_free, observed_forced));

@@ -108,9 +108,10 @@ for setting in args.parameters:
     if re.search(rf"\bparameter\b[^;]*?\b{name}\b", text):
         parameters.append((name, value))
 
+gate_file = os.path.join(here, "clock_gate_pass.sv")
 json_file = os.path.join(args.out, "module.json")
 overrides = " ".join(f"-G {name}={value}" for name, value in parameters)
-command = (f"read_slang {overrides} --top {mutant.module} {original_file}; "
+command = (f"read_slang {overrides} --top {mutant.module} {original_file} {gate_file}; "
            f"proc; write_json {json_file}")
 result = subprocess.run(["yosys", "-q", "-l", os.path.join(args.out, "module.log"), "-p", command],
                         stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -198,7 +199,7 @@ with open(os.path.join(args.out, "copies.svh"), "w") as include:
 # ---------------------------------------------------------------------------
 
 miter_file = os.path.join(here, f"{args.mutant}.sv")
-sources = [original_file, mutant_file, miter_file,
+sources = [original_file, mutant_file, miter_file, gate_file,
            os.path.join(args.out, "ports.svh"), os.path.join(args.out, "copies.svh")]
 sources += [os.path.join(here, name) for name in re.findall(r'`include "(\w+\.svh)"', open(miter_file).read())
             if os.path.exists(os.path.join(here, name))]
@@ -221,7 +222,7 @@ timeout {args.timeout}
 smtbmc z3
 
 [script]
-read_slang --top miter original.sv mutant.sv {args.mutant}.sv
+read_slang --top miter original.sv mutant.sv {args.mutant}.sv clock_gate_pass.sv
 prep -top miter
 
 [files]
