@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early equiv mbist-faults proof-mutants
+ci: ci-function ci-flow ci-early equiv mbist-faults proof-mutants read-use
 
 # Lock, design, bench, coverage and mutants
 ci-function:

@@ -348,3 +348,52 @@ shift-power: $(SHIFT_NETLIST) $(PNR)/6_final.odb $(SCAN_VIEW) $(SHIFT_SPEF) $(SH
 	@python3 scripts/shift_power.py $(SHIFT_DIR) --spef $(SHIFT_SPEF) --chains $(SCAN_VIEW) \
 	  --min-annotated $(SHIFT_MIN_ANNOTATED) --decap $(PNR)/5_2_decap.rpt > $(SHIFT_DIR)/shift_power.rpt; status=$$?; \
 	  cat $(SHIFT_DIR)/shift_power.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Line-store reads against the lines in use
+# ---------------------------------------------------------------------------
+
+# The bench runs of design.json named below, each with the read checker bound
+# into the line store and the delays that the run must exercise. A run passes
+# on exit 0 with both the bench's and the checker's PASS lines. The RTL is
+# that of design.json, taken from RTL_DIR so that a copy can stand in.
+READ_USE_DIR   := $(abspath $(CHECKS))/read_use
+READ_USE_RUNS  ?= geometry:012 workload:2
+READ_USE_BENCH  = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+READ_USE_RTL    = $(addprefix $(RTL_DIR)/,$(notdir $(MBIST_RTL)))
+READ_USE_FILES  = $(READ_USE_BENCH) $(READ_USE_RTL) tests/models/sg13g2_slgcp_1.v tests/reads/read_use_check.sv
+
+.PHONY: read-use
+
+read-use: CHECK_TIMEOUT = 300
+read-use: tests/reads/read_use_check.sv
+	@rm -rf $(READ_USE_DIR) && mkdir -p $(READ_USE_DIR)
+	@test -n "$(strip $(READ_USE_BENCH))" && test -n "$(strip $(MBIST_RTL))" || \
+	  { echo "read use: no bench or RTL files in design.json"; exit 1; }
+	@echo "read use: RTL of $(RTL_DIR)"
+	@{ echo "+define+FUNCTIONAL"; printf '%s\n' $(abspath $(READ_USE_FILES)) $(SRAM_MODELS); } > $(READ_USE_DIR)/files.f
+	@python3 -c "import json, sys; \
+	  runs = json.load(open('design.json'))['bench']['plusargs']; \
+	  [print(name, delays, next(r for r in runs if r.split()[0] == '+test=' + name)) \
+	   for name, delays in (run.split(':') for run in sys.argv[1:])]" $(READ_USE_RUNS) > $(READ_USE_DIR)/runs.txt || \
+	  { echo "read use: runs '$(READ_USE_RUNS)' are not NAME:DELAYS of design.json"; exit 1; }
+	@taskset -c -p 0-3 $$$$ > /dev/null || exit 1; \
+	runs=0; failed=0; \
+	while read -r name delays args; do \
+	  { echo "-f files.f"; printf '%s\n' $$args "+read_use_delays=$$delays"; } > $(READ_USE_DIR)/$$name.f; \
+	  ( $(call simulate,$(READ_USE_DIR),$$name.f,tallapoosa_sre_tb,$$name.log) ); code=$$?; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $(READ_USE_DIR)/$$name.log | tail -1); \
+	  result=$$(grep -E '^read_use: (PASS|FAIL)' $(READ_USE_DIR)/$$name.log | tail -1); \
+	  echo "$$name: $$args"; \
+	  grep -E '^read_use: ' $(READ_USE_DIR)/$$name.log | grep -v -E '^read_use: (PASS|FAIL)'; \
+	  if [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ "$${result#read_use: PASS }" != "$$result" ]; then \
+	    echo "pass  $$name: $${result#read_use: PASS }"; \
+	  else \
+	    test $$code -ne 124 || result="no end after $(CHECK_TIMEOUT) s"; \
+	    echo "FAIL  $$name: exit $$code, $${bench:-no bench result}, $${result:-no read result} ($(READ_USE_DIR)/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  runs=$$((runs + 1)); \
+	done < $(READ_USE_DIR)/runs.txt; \
+	echo "read use: $$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
