@@ -28,6 +28,20 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # ---------------------------------------------------------------------------
+# Release targets
+# ---------------------------------------------------------------------------
+
+# Workload power 10% below release 1.2's 51.47 mW, on the same workload
+[[goal]]
+figure = "power_mw"
+max = 46.3
+
+# Placed cells without filler, decap or fill, from release 1.2's 39,078
+[[goal]]
+figure = "placed_cells"
+max = 37000
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
