@@ -267,7 +267,8 @@ dict for {parity pins} $enable_pins {
 fan_out $enable_net [dict get $enable_pins 0]
 if {[llength [dict get $enable_pins 1]] > 0} {
   set inverter [odb::dbInst_create $block [$db findMaster $scan_enable_inverter] scan_enable_inverter]
-  $inverter setLocation {*}[[$block findBTerm $scan_enable_port] getFirstPinLocation]
+  lassign [[$block findBTerm $scan_enable_port] getFirstPinLocation] found port_x port_y
+  $inverter setLocation $port_x $port_y
   $inverter setPlacementStatus PLACED
   [$inverter getFirstInput] connect $enable_net
   set inverted_net [odb::dbNet_create $block scan_enable_inverted]

@@ -104,12 +104,46 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
-# Clock gates that synthesis added
+# Clock gate test enables
 # ---------------------------------------------------------------------------
 
-# Synthesis ties their test enable low. In shift every gate must be open,
-# so the test enable goes to the scan enable as on the gates of the RTL.
+# The port behind a net through buffers and inverters, with the number of
+# inversions on the way, or {} where logic or a tie drives it
+proc port_behind {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      foreach bterm [$net getBTerms] {
+        return [list $bterm $inversions]
+      }
+      return {}
+    }
+    set lib_cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+    if {$lib_cell eq {}} {
+      return {}
+    }
+    if {[get_property $lib_cell is_inverter]} {
+      incr inversions
+    } elseif {![get_property $lib_cell is_buffer]} {
+      return {}
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  return {}
+}
+
+# Synthesis ties the test enable of the gates that it adds low, and may
+# drive that of the RTL's gates through a pair of inverters. Every gate's
+# test enable goes straight to the scan enable net, which the repair then
+# buffers with the flops' own, so that every gate is open in shift.
 set opened 0
+set dropped {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} {
     continue
@@ -120,13 +154,34 @@ foreach inst [$block getInsts] {
     continue
   }
   set source [source_of $net]
-  if {$source eq {} || ![string match *ITerm* $source] ||
-      [[[$source getInst] getMaster] getName] ni $tie_cells} {
-    error "scan swap: the test enable of clock gate [$inst getName] is driven by logic"
+  set behind [port_behind $net]
+  set from_enable [expr {[llength $behind] == 2 && [lindex $behind 1] % 2 == 0 &&
+                         [lindex $behind 0] eq [$block findBTerm $scan_enable_port]}]
+  set from_tie [expr {$source ne {} && [string match *ITerm* $source] &&
+                      [[[$source getInst] getMaster] getName] in $tie_cells}]
+  if {!$from_enable && !$from_tie} {
+    error "scan swap: the test enable of clock gate [$inst getName] is neither the scan enable nor tied"
   }
   $test_enable disconnect
   $test_enable connect $scan_enable
   incr opened
+  lappend dropped $net
+}
+
+# Inverters and ties left without a load go
+foreach net [lsort -unique $dropped] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst getFirstInput]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 set record [open $pnr_dir/scan_swap.rpt w]

@@ -186,7 +186,7 @@ set antenna_margin        10
 # Capacitance of each decap cell in pF, from the kit's transistor models at
 # 1.2 V. The target is derived in the specification's power section.
 set decap_cells           {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target          4000.0
+set decap_target          4700.0
 set decap_supply          1.08
 
 # Plain filler after routing, where the rows are still free
