@@ -216,6 +216,9 @@ if total:
         out(f"equivalent switched capacitance: {capacitance:.3f} nF; the decap rule "
             f"({DECAP_RATIO} times) asks {DECAP_RATIO * capacitance:.2f} nF, "
             f"{placed:.2f} nF placed ({placed / capacitance:.1f} times)")
+        if placed < DECAP_RATIO * capacitance:
+            failures.append(f"the decap rule asks {DECAP_RATIO * capacitance:.2f} nF for the shift, "
+                            f"{placed:.2f} nF placed")
 
 out("")
 for net in ("VDD", "VSS"):
