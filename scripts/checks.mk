@@ -315,7 +315,7 @@ SHIFT_TIMEOUT       ?= 3600
 
 shift-power: $(SHIFT_NETLIST) $(PNR)/6_final.odb $(SCAN_VIEW) $(SHIFT_SPEF) $(SHIFT_SDC) \
              scripts/shift_power.tcl scripts/shift_power.py scripts/check_scan_shift.py \
-             tests/netlist/shift_power_tb.sv $(PNR)/5_2_decap.rpt
+             tests/netlist/shift_power_tb.sv
 	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
 	@echo "shift power: $(SHIFT_NETLIST), chains of $(SCAN_VIEW)"
 	@cp $(SHIFT_NETLIST) $(SHIFT_DIR)/netlist.v
@@ -346,7 +346,7 @@ shift-power: $(SHIFT_NETLIST) $(PNR)/6_final.odb $(SCAN_VIEW) $(SHIFT_SPEF) $(SH
 	  echo "power and drop: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ]; then grep -E 'shift_power: FAIL|Error' $(SHIFT_DIR)/power.log || tail -5 $(SHIFT_DIR)/power.log; exit 1; fi
 	@python3 scripts/shift_power.py $(SHIFT_DIR) --spef $(SHIFT_SPEF) --chains $(SCAN_VIEW) \
-	  --min-annotated $(SHIFT_MIN_ANNOTATED) --decap $(PNR)/5_2_decap.rpt > $(SHIFT_DIR)/shift_power.rpt; status=$$?; \
+	  --min-annotated $(SHIFT_MIN_ANNOTATED) --decap $(SHIFT_DIR)/decap.txt > $(SHIFT_DIR)/shift_power.rpt; status=$$?; \
 	  cat $(SHIFT_DIR)/shift_power.rpt; exit $$status
 
 # ---------------------------------------------------------------------------

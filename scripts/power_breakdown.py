@@ -407,7 +407,7 @@ REPAIR = [
     ("capacitance repair (max_cap*)", re.compile(r"^max_cap\d+$")),
     ("input port buffers (input*)", re.compile(r"^input\d+$")),
     ("output port buffers (output*)", re.compile(r"^output\d+$")),
-    ("scan-enable tree", re.compile(r"^scan_enable_tree_\d+$")),
+    ("scan-enable tree", re.compile(r"^scan_enable_(tree_\d+|inverter)$")),
 ]
 SYNTH_COMB = re.compile(r"^(_\d+_|remap\d+)$")
 
@@ -578,6 +578,10 @@ class Design:
             self.kind[name] = k
             if k in ("macro", "register", "clock gate", "named comb"):
                 u = named_unit(name)
+                if u is None and k == "clock gate":
+                    # a gate of synthesis joins the unit of its registers below
+                    self.unit[name] = None
+                    continue
                 if u is None:
                     unknown.append(name)
                     continue
@@ -591,6 +595,15 @@ class Design:
         if unknown:
             raise InputError("%d instance(s) fit no class, e.g. %s; extend the rules in %s "
                              "rather than drop them" % (len(unknown), ", ".join(sorted(unknown)[:5]), SCRIPT))
+        unnamed = [n for n, u in self.unit.items() if u is None]
+        if unnamed:
+            domain, _ = trace_clocks(self)
+            for gate in unnamed:
+                units = Counter(self.unit[r] for r, g in domain.items()
+                                if g == gate and self.kind[r] == "register")
+                if not units:
+                    raise InputError("clock gate %s clocks no register with a unit" % gate)
+                self.unit[gate] = units.most_common(1)[0][0]
         self.attribute()
 
     # ------------------------------------------------------------------
@@ -929,18 +942,25 @@ def sram_section(d, delay):
         delay, delay + 4, delay))
     lines.append("A read is needed if its line is a window row or feeds the next strip's write.")
     lines.append("")
+    # A strip that reads both of its lines sets the full read duty; the share
+    # of a strip's own reads that is not needed comes from its read duty
+    full = max(per[m][1] for m in macros)
     rr = []
     waste = {}
+    need_share = {}
     for m in macros:
         key = m.split(".")[1]
         arr, ages, casc = strips[key]
         rows_used = trail if arr == "T" else lead
         need = [a for a in ages if a in rows_used or a == casc]
         idle = [a for a in ages if a not in need]
-        waste[m] = len(idle) / 2.0
+        need_share[m] = len(need) / 2.0
+        ren = per[m][1]
+        waste[m] = max(0.0, ren - full * need_share[m]) / ren if ren else 0.0
         rr.append((key, ", ".join("n-%d" % a for a in ages), ", ".join("n-%d" % a for a in need) or "-",
-                   ", ".join("n-%d" % a for a in idle) or "-", "%.0f%%" % (100 * waste[m])))
-    lines.append(table(["strip", "reads", "needed", "not needed", "share of reads"], rr))
+                   ", ".join("n-%d" % a for a in idle) or "-", "%.4f" % ren,
+                   "%.0f%%" % (100 * waste[m])))
+    lines.append(table(["strip", "lines", "needed", "not needed", "REN duty", "reads not needed"], rr))
     lines.append("")
 
     def saving(frac):
@@ -967,16 +987,17 @@ def sram_section(d, delay):
     if os.path.isfile(runlog):
         m_ = re.search(r"(\d+) output lines", open(runlog).read())
         outl = int(m_.group(1)) if m_ else None
-    lines_total = round(per[macros[0]][1] * d.act["clk"][0] / 2.0 * d.fig.get("workload_ns", 0) * 1e-9 / 1024)
-    if outl is not None and lines_total:
+    lines_total = round(full * d.act["clk"][0] / 2.0 * d.fig.get("workload_ns", 0) * 1e-9 / 1024)
+    if outl is not None and lines_total and 0 <= outl <= lines_total:
         prim = lines_total - outl
         frac2 = {}
         for m in macros:
             key = m.split(".")[1]
             arr, ages, casc = strips[key]
-            casc_only = [a for a in ages if a == casc]
-            idle_prim = len(ages) - len(casc_only)
-            frac2[m] = (prim * idle_prim / 2.0 + outl * waste[m]) / lines_total
+            casc_share = len([a for a in ages if a == casc]) / 2.0
+            needed = full * (prim * casc_share + outl * need_share[m]) / lines_total
+            ren = per[m][1]
+            frac2[m] = max(0.0, ren - needed) / ren if ren else 0.0
         sk2, se2, ss2 = saving(frac2)
         res["workload"] = (sk2, se2, ss2, lines_total, outl)
         lines.append("")

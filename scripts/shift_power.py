@@ -21,7 +21,7 @@ parser.add_argument("folder")
 parser.add_argument("--spef", required=True, help="parasitics that the power was computed with")
 parser.add_argument("--chains", required=True, help="scan chain list of the netlist")
 parser.add_argument("--min-annotated", type=float, default=95.0)
-parser.add_argument("--decap", required=True, help="the layout's decap report")
+parser.add_argument("--decap", required=True, help="the decap capacitance of the final rows")
 args = parser.parse_args()
 
 folder = Path(args.folder)

@@ -14,6 +14,18 @@ foreach lib [list $::env(STDCELL_TYP_LIB) $::env(SRAM_TYP_LIB)] {
 }
 read_db $pnr_dir/6_final.odb
 
+# Decap of the final rows, for the decap rule
+set decap 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $decap_cells $master]} {
+    set decap [expr {$decap + [dict get $decap_cells $master]}]
+  }
+}
+set record [open $out/decap.txt w]
+puts $record [format "capacitance      %.3f nF" [expr {$decap / 1000.0}]]
+close $record
+
 read_spef $::env(SHIFT_SPEF)
 
 # The shift constraints, read as scripts/scan_enable.tcl reads them
