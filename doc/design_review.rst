@@ -147,3 +147,36 @@ M5     low       a start bit in ``s_axi_wdata[31]`` makes an unread    START is 
                  antenna figures and clock arrivals                    figures and clock arrivals regenerated and
                                                                        listed
 =====  ========  ====================================================  ==============================================  ==============================
+
+5 Findings on the power and area recovery plan
+==============================================
+
+The plan for release 1.3, which recovers power and cells at the frozen
+outline with the testbench locked, was reviewed before work began, with
+cases at limits, mode changes and budgets. The following table lists the
+findings with the test or run that covers each.
+
+=====  ========  ====================================================  ==============================================  ==============================
+ID     Severity  Failing case                                          Fix                                             Covered by
+=====  ========  ====================================================  ==============================================  ==============================
+P1     high      ``make signoff`` and ``--release`` on a commit whose  A complete ``--record`` run on the final        Runs 025 to 027, in that order
+                 record holds release 1.2's figures fail on            layout first, with its record committed, then
+                 ``record``, since power and cells move by more than   ``make signoff`` and ``--release`` from clean
+                 its 2%, and the commit released is not the one that   checkouts of that commit
+                 passed
+P2     high      two survivors from new clock gate or enable logic     The mutant check (default draw, seeds 2 and 3)  Mutant runs of the RTL change
+                 take the default draw below its bar of 26, and the    on every RTL change before it lands; a change   (freeze record, section 1) and
+                 locked bench cannot take a new test                   that breaks a bar is not taken                  run 025; ``make read-use`` for
+                                                                                                                       the one new survivor
+P3     medium    widening the scan-enable tree breaks the fanout       Every derived fanout (shared ties, clock        The electrical check of runs
+                 limit of 8 that the sign-off holds, clocks included,  clusters) stays at 8 or below; the scan-enable  025 to 027; the floorplan
+                 and saves no power, since ``scan_en`` is static       tree is left as it is                           check's ``ties`` item
+P4     medium    a hold floor of release 1.2's +0.089 ns cannot be     Hold is met as the specification states it, at  The slack check and fill
+                 kept with the 0.07 ns repair margin, and raising the  fast and slow, with and without fill, with run  timing of runs 025 and 026;
+                 margin costs over 600 hold buffers                    008's margin; hold slack and hold buffers are   hold buffers in section 7.4
+                                                                       reported and counted in the cells
+P5     medium    shift at 25 MHz with every gate open and the SRAMs    A project target for the power, charge and      ``make shift-power``, run 025;
+                 accessed can draw more charge per cycle than the      drop of the scan shift; its charge enters the   specification, section 10.1
+                 memory test, which sized the decap, and no run        decap rule; the macros idle while ``scan_en``
+                 measured it                                           is high
+=====  ========  ====================================================  ==============================================  ==============================

@@ -10,11 +10,11 @@ Tallapoosa-SRE is a flat IHP SG13G2 hard macro of 2,539.68 x 1,595.16 um
 with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
 (``axi_clk``). These notes give what the chip needs to place, connect,
 time and fill it. Figures name the run that measured them, from the runs
-table. Run 013 is the current layout, with decap cells in the rows and the
-metal fill in its database, which the flow rebuilds from the repository
-and which sign-off runs 014 and 016 to 018 passed. Figures that no later run has measured
-again are from runs 007 and 008, the layouts before it, whose pins, grid
-and antenna data run 013 keeps.
+table. Run 025 is the current layout, that of release 1.3, with decap
+cells in the rows and the metal fill in its database, which the flow
+rebuilds from the repository and which sign-off runs 025 to 027 passed.
+Figures that no later run has measured again are from the earlier layouts,
+whose pins, grid and antenna rules run 025 keeps.
 
 1 Hand-off views
 ================
@@ -140,12 +140,16 @@ clk        013    1.306 ns     0.544 ns
 axi_clk    013    1.302 ns     0.538 ns
 clk        019    1.274 ns     0.555 ns
 axi_clk    019    1.309 ns     0.540 ns
+clk        025    1.475 ns     0.631 ns
+axi_clk    025    1.535 ns     0.619 ns
 =========  =====  ===========  ===========
 
 The arrivals of run 013 are later than those of run 008 because the metal
 fill beside the clock wires adds to their capacitance. Run 019 is the
-layout of release 1.2, whose new netlist was given a new clock tree, so
-the chip must balance its tree to the figures of run 019. The budgets
+layout of release 1.2. Run 025, that of release 1.3, builds its leaves of
+``sg13g2_buf_2`` where the load allows, which saves power and adds about
+0.2 ns at the slow corner, so the chip must balance its tree to the
+figures of run 025. The budgets
 themselves are given in the interface document, section 2, and in the
 constraints. Read in plain OpenSTA with the netlist and the slow SPEF,
 which holds the fill, the hand-off SDC of run 019 gives a worst setup slack
@@ -175,6 +179,8 @@ VDD    014    50.6 mW     1.248 mV      0.104%
 VSS    014    50.6 mW     0.495 mV      0.041%
 VDD    019    51.5 mW     0.789 mV      0.066%
 VSS    019    51.5 mW     0.594 mV      0.050%
+VDD    025    44.0 mW     0.883 mV      0.074%
+VSS    025    44.0 mW     0.557 mV      0.046%
 =====  =====  ==========  ============  ==============
 
 In run 014 the worst VDD drop lies at the west edge near the pixel input
@@ -183,9 +189,10 @@ in the solver's model, not in the current or the metal: where a decap cell
 overlaps a rail, the solver takes the current through the cell's own
 Metal1 pin shapes, so 71,489 um of the VDD rail is no longer modelled as
 rail. With the decap cells removed and nothing else changed, it gives the
-figure of run 009 again (run record 019). Run 019 is the layout of
-release 1.2. The drop with the memory test running is given in section
-5.1.
+figure of run 009 again (run record 019). In run 025, the layout of
+release 1.3, the worst VDD node is a port buffer at the south pins, next
+to the clock roots, as in run 019. The drop with the memory test running
+and in the scan shift is given in section 5.1.
 
 5 Resets and test
 =================
@@ -224,27 +231,32 @@ output resumes only after 4 + d complete line pairs. A core reset stops a
 running test and clears its result.
 
 The test accesses every macro in every cycle, which is more than the pixel
-workload does. Power and static drop over the test are given in the
-following table with those of the pixel workload (run 019).
+workload does. Power and static drop over the test and over a scan shift
+of random data at 25 MHz are given in the following table with those of
+the pixel workload (run 025). The shift's figures come from the project's
+own target (``make shift-power``), whose drop is that of the router's
+solver, fed at the same pins.
 
-=================  ===============  ===================
-Figure             Pixel workload   Memory test running
-=================  ===============  ===================
-power              51.5 mW          53.8 mW
-of it, the SRAMs   22.4 mW          41.3 mW
-static drop, VDD   0.066%           0.066%
-static drop, VSS   0.050%           0.033%
-=================  ===============  ===================
+=================  ===============  ===================  ===============
+Figure             Pixel workload   Memory test running  Scan shift
+=================  ===============  ===================  ===============
+power              44.0 mW          50.0 mW              15.5 mW
+of it, the SRAMs   20.0 mW          41.3 mW              0.6 mW, idle
+charge a cycle     0.356 nC         0.405 nC             0.518 nC
+static drop, VDD   0.074%           0.073%               0.168%
+static drop, VSS   0.046%           0.024%               0.074%
+=================  ===============  ===================  ===============
 
-The drop while the test runs stays within the block's share of 0.2%
-(section 4).
+The drop stays within the block's share of 0.2% (section 4) in all three
+cases.
 
 In scan test (``test_mode`` high) the 280 read-capture registers hold
 their shifted-in value at a capture edge, so the patterns need no mask for
 them. The 20 observation registers capture the parities of the macro
 inputs, so the logic that drives the macros is observed. The macros keep
-their clock in the shift mode and take accesses then, so their contents
-are lost in a scan test. The memory test writes every word before it
+their clock in the shift mode but take no access while ``scan_en`` is
+high. They take one at each capture edge, so their contents are lost in a
+scan test. The memory test writes every word before it
 reads one, so it may run before or after a scan test. The macros' own BIST port
 (``A_BIST_*``) is tied inactive inside the block.
 
@@ -264,31 +276,31 @@ Lines are words separated by blanks, and ``#`` starts a comment. Names are
 those of the final netlist ``tallapoosa_sre.v``: an escaped name keeps its
 backslash and ends at the blank after it.
 
-======================================  ==================================================
-Line                                    Meaning
-======================================  ==================================================
-``design NAME``, ``chains COUNT``       the block and its number of chains
-``scan_cell MASTER ...``                the scan flops: scan data in ``SCD``, scan enable
-                                        ``SCE``, output ``Q``, rising edge, reset
-                                        ``RESET_B`` held high by the tester
-``mode shift test_mode 1 scan_en 1``    the port values while shifting
-``mode capture test_mode 1 scan_en 0``  the port values at a capture edge
-``chain INDEX`` ... ``end``             one chain, with the lines below
-``scan_in PORT``, ``scan_out PORT``     its scan ports
-``clock PORT EDGE``                     its clock port and the edge that shifts it
-``length FLOPS``                        its number of registers
-``inverted 0|1``                        1 where ``scan_out`` reads ``scan_in`` inverted
+=======================================  ==================================================
+Line                                     Meaning
+=======================================  ==================================================
+``design NAME``, ``chains COUNT``        the block and its number of chains
+``scan_cell MASTER ...``                 the scan flops: scan data in ``SCD``, scan enable
+                                         ``SCE``, output ``Q``, rising edge, reset
+                                         ``RESET_B`` held high by the tester
+``mode shift test_mode 1 scan_en 1``     the port values while shifting
+``mode capture test_mode 1 scan_en 0``   the port values at a capture edge
+``chain INDEX`` ... ``end``              one chain, with the lines below
+``scan_in PORT``, ``scan_out PORT``      its scan ports
+``clock PORT EDGE``                      its clock port and the edge that shifts it
+``length FLOPS``                         its number of registers
+``inverted 0|1``                         1 where ``scan_out`` reads ``scan_in`` inverted
 ``cell POSITION INVERSION NAME MASTER``  each register from ``scan_in`` (position 1) to
-                                        ``scan_out``; ``INVERSION`` is 1 where an odd
-                                        number of inverters lies between the element
-                                        before it (``scan_in`` for position 1) and its
-                                        ``SCD``
-``out INVERSION``                       the same between the last register and
-                                        ``scan_out``
-======================================  ==================================================
+                                         ``scan_out``; ``INVERSION`` is 1 where an odd
+                                         number of inverters lies between the element
+                                         before it (``scan_in`` for position 1) and its
+                                         ``SCD``
+``out INVERSION``                        the same between the last register and
+                                         ``scan_out``
+=======================================  ==================================================
 
-In the layout of run 019 the chains hold 497 registers (chain 0, on
-``axi_clk``) and 779 or 780 (chains 1 to 7, on ``clk``), 5,956 in all,
+In the layout of run 025 the chains hold 497 registers (chain 0, on
+``axi_clk``) and 780 or 781 (chains 1 to 7, on ``clk``), 5,961 in all,
 none inverted.
 
 6 Antennas

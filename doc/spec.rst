@@ -312,49 +312,98 @@ L2     leading n-5, n-6          L1 read of n-4
 =====  ========================  =====================
 
 The strips run one schedule in groups of four cycles from the pair's time
-base. In each group every strip reads one word of each of its two lines and
-writes one word over the older line, so each macro is busy three cycles in
-four and idle in the line gap. A strip writes a word only after the read of
-that address in the older line. Words 0 and 1 of both lines of every strip
-are read in the line gap, after the previous line's last write, and held,
-so the first columns of every history row are ready when the first live
-column arrives. Reads run ahead of use, so a stored row is never the
-newest window sample.
+base. In each group every strip has a read slot for one word of each of
+its two lines, and writes one word over the older line. A strip writes a
+word only after the read of that address in the older line. Words 0 and 1
+of both lines of every strip are read in the line gap, after the previous
+line's last write, and held, so the first columns of every history row are
+ready when the first live column arrives. Reads run ahead of use, so a
+stored row is never the newest window sample.
+
+Within a line, a strip reads a line only if a window row or the next
+strip's write takes it at the pair's delay ``d``. The reads that depend on
+``d`` are given in the following table. Every other read is made at each
+delay.
+
+=====  ======  ===============  ==========
+Strip  Line    Read at          Used by
+=====  ======  ===============  ==========
+L0     n-1     ``d`` = 0 or 1   window row
+L2     n-5     ``d`` = 1 or 2   window row
+L2     n-6     ``d`` = 2        window row
+=====  ======  ===============  ==========
+
+A skipped read leaves its slot empty. The macro is idle in that cycle, and
+the writes keep the slots of the full schedule, so their timing does not
+depend on ``d``. The word registers of a skipped line still load in their
+slot and then hold a word of no row, which the row select never takes at
+that delay. The reads of words 0 and 1 in the line gap fetch the first
+words for the next pair, whose ``d`` is sampled only when that pair opens,
+so every strip makes them at every delay. The accesses of each macro in
+one line are given in the following table.
+
+==========================  ===========  ======  ======
+Macro                       ``d`` = 0    1       2
+==========================  ===========  ======  ======
+T0, T1, L1                  1,536        1,536   1,536
+L0                          1,536        1,536   1,026
+L2                          516          1,026   1,536
+==========================  ===========  ======  ======
+
+A line has 512 writes, 1,020 reads of words 2 to 511 and 4 reads in the
+line gap. At ``d`` = 2, the delay of the pixel workload, the five macros
+make 7,170 accesses a line instead of 7,680.
 
 ``A_DOUT`` is captured by a register at the macro pins with no logic in
 between, because the clock-to-output delay is about 7.3 ns at the slow
-corner. The word is unpacked in the next cycle, and each strip selects its
-two 14-bit row samples at its own pin edge, so sample streams rather than
-words cross the channel.
+corner. The capture register loads only in the cycle after a read of its
+macro, by the pixel path or by the memory test, through a clock gate that
+a read flag in the SRAM wrapper opens. ``A_REN`` is low in a write, so the
+macro output holds the last word read in every other cycle, and the
+register keeps exactly the word that a load would give. The word is
+unpacked in the next cycle, and each strip selects its two 14-bit row
+samples at its own pin edge, so sample streams rather than words cross
+the channel.
 
 7.4 Size
 --------
 
-The block was planned at about 32,000 placed cells. Synthesis gives 32,558
-cells, and the layout of run 019 places 39,078, which is 22% over the plan.
-Release 1.1 placed 35,187 from 28,668. The memory test and the scan
-observation of the macros add about 2,400 cells of logic (section 11.3),
-and the rest of the rise is synthesis and repair, which size the lanes
-differently for each netlist. The layout keeps 31,802 of the synthesized
-cells, and the difference is the buffers that it adds, as the following
-table shows. Setup repair at placement adds the most. The hold buffers
-follow from the repair margin, which run 008 derived from the flow's and
-the sign-off's slack. The scan-enable tree has a fanout of 8. Decap and
-filler cells are not counted (section 10.1).
+The block was planned at about 32,000 placed cells. Synthesis gives 30,585
+cells, with clock gates in place of the hold multiplexers of register
+groups with a load enable (section 9), and the layout of run 025 places
+36,451. The layout keeps 29,301 of the synthesized cells, and the
+difference is the buffers and ties that it adds, as the following table
+shows. The timing-driven placement adds the most: its buffers repair slew,
+capacitance and fanout on the way, and without them the repair stage adds
+as many (run 024). The hold buffers follow from the repair margin, which
+run 008 derived from the flow's and the sign-off's slack. The scan-enable
+tree has a fanout of 8. Decap and filler cells are not counted (section
+10.1).
 
-=====================================  ========  ========
-Cells of the layout                    Run 013   Run 019
-=====================================  ========  ========
-logic and registers from synthesis     27,392    30,720
-tie cells                              1,082     1,082
-setup repair buffers                   2,999     3,454
-hold buffers                           1,050     1,100
-clock tree buffers                     888       923
-scan-enable tree                       878       878
-slew, capacitance and fanout repair    735       758
-port buffers                           163       163
-total                                  35,187    39,078
-=====================================  ========  ========
+=====================================  ========  ========  ========
+Cells of the layout                    Run 013   Run 019   Run 025
+=====================================  ========  ========  ========
+logic and registers from synthesis     27,392    30,720    29,301
+tie cells                              1,082     1,082     262
+timing-driven placement's buffers      2,999     3,454     3,174
+hold buffers                           1,050     1,100     963
+clock tree buffers                     888       923       945
+scan-enable tree                       878       878       879
+slew, capacitance and fanout repair    735       758       764
+port buffers                           163       163       163
+total                                  35,187    39,078    36,451
+=====================================  ========  ========  ========
+
+Each tie cell that repair places at a tied SRAM pin serves that pin
+alone, 216 of them at each macro. Pins of one kind and tie level share a
+tie, up to the fanout limit of 8. The pins of a kind repeat every
+11.24 um along the macro's pin edge, once for each bit, so eight of them
+span 78.7 um, and a tie in the middle of its group lies within 39.4 um of
+each pin along the edge. Legalizing moved a tie by up to 12 um (run 024),
+so a group spans at most 54.8 um, five pins, and the floorplan check holds
+every shared tie to 39.4 um. The macro's test port enable, its test
+clock, enables and the delay pin ``A_DLY`` keep a tie each, because a
+glitch there would change an access.
 
 8 Floorplan
 ===========
@@ -434,10 +483,19 @@ the clocks in both directions.
 
 Clock gates (``sre_clock_gate``) stop the strip word registers between
 loads, the window and the lanes in the line gaps, the active coefficient
-sets between copies, the lane coefficient registers between lines, and the
-memory test's controller and compare units while no test runs. A gate in
-each strip holds the read-capture registers at a scan capture in test
-mode. Their test enable is ``scan_en``.
+sets between copies, the lane coefficient registers between lines, the
+shadow coefficient sets between writes, and the memory test's controller
+and compare units while no test runs. A gate in each strip opens the
+read-capture registers only in the cycle after a read of its macro and
+holds them at a scan capture in test mode. Synthesis adds 62 gates of its
+own, for register groups with a load enable such as the live-line packers
+of T0 and L0 and the input delay lines, in place of their hold
+multiplexers. Every gate's test enable is ``scan_en``: the layout joins
+those of synthesis, which come out tied low, to the scan enable net.
+
+The tree builder sizes each buffer to its load from ``sg13g2_buf_2`` to
+``sg13g2_buf_16``, with eight sinks at most on any clock net, so most
+leaves are ``sg13g2_buf_2``.
 
 Each reset passes through ``sre_reset_sync`` on its own clock, which gives
 an asynchronously asserted, synchronously released reset for most
@@ -459,20 +517,31 @@ block's share of a chip budget is stated in the integration notes.
 ---------------
 
 The row space that the logic leaves free holds the kit's decap cells, with
-plain filler in the rest. Their amount follows from two needs. The larger
-charge per ``clk`` cycle is drawn while the memory test runs, when every
-macro is accessed in every cycle: at 53.8 mW the block then draws 0.435 nC
-from VDD in each cycle, the charge of 0.363 nF switched across 1.2 V. The
-pixel workload draws 51.5 mW, 0.416 nC and 0.347 nF (run 019). Decap of
-at least ten times the larger capacitance, 3.63 nF, holds the droop of one
-cycle's charge, drawn from the decap alone, to a tenth of the supply. The
-kit also asks for at least 35% of Activ over the die. The cells and plain
-filler give about 30.5%, and a decap cell covers half of its footprint with
-Activ against 37% for plain filler, so about four fifths of the free row
-space must be decap. A target of 4.0 nF meets both, so the memory test
-needs no slower access rate. The rest, about a fifth of the free row
-space, stays plain filler, which the repair after detailed routing takes
-for its buffers.
+plain filler in the rest. The decap must hold the droop of one cycle's
+charge, drawn from the decap alone, to a tenth of the supply, so it must
+be at least ten times the capacitance that a cycle switches. The charge of
+a cycle is the power over the supply and the clock rate, and the
+following table gives it for the three cases of run 025.
+
+=====================  ========  =========  ==========  ===========
+Case                   Clock     Power      Charge      Capacitance
+=====================  ========  =========  ==========  ===========
+pixel workload         103 MHz   44.0 mW    0.356 nC    0.297 nF
+memory test            103 MHz   50.0 mW    0.405 nC    0.338 nF
+scan shift             25 MHz    15.5 mW    0.518 nC    0.432 nF
+=====================  ========  =========  ==========  ===========
+
+The power engine takes an SRAM's enables as independent, so it prices the
+macros below the line store's schedule, which makes a read or a write in
+a cycle and never both (run 023). Taken at the schedule, the macros add
+13.9 mW to the workload and 10.9 mW to the memory test, which gives
+0.390 nF and 0.411 nF. The macros take no access in the shift
+(section 11.3), so its figure stands either way, and the scan shift sets
+the rule at 4.32 nF. The kit also asks for at least 35% of Activ over the
+die. A target of 4.7 nF meets both (4.69 nF remain after the repair
+that follows detailed routing), and the shift's own target (``make
+shift-power``) fails where the decap placed is below ten times the
+shift's capacitance.
 
 Each decap cell's capacitance is taken from the kit's transistor models
 at 1.2 V: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
@@ -480,25 +549,22 @@ at 1.2 V: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
 the static drop map of VDD at the slow corner with the block fed at its
 TopMetal1 pins, so that the worst-fed rows are served first. They go in
 before detailed routing, so that the router keeps its Metal1 and vias clear
-of the cells' own Metal1 (kit rule M1.b). The keep-out and the macro halos
-have no rows and hold none. The result is given in the following table
-for releases 1.1 (run 013) and 1.2 (run 019).
+of the cells' own Metal1 (kit rule M1.b). The rest of the free row space
+stays plain filler, which the repair after detailed routing takes for its
+buffers. The keep-out and the macro halos have no rows and hold none. The
+result is given in the following table for releases 1.1 (run 013), 1.2
+(run 019) and 1.3 (run 025).
 
-========================================  ========================  ========================
-Decoupling                                Run 013                   Run 019
-========================================  ========================  ========================
-``sg13g2_decap_8``                        109,401                   109,211
-``sg13g2_decap_4``                        6,134                     6,499
-capacitance                               3.99 nF                   3.99 nF, 11.0 times the
-                                                                    capacitance switched in
-                                                                    a cycle of the memory
-                                                                    test
-row area of decap                         81% of the free row area  83% of the free row area
-leakage of the decap, slow / typ / fast   22 / 89 / 330 uW          89 uW at typ, the others
-                                                                    not measured
-Activ over the die                        35.26%                    35.38%
-Activ, lowest 800 um window               27.25%, at the keep-out   29.36%, at the keep-out
-========================================  ========================  ========================
+========================================  ==============  ==============  ==============
+Decoupling                                Run 013         Run 019         Run 025
+========================================  ==============  ==============  ==============
+``sg13g2_decap_8``                        109,401         109,211         128,671
+``sg13g2_decap_4``                        6,134           6,499           6,943
+capacitance                               3.99 nF         3.99 nF         4.69 nF
+row area of decap                         81%             83%             95.7%
+Activ over the die                        35.26%          35.38%          36.07%
+Activ, lowest 800 um window               27.25%          29.36%          30.50%
+========================================  ==============  ==============  ==============
 
 10.2 Metal fill
 ---------------
@@ -528,7 +594,10 @@ mode both clocks run at 25 MHz from the tester, ``scan_en`` and
 ``test_mode`` are high, clock gates are open and reset synchronizers are
 bypassed. The constraints of the shift mode hold only ``test_mode``, so
 that the enable's tree is timed against its 4.9 ns port budget before each
-capture edge, and the functional paths are timed at 40 ns as well.
+capture edge, and the functional paths are timed at 40 ns as well. The
+chains of the final layout are written as a hand-off view for pattern
+generation (integration notes, section 5.2), and the scan shift check of
+the project compares its own trace of the netlist with that view.
 
 11.2 Memory test
 ----------------
@@ -621,6 +690,15 @@ tests, as follows.
   therefore observes the strip's address, enable and data logic and both
   legs of the multiplexer, and no capture register needs a mask.
 
+While ``scan_en`` is high, the wrapper holds the macro's enable and write
+inputs low after the multiplexer, so the macro takes no access in the shift
+mode, in which its address and data follow the shifting registers. The
+pixel path and the memory test run with ``scan_en`` low and are unchanged.
+The observation registers take the nets after this gate, so a scan capture
+observes them as before, and a gate output stuck at 0 shows in their
+parity. At a capture edge the macro still takes the access that the
+shifted-in state gives, so its contents are lost in a scan test.
+
 The macro's BIST port was not used. A test through it would not reach the
 functional input pins or the multiplexer that the macro holds inside, and
 the datasheet forbids an access in the cycle before and after
@@ -686,12 +764,15 @@ matching valid is low. The sign-off's mutant check runs every bench run on
 following table lists the mutants that survived the default draw or the
 draws of seeds 2 and 3, in release 1.1 or 1.2, each with the run or check
 that catches it or the reason why no legal input sequence shows it at the
-ports. With the memory test in the draw, the default draw catches 27 of 30
-and 18 of 20 (run 019), the draw of seed 2 28 and 19, and that of seed 3
-29 and 19. Three of the reasons are proved by ``make proof-mutants``, which
-shows each mutant equal to the RTL at the ports by k-induction, and two
-mutants of the compare units are caught by the fault runs of ``make
-mbist-faults``, which the sign-off's mutant check does not run.
+ports. With the power changes of release 1.3 the default draw catches 27
+of 30 and 17 of 20 (run 025), and on the same RTL the draw of seed 2
+catches 28 and 19 and that of seed 3 29 and 19. Three of the reasons are proved by ``make
+proof-mutants``, which shows each mutant equal to the RTL at the ports by
+k-induction. Two mutants of the compare units are caught by the fault runs
+of ``make mbist-faults``, and one of the read skips by ``make read-use``,
+which runs the bench's geometry and workload runs with a checker that
+flags every SRAM read that no window row or cascade write takes. The
+sign-off's mutant check runs neither.
 
 ======================================  ====================================  ==========================================================
 Mutant                                  Change                                Run or reason
@@ -711,34 +792,34 @@ sre_clock_gate.sv:12 ``clk``            clock of the coefficient copy gate    No
                                         the falling ``clk`` edge within the   output line, at least 2 cycles after every copy (interface
                                         copy cycle                            document, section 5). The shadow sets change on rising
                                                                               edges only, so both edges copy the same values.
-sre_control.sv:180 ``pair_age``         SKEW age check stuck at 0 in the age  No input shows it. Ages 5 to 7 all keep the join window
+sre_control.sv:182 ``pair_age``         SKEW age check stuck at 0 in the age  No input shows it. Ages 5 to 7 all keep the join window
                                         count, so the age runs 5, 6, 7, 0     closed. A SKEW check at age 6 or 7 needs the state that
                                         instead of 5, 0                       already failed the check at age 5, and that detection
                                                                               clears the age. Proved by ``make proof-mutants``.
-sre_axi_regs.sv:374 ``read_address``    load condition inverted, so the       No master that keeps to AXI4-Lite shows it.
+sre_axi_regs.sv:384 ``read_address``    load condition inverted, so the       No master that keeps to AXI4-Lite shows it.
                                         register takes the address of the     ``s_axi_arready`` rises only for an ``s_axi_arvalid`` that
                                         edge before the handshake             an edge registered earlier, and from then until the
                                                                               handshake the master holds the valid and the address, so
                                                                               both edges carry the same address. Proved by
                                                                               ``make proof-mutants`` for such a master.
-sre_axi_regs.sv:133 ``request_data``    load condition inverted, so the       As above, with ``s_axi_awvalid``, ``s_axi_wvalid`` and
+sre_axi_regs.sv:134 ``request_data``    load condition inverted, so the       As above, with ``s_axi_awvalid``, ``s_axi_wvalid`` and
                                         register takes the data of the edge   ``s_axi_wdata``. Proved by ``make proof-mutants``.
                                         before the handshake
-sre_axi_regs.sv:118 ``write_request``   kept through the register reset       No legal input shows it. The first ``axi_clk`` edge of a
+sre_axi_regs.sv:119 ``write_request``   kept through the register reset       No legal input shows it. The first ``axi_clk`` edge of a
                                                                               reset, which lasts at least 4 cycles, loads it from
                                                                               ``write_transfer``, which the reset holds at 0. Until then
                                                                               the held request address selects ID, which a write does
                                                                               not change, and the response registers are held.
-sre_axi_regs.sv:118 ``write_transfer``  kept through the register reset       No legal input shows it. It reaches only the held request
+sre_axi_regs.sv:119 ``write_transfer``  kept through the register reset       No legal input shows it. It reaches only the held request
                                                                               registers and the readies, which the reset blocks, and the
                                                                               first ``axi_clk`` edge of the reset loads it with 0.
-sre_control.sv:168 ``lead_arrived``     kept through the core reset           No input shows it. It is read only while a pair is open,
+sre_control.sv:170 ``lead_arrived``     kept through the core reset           No input shows it. It is read only while a pair is open,
                                                                               waits for its start or reaches the SKEW check, and each of
                                                                               these begins with an opening, which loads it.
-sre_line_strip.sv:239 ``word_b``        slot 0 of strip L1 kept through the   No input shows it. After a core reset the first output
+sre_line_strip.sv:251 ``word_b``        slot 0 of strip L1 kept through the   No input shows it. After a core reset the first output
                                         core reset                            line needs at least 4 complete pairs, and the schedule of
                                                                               the first pair already reloads every slot from the SRAM.
-sre_line_strip.sv:269 ``sample_a``      ``window_busy`` stuck at 0 in the     No input shows it. In the window the advance is low only
+sre_line_strip.sv:281 ``sample_a``      ``window_busy`` stuck at 0 in the     No input shows it. In the window the advance is low only
                                         preset of strip L1, so sample 1 is    in the first ``s_L - 1`` columns, where the register holds
                                         reloaded in every window cycle        sample 1 already and slot 0 still holds word 0, and in the
                                         without an advance                    last column, which takes no new sample.
@@ -748,4 +829,8 @@ sre_mbist_compare.sv:31 ``lowest``      a bit of the constant bit number      No
                                         failure reports a wrong BIT           each bit of each macro the only failing bit once and
                                                                               check the BIT reported; a copy with a wrong constant for
                                                                               bit 37 fails five of them.
+sre_line_strip.sv:139 ``fetch_a``       ``use_a`` stuck at 1 in strip L2, so  No output shows it. At ``d`` = 0 no window row takes line
+                                        L2 reads line n-5 at ``d`` = 0        n-5, and the row select never takes the word registers
+                                                                              that the read loads. It costs power only. ``make
+                                                                              read-use`` flags 3,570 unused reads in the geometry run.
 ======================================  ====================================  ==========================================================

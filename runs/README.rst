@@ -36,6 +36,9 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 020  f54e0b1  sign-off (5)   +1.386    0.0       +0.089  0         0    2,018,848    019-memory-test.rst
 021  4b46eed  sign-off       +1.386    0.0       +0.089  0         0    2,018,848    021-release-signoff.rst
 022  4b46eed  release        +1.386    0.0       +0.089  0         0    2,018,848    021-release-signoff.rst
+023  4b46eed  analysis (7)   n/a       n/a       n/a     n/a       n/a  2,018,848    023-power-analysis.rst
+024  various  detail route   +1.413    0.0       +0.113  0         0    n/a          024-power-recovery.rst
+025  68b78d9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    025-power-release-layout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -49,4 +52,7 @@ extraction takes the metal fill as floating metal; the sign-off's
 extraction leaves it out. (5) with ``--record``, which a release run does
 not take, so that ``signoff.csv`` holds the figures of this layout. (6)
 all checks passed but the record, whose figures moved with the memory
-test's netlist; run 020 renewed them on the same layout.
+test's netlist; run 020 renewed them on the same layout. (7) the power
+and cell analysis of run 021's sign-off output; no layout was built. Run
+024 is six trial layouts taken to detailed routing, with the flow's slack
+of the last, T6.
