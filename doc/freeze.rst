@@ -56,7 +56,8 @@ of ``make mbist-faults``, and the three mutant proofs hold. The one new
 survivor of the default draw, a read of strip L2 that no row uses, is
 caught by ``make read-use`` (specification, section 12). The scan capture
 case of the memory test's fault runs was changed with the RTL, because it
-expected the capture registers to load in every functional cycle.
+expected the capture registers to load in every functional cycle. The RTL
+is frozen again at commit e64ddaf, the last commit that changes ``rtl/``.
 
 2 Frozen outline
 ================

@@ -6,7 +6,179 @@
 Tallapoosa-SRE release notes
 =============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of Tallapoosa-SRE is commit c4986a8. It recovers power and
+cells at the frozen outline, with the function, the pins and the outline
+of release 1.2, and adds the scan chain view for the chip's pattern
+generation and the power of the scan shift. The testbench was locked for
+this release. The workload draws 43.99 mW against the target of 46.3 mW
+(release 1.2: 51.47 mW), and the layout places 36,451 cells against the
+target of 37,000 (39,078). The complete sign-off with ``--record`` of the
+layout passed in run 025, and the clean checkouts of the release commit
+passed ``make signoff`` and the sign-off's release bars in runs 026 and
+027.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are given in the following table. The power
+analysis of release 1.2's layout (run 023) gave the reasons, and trial
+layouts judged each change before it was taken (run 024).
+
+================================  ==========================================================
+Change                            Reason
+================================  ==========================================================
+SRAM reads skipped where no       At the workload's delay of 2, L0's read of line n-1 fed
+window row or cascade write       nothing; the SRAMs drew 22.4 mW (specification, section
+takes the line                    7.3).
+read-capture gates open only      The gates never closed, and the 280 registers' clock pins
+after a read                      drew 0.94 mW.
+clock gate for the shadow         360 registers were clocked in every ``axi_clk`` cycle for
+coefficient sets                  a write a few times a frame.
+macros idle while ``scan_en`` is  The shift's charge per cycle set the decap rule beyond
+high                              the row space (design review, P5).
+clock gates inferred by           333 register bits with a load enable kept hold
+synthesis                         multiplexers; 1,774 fewer cells after synthesis.
+clock tree leaves sized to their  780 leaves of ``sg13g2_buf_8`` drew 4.6 mW.
+load
+tie cells shared by up to eight   1,080 tie cells drove one SRAM pin each.
+SRAM pins within 39.4 um
+decap of 4.7 nF                   The rule of section 10.1, re-derived from the largest
+                                  charge per cycle of workload, memory test and shift.
+goals on ``power_mw`` and         The release's targets, judged by the sign-off.
+``placed_cells``
+scan chain view                   ``make views`` writes the chains for the chip's pattern
+                                  generation, and the scan shift check compares its own
+                                  trace with them (integration notes, section 5.2).
+``make shift-power``              The sign-off cannot measure the shift (design review,
+                                  P5).
+``make read-use``                 It catches the one new survivor of the mutant check,
+                                  which only costs power.
+================================  ==========================================================
+
+1.2 Before and after
+--------------------
+
+The figures of the two releases are given in the following tables, from
+run 021 (1.2) and run 025 (1.3), on the workload ``+test=workload
++seed=1`` at the typical corner. Power by class:
+
+==========================  ============  ============
+Power (mW)                  1.2           1.3
+==========================  ============  ============
+clock tree and gates        6.42          3.79
+registers                   17.15         14.93
+combinational               5.51          5.23
+SRAMs                       22.39         20.04
+internal                    43.19         36.70
+switching                   8.17          7.18
+leakage                     0.10          0.12
+total                       51.47         43.99
+==========================  ============  ============
+
+Power by unit, with the combinational cells taken to the unit whose
+registers their outputs reach (``scripts/power_breakdown.py``):
+
+==========================  ============  ============
+Power by unit (mW)          1.2           1.3
+==========================  ============  ============
+SRAMs                       22.39         20.04
+strips' logic               7.15          6.08
+lanes                       6.41          6.37
+clock tree                  6.28          3.38
+align and window            3.05          2.99
+input                       2.28          2.25
+repair buffers              1.53          1.35
+register file               1.17          0.37
+control and output          0.71          0.68
+memory test                 0.29          0.27
+others                      0.21          0.21
+==========================  ============  ============
+
+Cells, timing and layout:
+
+========================================  ============  ============
+Figure                                    1.2           1.3
+========================================  ============  ============
+cells after synthesis                     32,558        30,585
+registers                                 5,960         5,965
+placed cells (no filler, decap or fill)   39,078        36,451
+of them, tie cells                        1,082         262
+of them, placement's buffers              3,454         3,174
+of them, hold buffers                     1,100         963
+of them, clock tree buffers               923           945
+setup slack, func, slow                   +1.386 ns     +1.422 ns
+setup slack, shift, slow                  +28.581 ns    +28.764 ns
+hold slack, func and shift, fast          +0.089 ns     +0.111 ns
+hold slack, func, slow                    +0.339 ns     +0.333 ns
+setup slack, func, slow, with fill        +1.361 ns     +1.346 ns
+hold slack, fast, with fill               +0.090 ns     +0.111 ns
+static drop, VDD, workload                0.066%        0.074%
+static drop, VDD, memory test             0.066%        0.073%
+static drop, VDD, scan shift              not run       0.168% (1)
+power with the memory test running        53.77 mW      50.04 mW
+power of the scan shift                   19.10 mW (2)  15.55 mW
+Metal2 to Metal4 gcells over 90%          0.010%        0.004%
+global routing overflow                   0             0
+decap                                     3.99 nF       4.69 nF
+Activ over the die                        35.38%        36.07%
+clock latency, slow                       1.313 ns      1.512 ns
+clock skew, sign-off                      0.153 ns      0.203 ns
+========================================  ============  ============
+
+(1) The router's solver, fed at the same pins; the sign-off cannot run
+the shift. (2) The target's first run, on release 1.2's layout, before the
+macros were held idle in shift.
+
+The hold slack is met as the specification states it, with run 008's
+repair margin of 0.07 ns, at both corners with and without the fill. The
+hold buffers count in the placed cells. The clock leaves of
+``sg13g2_buf_2`` add about 0.2 ns to the latency at the slow corner, so
+the chip must balance its tree to the arrivals of run 025 (integration
+notes, section 3). The pins and their shapes are those of release 1.1.
+
+1.3 Known weaknesses
+--------------------
+
+The following weaknesses are known at release 1.3, each with its reason.
+
+* The power engine takes an SRAM's enables as independent, so it prices
+  the macros below the line store's schedule: by 13.9 mW on the workload
+  and 10.9 mW with the memory test running. The sign-off's figure is the
+  engine's, and the power target is judged on it. The decap rule takes
+  the larger figures (specification, section 10.1).
+* The workload's first six lines make no output line, and their window
+  reads feed nothing. Skipping them would lower the workload's figure by
+  about 6 mW but hardly a long frame's, so it was not done.
+* The mutant check's default draw catches 17 of 20 control mutants, one
+  fewer than in release 1.2. The new survivor only adds a read that no
+  row uses, and ``make read-use`` catches it, outside the locked bench.
+* Coverage of branches fell from 99.41% to 99.11%: the new shadow gate
+  leaves the ``else`` of a shadow write's byte lane, which the bench never
+  writes alone, unreached.
+* The shift's drop comes from the router's solver, and its activity from a
+  simulation without cell delays, so glitches are not counted.
+* The weaknesses of release 1.2 stand: the memory test's fault classes,
+  the scan observation shown only in RTL, timing with the fill from the
+  flow's extraction, the IR explanation of release 1.1, the RTL check's
+  random compare points, the reset sweep's single start, F6, TopMetal2
+  density and the commit handshake in four states.
+
+1.4 Not run
+-----------
+
+The following items were not checked for release 1.3.
+
+* Power recovery after routing. At global route it saved 0.03 mW and was
+  taken back (run 024).
+* Dynamic supply droop, the drop with the chip's grid, scan fault coverage
+  and ATPG patterns, as in release 1.2.
+* The extra rules of the kit's DRC deck, which the sign-off leaves out at
+  this size.
+
+2 Release 1.2
 =============
 
 Release 1.2 of Tallapoosa-SRE is commit 4b46eed. It adds a memory
@@ -22,7 +194,7 @@ checkout passed the sign-off's release bars (run 022). The figures of
 which the clean checkouts rebuilt byte for byte. The kit's density rules
 leave only TopMetal2's, as in release 1.1.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are given in the following table.
@@ -53,7 +225,7 @@ power and drop with the test      The test accesses every macro in every cycle (
 running                           review, M4; ``make test-power``).
 ================================  ==========================================================
 
-1.2 Cost
+2.2 Cost
 --------
 
 The cost of the changes is given in the following table, from the layout
@@ -91,7 +263,7 @@ arrivals that the chip must balance to changed, as the integration notes,
 section 3, give (clk 1.274 ns slow and 0.555 ns fast, ``axi_clk`` 1.309
 ns and 0.540 ns). The unread inputs are the same 29.
 
-1.3 Known weaknesses
+2.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.2, each with its reason.
@@ -118,7 +290,7 @@ The following weaknesses are known at release 1.2, each with its reason.
   the commit handshake in four states stand as in release 1.1.
 * Size. The layout places 39,078 cells, 22% over the planned 32,000.
 
-1.4 Not run
+2.4 Not run
 -----------
 
 The following items were not checked for release 1.2.
@@ -132,7 +304,7 @@ The following items were not checked for release 1.2.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
   release of over 10,000 cells. They passed in runs 019 to 021.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of Tallapoosa-SRE is commit 8322449. A clean checkout of it
@@ -143,7 +315,7 @@ constraints of release 1.0 and changes the rows, the metal fill and the
 testbench. The release is known by its commit alone, since a git tag does
 not reach the landed repository.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes and their reasons are given in the following table.
@@ -170,7 +342,7 @@ memory test in the integration    The SRAMs' test access and their behaviour in 
 notes                             not stated (integration notes, section 5.1).
 ================================  ==========================================================
 
-2.2 Cost
+3.2 Cost
 --------
 
 The cost of the changes is given in the following table, from the
@@ -199,7 +371,7 @@ power rests on its own parasitics, without the fill. The fill adds 5.3% to
 the nets' total capacitance in the flow's extraction, so the switching
 part of the power, 7.84 mW, would rise by at most about 0.4 mW.
 
-2.3 Known weaknesses
+3.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.1, each with its reason.
@@ -237,7 +409,7 @@ The following weaknesses are known at release 1.1, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The following items were not checked for release 1.1.
@@ -254,7 +426,7 @@ The following items were not checked for release 1.1.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
   release of over 10,000 cells. They passed in runs 014, 016 and 018.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Tallapoosa-SRE is commit 5edb49c.
@@ -265,7 +437,7 @@ from ``make signoff`` (run 011), with the project's own checks passing on
 the same layout, and then passed the sign-off's release bars (run 012).
 Both runs are recorded in the runs table.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the sources and scripts from which every view is
@@ -293,7 +465,7 @@ documents                   specification, interface document, integration
                             notes; the runs table and its records
 ==========================  ==================================================
 
-3.2 Known weaknesses
+4.2 Known weaknesses
 --------------------
 
 The following weaknesses were known at release 1.0, each with its reason.
@@ -330,7 +502,7 @@ The following weaknesses were known at release 1.0, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-3.3 Not run
+4.3 Not run
 -----------
 
 The following items were not checked for release 1.0.

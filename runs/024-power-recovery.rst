@@ -87,6 +87,31 @@ release 1.2 again.
 RTL changes
 -----------
 
+Each RTL change ran the locked bench and the mutant check, with the
+default draw and seeds 2 and 3, before it was taken, alone and then all
+four together. The following table gives the mutants caught, of 30 over
+all modules and of 20 in the control logic (bars 26 and 14).
+
+=================================  ==========  ==========  ==========
+RTL                                Default     Seed 2      Seed 3
+=================================  ==========  ==========  ==========
+release 1.2                        27 / 18     28 / 19     29 / 19
+read skips                         27 / 17     28 / 19     29 / 19
+macros idle in shift               27 / 18     28 / 19     29 / 19
+capture gates                      27 / 18     28 / 19     29 / 19
+shadow gate                        27 / 18     28 / 19     29 / 19
+all four                           27 / 17     28 / 19     29 / 19
+=================================  ==========  ==========  ==========
+
+The read skips add one survivor in the control draw, L2's ``use_a`` stuck
+at 1, which only makes a read that no row uses. The bars hold, so the
+change was taken, and ``make read-use`` catches the survivor outside the
+bench. With every change the bench passed all its runs, ``make
+mbist-faults`` passed its 293 runs, once its scan capture case had been
+changed for the capture gates, and ``make proof-mutants`` proved its
+three mutants, with a pass-through stand-in for the register file's new
+clock gate.
+
 The four RTL changes (freeze record, section 1) took 4.5 mW in T6: the
 unused L0 reads about 2.2 mW, the capture gates about 0.5 mW and the
 shadow gate about 0.8 mW, by run 023's estimates. The SRAMs' idle state in
@@ -98,5 +123,7 @@ Not run
 -------
 
 The trials were not signed off. Their power is the sign-off's, on DEFs
-without metal fill. The shift power and the static drop were measured on
+without metal fill. The sign-off's power needs routed wires, so the trials
+went on to detailed routing, which this flow reaches in under a minute
+from placement. The shift power and the static drop were measured on
 the final layout only.

@@ -65,7 +65,10 @@ The project's own checks passed on the same layout in 5 min 24 s:
 ``make test-power`` gave 50.04 mW with the memory test running (the SRAMs
 41.31 mW) and a VDD drop of 0.876 mV (0.073%). ``make shift-power`` gave
 15.55 mW for the scan shift, 0.518 nC a shift cycle and a VDD drop of
-2.020 mV (0.168%) in the router's solver, with the SRAMs idle. The decap
+2.020 mV (0.168%) in the router's solver. In the shift 5,961 of the 5,965
+registers toggle, all but the four reset synchronizer first stages,
+every one of the 118 clock gates passes the clock, and the five SRAMs
+take no access. The decap
 rule asks 4.32 nF for the shift, and 4.69 nF remain in the final rows.
 ``make density`` leaves only TopMetal2's minimum density (TM2.c), as in
 releases 1.1 and 1.2. ``make read-use``, ``make mbist-faults`` and ``make

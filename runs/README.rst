@@ -39,6 +39,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 023  4b46eed  analysis (7)   n/a       n/a       n/a     n/a       n/a  2,018,848    023-power-analysis.rst
 024  various  detail route   +1.413    0.0       +0.113  0         0    n/a          024-power-recovery.rst
 025  68b78d9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    025-power-release-layout.rst
+026  c4986a8  sign-off       +1.422    0.0       +0.111  0         0    1,991,594    026-release-signoff.rst
+027  c4986a8  release        +1.422    0.0       +0.111  0         0    1,991,594    026-release-signoff.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas

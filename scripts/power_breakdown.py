@@ -718,7 +718,7 @@ class Design:
 
 
 # ---------------------------------------------------------------------------
-# Report helpers
+# Report formatting
 # ---------------------------------------------------------------------------
 
 def table(headers, rows, align=None):
@@ -1302,7 +1302,7 @@ def report(d, a):
              % (nsc, d.attr_rule["output cone"], d.attr_rule["input cone"], d.attr_rule["none"]))
     L.append("(%s mW, %s of the total)." % (mw(un[4]), pct(un[4], total)))
     L.append("")
-    # grouped as the brief's units
+    # grouped by unit
     grp = [("input", ["input"]),
            ("line store: strips' logic", [u for u in order if u.startswith("line store ") and "schedule" not in u]),
            ("line store: schedule", ["line store schedule"]),
