@@ -213,7 +213,8 @@ check-pins: $(PINS_LEF) $(PINS_REFERENCE) scripts/lef_pins.py
 # pool by the CPUs that it may use, so the runs are held to four of them.
 MBIST_DIR   := $(abspath $(CHECKS))/mbist
 MBIST_CASES ?= tests/mbist/cases.txt
-MBIST_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MBIST_DESIGN ?= design.json
+MBIST_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(MBIST_DESIGN)'))['files']))")
 MBIST_FILES  = $(MBIST_RTL) tests/models/sg13g2_slgcp_1.v tests/models/sre_sram_faulty.sv \
                tests/mbist/mbist_fault_tb.sv
 

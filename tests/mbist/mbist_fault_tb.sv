@@ -8,11 +8,14 @@ module mbist_fault_tb;
 
   localparam real PERIOD       = 9.71;
   localparam int  AXI_TIMEOUT  = 64;
-  localparam int  TEST_TIMEOUT = 25000;
-  localparam int  RUN_TIMEOUT  = 60000;
+  localparam int  TEST_TIMEOUT = 120000;
+  localparam int  RUN_TIMEOUT  = 260000;
 
   localparam logic [11:0] ADDR_MBIST      = 12'h018;
   localparam logic [11:0] ADDR_MBIST_FAIL = 12'h01C;
+
+  // Five writes of March C- and eight of each of the six stripe elements
+  localparam int LAST_WORD_WRITES = 53;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -235,32 +238,35 @@ module mbist_fault_tb;
 
     check(!$isunknown(status) && !$isunknown(first), "unknown bits in the memory test registers");
     check((status & ~32'h0000_1F03) == 0, $sformatf("MBIST reserved bits set: %08h", status));
-    check((first & ~32'h873F_03FF) == 0, $sformatf("MBIST_FAIL reserved bits set: %08h", first));
+    check((first & ~32'hBF3F_03FF) == 0, $sformatf("MBIST_FAIL reserved bits set: %08h", first));
     check(status[1:0] == 2'b10, $sformatf("BUSY %b DONE %b after the test", status[0], status[1]));
     check(busy_edge >= 0 && done_edge > busy_edge, "no test length measured");
     length = done_edge > busy_edge ? done_edge - busy_edge : 0;
   endtask
 
   function automatic string report(logic [31:0] status, logic [31:0] first, int length);
-    return $sformatf("MBIST %08h MBIST_FAIL %08h (macro %0d address %0d bit %0d), test %0d cycles",
-                     status, first, first[26:24], first[9:0], first[21:16], length);
+    return $sformatf("MBIST %08h MBIST_FAIL %08h (macro %0d address %0d bit %0d background %0d), test %0d cycles",
+                     status, first, first[26:24], first[9:0], first[21:16], first[29:27], length);
   endfunction
 
   task automatic memory_case();
     logic [31:0] status;
     logic [31:0] first;
     int          length;
-    int          expect_macro   = -1;
-    int          expect_address = -1;
-    int          expect_bit     = -1;
+    int          expect_macro      = -1;
+    int          expect_address    = -1;
+    int          expect_bit        = -1;
+    int          expect_background = -1;
     logic [4:0]  expect_fail;
     bit          faulty;
+    bit          background_asked;
     bit          strip_fault;
     string       summary;
 
     faulty = $value$plusargs("expect_macro=%d", expect_macro);
     void'($value$plusargs("expect_address=%d", expect_address));
     void'($value$plusargs("expect_bit=%d", expect_bit));
+    background_asked = $value$plusargs("expect_background=%d", expect_background);
     expect_fail = faulty ? 5'(1 << expect_macro) : 5'd0;
     void'($value$plusargs("expect_fail=%b", expect_fail));
     strip_fault = $test$plusargs("strip_address_fault");
@@ -271,6 +277,9 @@ module mbist_fault_tb;
       check(expect_macro >= 0 && expect_macro <= 4 && expect_address >= 0 && expect_address <= 1023
             && expect_bit >= 0 && expect_bit <= 55, "expected failure incomplete or out of range");
     end
+    if (background_asked) begin
+      check(expect_background >= 0 && expect_background <= 6, "expected background out of range");
+    end
 
     // The functional address of T1 bit 9 is held at 1 ahead of the test
     // multiplexer, where the memory test cannot reach it
@@ -280,13 +289,24 @@ module mbist_fault_tb;
       check(dut.u_line_store.u_trail1.u_sram.address[9] === 1'b1, "strip address force has no effect");
     end
 
-    // Flips a cell of L1 and one of L2 in the last word while the last
-    // element runs, so that only the last read sees them and only the drain
-    // cycles can record them. Both macros fail in that one compare.
+    // Flips a cell of L1 and one of L2 in the last word after its last
+    // write, so that only the last read sees them and only the drain cycles
+    // can record them. Both macros fail in that one compare. The last word
+    // takes LAST_WORD_WRITES writes in one test, and the count is made at
+    // the macro pins, one falling edge ahead of the write.
     if ($test$plusargs("last_read_upset")) begin
       fork
         begin
-          wait (dut.u_mbist.background && dut.u_mbist.element == 3'd5 && dut.u_mbist.address == 10'd1000);
+          int writes = 0;
+          while (writes < LAST_WORD_WRITES) begin
+            @(negedge clk);
+            if (dut.u_mbist.busy === 1'b1
+                && dut.u_line_store.u_lead1.u_sram.u_macro.A_MEN === 1'b1
+                && dut.u_line_store.u_lead1.u_sram.u_macro.A_WEN === 1'b1
+                && dut.u_line_store.u_lead1.u_sram.u_macro.A_ADDR === 10'd1023)
+              writes++;
+          end
+          @(negedge clk);
           dut.u_line_store.u_lead1.u_sram.u_macro.memory[1023][40] =
             ~dut.u_line_store.u_lead1.u_sram.u_macro.memory[1023][40];
           dut.u_line_store.u_lead2.u_sram.u_macro.memory[1023][12] =
@@ -316,6 +336,10 @@ module mbist_fault_tb;
             $sformatf("ADDRESS %0d, expected %0d", first[9:0], expect_address));
       check(first[21:16] == 6'(expect_bit),
             $sformatf("BIT %0d, expected %0d", first[21:16], expect_bit));
+    end
+    if (background_asked) begin
+      check(first[29:27] == 3'(expect_background),
+            $sformatf("BACKGROUND %0d, expected %0d", first[29:27], expect_background));
     end
 
     // A second start after DONE must begin a clean test. The compare

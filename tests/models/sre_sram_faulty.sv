@@ -50,12 +50,34 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   //   coupling_words   bit B of words A and A + 1       state <1; 0>, while the cell of
   //                                                     word A holds 1 the cell of
   //                                                     word A + 1 holds 0
+  //
+  // The coupling faults within one word take the aggressor bit G from
+  // +fault_aggressor=G, and bit B is the victim.
+  //
+  //   CLASS              effect on bit B of word A
+  //   inversion_rise     <rise; invert>   G rises
+  //   inversion_fall     <fall; invert>   G falls
+  //   idempotent_rise_0  <rise; 0>        G rises
+  //   idempotent_rise_1  <rise; 1>        G rises
+  //   idempotent_fall_0  <fall; 0>        G falls
+  //   idempotent_fall_1  <fall; 1>        G falls
+  //   state_0_0          <0; 0>           G holds 0 after the write
+  //   state_0_1          <0; 1>           G holds 0 after the write
+  //   state_1_0          <1; 0>           G holds 1 after the write
+  //   state_1_1          <1; 1>           G holds 1 after the write
+  //
+  // Every write drives all 64 bits of the word. A victim written with a
+  // value other than the one it holds takes that value. Only a victim
+  // written with the value it holds shows the effect, and only where the
+  // same write sensitizes the fault.
 
-  string       fault_class    = "";
-  string       fault_instance = "";
-  int          fault_address  = 0;
-  int          fault_bit      = 0;
-  bit          armed          = 1'b0;
+  string       fault_class     = "";
+  string       fault_instance  = "";
+  int          fault_address   = 0;
+  int          fault_bit       = 0;
+  int          fault_aggressor = -1;
+  bit          within_word     = 1'b0;
+  bit          armed           = 1'b0;
 
   function automatic bit path_has(string path, string name);
     string part;
@@ -73,6 +95,7 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     void'($value$plusargs("fault_instance=%s", fault_instance));
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_aggressor=%d", fault_aggressor));
 
     if (fault_class != "" && fault_instance != "" && path_has({path, "."}, fault_instance)) begin
       case (fault_class)
@@ -84,12 +107,26 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
           armed = fault_bit >= 0 && fault_bit < 63 && fault_address >= 0 && fault_address < 1024;
         "coupling_words":
           armed = fault_bit >= 0 && fault_bit < 64 && fault_address >= 0 && fault_address < 1023;
+        "inversion_rise", "inversion_fall",
+        "idempotent_rise_0", "idempotent_rise_1", "idempotent_fall_0", "idempotent_fall_1",
+        "state_0_0", "state_0_1", "state_1_0", "state_1_1": begin
+          within_word = 1'b1;
+          armed = fault_bit >= 0 && fault_bit < 64 && fault_aggressor >= 0 && fault_aggressor < 64
+                  && fault_aggressor != fault_bit && fault_address >= 0 && fault_address < 1024;
+        end
         default:
           $fatal(1, "%s: unknown fault class %s", path, fault_class);
       endcase
+      if (!armed && within_word)
+        $fatal(1, "%s: %s at word %0d from bit %0d to bit %0d needs two different bits of the word",
+               path, fault_class, fault_address, fault_aggressor, fault_bit);
       if (!armed) $fatal(1, "%s: %s at word %0d bit %0d is outside the array",
                          path, fault_class, fault_address, fault_bit);
-      $display("fault: %s at word %0d bit %0d in %s", fault_class, fault_address, fault_bit, path);
+      if (within_word)
+        $display("fault: %s at word %0d from bit %0d to bit %0d in %s",
+                 fault_class, fault_address, fault_aggressor, fault_bit, path);
+      else
+        $display("fault: %s at word %0d bit %0d in %s", fault_class, fault_address, fault_bit, path);
     end
 
     if (armed && fault_class == "stuck_at_0") memory[fault_address][fault_bit] = 1'b0;
@@ -114,7 +151,18 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   // ---------------------------------------------------------------------------
 
   function automatic logic [63:0] stored(logic [9:0] word, logic [63:0] old_word, logic [63:0] new_word);
+    bit rise;
+    bit fall;
+    bit held;
     if (!armed || word != 10'(fault_address)) return new_word;
+
+    // Aggressor and victim of the coupling within one word
+    if (within_word) begin
+      rise = old_word[fault_aggressor] === 1'b0 && new_word[fault_aggressor] === 1'b1;
+      fall = old_word[fault_aggressor] === 1'b1 && new_word[fault_aggressor] === 1'b0;
+      held = old_word[fault_bit] === new_word[fault_bit] && !$isunknown(new_word[fault_bit]);
+    end
+
     case (fault_class)
       "stuck_at_0": new_word[fault_bit] = 1'b0;
       "stuck_at_1": new_word[fault_bit] = 1'b1;
@@ -124,6 +172,16 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
         if (old_word[fault_bit] === 1'b1 && new_word[fault_bit] === 1'b0) new_word[fault_bit] = 1'b1;
       "coupling_bits":
         if (old_word[fault_bit] === 1'b0 && new_word[fault_bit] === 1'b1) new_word[fault_bit + 1] = 1'b1;
+      "inversion_rise":    if (held && rise) new_word[fault_bit] = ~new_word[fault_bit];
+      "inversion_fall":    if (held && fall) new_word[fault_bit] = ~new_word[fault_bit];
+      "idempotent_rise_0": if (held && rise) new_word[fault_bit] = 1'b0;
+      "idempotent_rise_1": if (held && rise) new_word[fault_bit] = 1'b1;
+      "idempotent_fall_0": if (held && fall) new_word[fault_bit] = 1'b0;
+      "idempotent_fall_1": if (held && fall) new_word[fault_bit] = 1'b1;
+      "state_0_0": if (held && new_word[fault_aggressor] === 1'b0) new_word[fault_bit] = 1'b0;
+      "state_0_1": if (held && new_word[fault_aggressor] === 1'b0) new_word[fault_bit] = 1'b1;
+      "state_1_0": if (held && new_word[fault_aggressor] === 1'b1) new_word[fault_bit] = 1'b0;
+      "state_1_1": if (held && new_word[fault_aggressor] === 1'b1) new_word[fault_bit] = 1'b1;
       default: ;
     endcase
     return new_word;
@@ -145,6 +203,10 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     written = (A_DIN & A_BM) | (memory[word] & ~A_BM);
 
     if (A_MEN === 1'b1 && A_WEN === 1'b1) begin
+      // The coupling within one word is defined for writes of the whole word
+      if (armed && within_word && word == 10'(fault_address) && A_BM !== '1)
+        $error("%m: write of word %0d with bit mask %h, which the coupling model does not cover",
+               word, A_BM);
       if (reaches_word(A_ADDR)) begin
         memory[word] = stored(word, memory[word], written);
         if (armed && fault_class == "coupling_words" && memory[fault_address][fault_bit] === 1'b1)
