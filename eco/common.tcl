@@ -1,0 +1,339 @@
+# ===========================================================================
+# common.tcl  Shared steps of the ECO stages
+# ===========================================================================
+
+# Setup slack that the ECO's repairs keep in hand. The metal fill, which the
+# repairs cannot see, took up to 1.0 ns from the long new wires of the test
+# data legs on the first routed ECO, against 0.08 ns in release 1.3.
+set eco_setup_margin 0.8
+set eco_route_setup_margin 1.2
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# Sign-off's extraction of the start layout at each corner
+proc read_signoff_parasitics {} {
+  foreach corner {slow fast} {
+    set file $::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $file]} {
+      error "eco: no sign-off parasitics $file"
+    }
+    read_spef -corner $corner $file
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Connections
+# ---------------------------------------------------------------------------
+
+# Nets that the flow holds, such as the scan enable tree and the shared
+# ties, are released only for the change itself
+proc with_nets_released {nets script} {
+  set held {}
+  foreach net $nets {
+    if {$net ne "NULL" && $net ne "" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
+proc attach {iterm net} {
+  with_nets_released [list [$iterm getNet] $net] {
+    $iterm connect $net
+  }
+}
+
+proc remove_instance {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    lappend nets [$iterm getNet]
+  }
+  with_nets_released $nets {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Room in the rows
+# ---------------------------------------------------------------------------
+
+set eco_row_cells [concat $fill_cells [dict keys $decap_cells]]
+
+# Each row's decap and filler cells and empty spans in x order, as lists of
+# {x0 x1 instance}, an empty span with no instance
+proc row_spans {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::eco_row_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $rows [$box yMin]]} {
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  dict for {y spans} $rows {
+    dict set rows $y [lsort -integer -index 0 $spans]
+  }
+  return $rows
+}
+
+# Puts each cell given into the nearest run of decap, filler or empty sites
+# that is wide enough, taking out only the cells of that run. Rows are
+# searched outwards from the cell's row until a row's own distance exceeds
+# the best run found.
+proc place_in_rows {insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [row_spans]
+  set ys [lsort -integer [dict keys $rows]]
+  set orients [dict create]
+  foreach row [$block getRows] {
+    dict set orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set reach [expr {150 * $dbu}]
+  set taken 0
+  set moves {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set tx [$box xMin]
+    set ty [$box yMin]
+    set row_index [lsearch -sorted -integer -bisect $ys $ty]
+    if {$row_index < 0} {
+      set row_index 0
+    }
+    set best {}
+    set best_cost {}
+    for {set step 0} {$step < 2 * [llength $ys]} {incr step} {
+      set index [expr {$row_index + (($step % 2) ? -($step + 1) / 2 : $step / 2)}]
+      if {$index < 0 || $index >= [llength $ys]} {
+        continue
+      }
+      set y [lindex $ys $index]
+      set row_cost [expr {abs($y - $ty)}]
+      if {$best ne {} && $row_cost > $best_cost} {
+        if {$step > 40} {
+          break
+        }
+        continue
+      }
+      set spans [dict get $rows $y]
+      set starts {}
+      foreach span $spans {
+        lappend starts [lindex $span 0]
+      }
+      set first [lsearch -sorted -integer -bisect $starts [expr {$tx - $reach}]]
+      if {$first < 0} {
+        set first 0
+      }
+      for {set i $first} {$i < [llength $spans]} {incr i} {
+        set x0 [lindex $spans $i 0]
+        if {$x0 > $tx + $reach} {
+          break
+        }
+        set x1 [lindex $spans $i 1]
+        set j $i
+        while {$x1 - $x0 < $width && $j + 1 < [llength $spans] && [lindex $spans [expr {$j + 1}] 0] == $x1} {
+          incr j
+          set x1 [lindex $spans $j 1]
+        }
+        if {$x1 - $x0 < $width} {
+          continue
+        }
+        set cost [expr {abs($x0 - $tx) + $row_cost}]
+        if {$best eq {} || $cost < $best_cost} {
+          set best [list $y $i $j]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "eco: no room in the rows for [$inst getName]"
+    }
+    lassign $best y i j
+    set spans [dict get $rows $y]
+    set x0 [lindex $spans $i 0]
+    set x1 [lindex $spans $j 1]
+    foreach span [lrange $spans $i $j] {
+      set cell [lindex $span 2]
+      if {$cell ne ""} {
+        remove_instance $cell
+        incr taken
+      }
+    }
+    set rest {}
+    if {$x1 > $x0 + $width} {
+      set rest [list [list [expr {$x0 + $width}] $x1 ""]]
+    }
+    dict set rows $y [concat [lrange $spans 0 [expr {$i - 1}]] $rest [lrange $spans [expr {$j + 1}] end]]
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x0 $y
+    $inst setPlacementStatus PLACED
+    lappend moves [expr {double(abs($x0 - $tx) + abs($y - $ty)) / $dbu}]
+  }
+  incr ::eco_row_cells_removed $taken
+  set moves [lsort -real $moves]
+  set count [llength $moves]
+  if {$count > 0} {
+    puts [format "eco: %d cells put into the rows, %d decap and filler cells taken out, move median %.1f um, 90%% %.1f um, most %.1f um" \
+      $count $taken [lindex $moves [expr {$count / 2}]] [lindex $moves [expr {$count * 9 / 10}]] [lindex $moves end]]
+  }
+}
+
+set eco_row_cells_removed 0
+
+# Only cells that are not locked move: every placed cell of the start is
+# locked around the legalizer and placed again after it
+proc legalize_new {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_insts [$inst getName]]} {
+      set start [dict get $::start_insts [$inst getName]]
+      if {[lindex $start 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Decap first, where it fits, then plain filler
+proc refill_rows {} {
+  filler_placement -prefix ECO1_ROW_ [concat [dict keys $::decap_cells] $::fill_cells]
+  global_connect
+  set capacitance 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::decap_cells $master]} {
+      set capacitance [expr {$capacitance + [dict get $::decap_cells $master]}]
+    }
+  }
+  puts [format "eco: decap %.1f pF after refill, %d row cells taken out before" \
+    $capacitance $::eco_row_cells_removed]
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Nets of the tree under a gate ("gate:NAME") or a clock port
+# ("port:NAME") that clock registers. A port's tree stops at clock gates.
+proc clock_leaves {root} {
+  return [clock_tree $root leaves]
+}
+
+proc clock_tree_nets {root} {
+  return [clock_tree $root nets]
+}
+
+proc clock_tree {root what} {
+  set block [ord::get_db_block]
+  lassign [split $root :] kind name
+  if {$kind eq "gate"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no clock gate $name"
+    }
+    set start [[$inst findITerm GCLK] getNet]
+  } else {
+    set start [[$block findBTerm $name] getNet]
+  }
+  set leaves {}
+  set queue [list $start]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+        set clocks_register 1
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+          set output [[$inst findITerm Y] getNet]
+        }
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    if {$clocks_register || $what eq "nets"} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# ---------------------------------------------------------------------------
+# Start cells
+# ---------------------------------------------------------------------------
+
+# Counts start cells that moved, changed master or went, apart from the
+# decap and filler cells that make room
+proc check_start_places {start_insts fatal} {
+  set block [ord::get_db_block]
+  set moved 0
+  set resized 0
+  set gone 0
+  dict for {name start} $start_insts {
+    lassign $start master location
+    if {$master in $::eco_row_cells} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr gone
+      continue
+    }
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      if {$moved <= 5} {
+        puts "eco: start cell $name moved"
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+  }
+  puts "eco: start cells moved $moved, resized $resized, removed $gone"
+  if {$moved > 0 && $fatal} {
+    error "eco: $moved start cells moved"
+  }
+}

@@ -1,0 +1,537 @@
+# ===========================================================================
+# patch.tcl  ECO patch, placement, scan and repair on the routed layout
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage eco_0_start built placement
+read_signoff_parasitics
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Start cells keep their places: every instance of the start is listed,
+# here and for the routing stage
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_file [open $pnr_dir/eco_start_cells.txt w]
+puts $start_file [join [dict keys $start_insts] \n]
+close $start_file
+
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Edits
+# ---------------------------------------------------------------------------
+
+set touched_nets [dict create]
+set new_insts {}
+set clock_edits {}
+set targets [dict create]
+set removed 0
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+set edits [open $env(ECO_EDITS)]
+while {[gets $edits line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    add_inst {
+      lassign $fields - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+      }
+      lappend new_insts [odb::dbInst_create $block $master $name]
+    }
+    add_net {
+      net_named [lindex $fields 1]
+    }
+    connect {
+      lassign $fields - inst_name pin net_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name"
+      }
+      set iterm [$inst findITerm $pin]
+      touch [$iterm getNet]
+      set net [net_named $net_name]
+      attach $iterm $net
+      touch $net
+    }
+    clock {
+      lappend clock_edits [lrange $fields 1 end]
+    }
+    place {
+      dict set targets [lindex $fields 1] [lrange $fields 2 3]
+    }
+    remove_inst {
+      set inst [$block findInst [lindex $fields 1]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance [lindex $fields 1] to remove"
+      }
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      remove_instance $inst
+      incr removed
+    }
+    default {
+      error "eco: unknown edit '$line'"
+    }
+  }
+}
+close $edits
+puts "eco: [llength $new_insts] cells added, $removed removed"
+
+# Nets left with no pin at all
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    dict unset touched_nets [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Placement of the new cells
+# ---------------------------------------------------------------------------
+
+# Each new cell goes to the mean of the pins that it shares nets with, all
+# pins alike, in rounds, first from the placed cells alone and then with
+# the new cells' own places, until the places settle. Nets of more than
+# sixteen pins, such as the broadcast wires, are left out of the means,
+# since their buffers will follow the cells.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set spread_pins 16
+set position [dict create]
+set neighbours [dict create]
+foreach inst $new_insts {
+  set peers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $spread_pins} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend peers $other
+      }
+    }
+  }
+  dict set neighbours $inst $peers
+}
+
+proc pin_place {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::position $inst]} {
+    return [dict get $::position $inst]
+  }
+  if {[dict exists $::neighbours $inst]} {
+    return {}
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [inst_center $inst]
+}
+
+# The patch gives most cells a target by the start cells that they serve.
+# The target anchors a cell, and its nets pull it the rest of the way, so
+# that the cells of one unit spread along the pins that they serve.
+set target_weight 0.3
+foreach inst $new_insts {
+  if {[dict exists $targets [$inst getName]]} {
+    lassign [dict get $targets [$inst getName]] x y
+    dict set position $inst [list [expr {$x * $dbu}] [expr {$y * $dbu}]]
+  }
+}
+
+for {set round 0} {$round < 40} {incr round} {
+  set next [dict create]
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach peer [dict get $neighbours $inst] {
+      set place [pin_place $peer]
+      if {$place ne {}} {
+        lappend xs [lindex $place 0]
+        lappend ys [lindex $place 1]
+      }
+    }
+    set name [$inst getName]
+    if {[llength $xs] > 0} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {[dict exists $targets $name]} {
+        lassign [dict get $targets $name] tx ty
+        set x [expr {$target_weight * $tx * $dbu + (1 - $target_weight) * $x}]
+        set y [expr {$target_weight * $ty * $dbu + (1 - $target_weight) * $y}]
+      }
+      dict set next $inst [list $x $y]
+    } elseif {[dict exists $position $inst]} {
+      dict set next $inst [dict get $position $inst]
+    }
+  }
+  set position $next
+}
+
+foreach inst $new_insts {
+  if {![dict exists $position $inst]} {
+    error "eco: no placed neighbour for [$inst getName]"
+  }
+  lassign [dict get $position $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+place_in_rows $new_insts
+legalize_new
+check_start_places $start_insts 0
+
+# ---------------------------------------------------------------------------
+# Scan, scan enable and clock of the new registers
+# ---------------------------------------------------------------------------
+
+# A new register goes into the chain ahead of the nearest clk scan flop,
+# whose scan input it takes over
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "clk"} {
+    lappend scan_flops $inst
+  }
+}
+
+proc distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc nearest {inst candidates} {
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    if {$candidate eq $inst} {
+      continue
+    }
+    set d [distance $inst $candidate]
+    if {$best eq {} || $d < $best_distance} {
+      set best $candidate
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set new_registers {}
+foreach edit $clock_edits {
+  lappend new_registers [$block findInst [lindex $edit 0]]
+}
+
+foreach register $new_registers {
+  set next [nearest $register $scan_flops]
+  set chain_net [[$next findITerm SCD] getNet]
+  touch $chain_net
+  attach [$register findITerm SCD] $chain_net
+  set q_net [[$register findITerm Q] getNet]
+  attach [$next findITerm SCD] $q_net
+  touch $q_net
+  lappend scan_flops $register
+
+  # The scan enable of the nearest flop whose enable net has room
+  set enable_net {}
+  set candidates $scan_flops
+  while {$enable_net eq {} && [llength $candidates] > 0} {
+    set flop [nearest $register $candidates]
+    set net [[$flop findITerm SCE] getNet]
+    if {$net ne "NULL" && [load_count $net] < $scan_enable_fanout} {
+      set enable_net $net
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates $flop]
+  }
+  if {$enable_net eq {}} {
+    error "eco: no scan enable net with room for [$register getName]"
+  }
+  attach [$register findITerm SCE] $enable_net
+  touch $enable_net
+}
+
+# The clock comes from the nearest leaf of the register's gate, or of the
+# free clock tree for a register without a gate, within reach. Registers
+# that find none share new leaf buffers, eight at most, fed from the
+# nearest net of the same tree with room. A leaf keeps one place free for
+# such a buffer, since a small tree may have no other net.
+set clock_reach [expr {60.0 * $dbu}]
+set clock_leaf_buffer sg13g2_buf_2
+set unclocked [dict create]
+
+foreach edit $clock_edits {
+  lassign $edit name pin root
+  set register [$block findInst $name]
+  set best {}
+  set best_distance {}
+  foreach leaf [clock_leaves $root] {
+    if {[load_count $leaf] >= $clock_fanout - 1} {
+      continue
+    }
+    set d [distance $register [[net_driver $leaf] getInst]]
+    if {$d <= $clock_reach && ($best eq {} || $d < $best_distance)} {
+      set best $leaf
+      set best_distance $d
+    }
+  }
+  if {$best eq {}} {
+    dict lappend unclocked $root $register
+    continue
+  }
+  attach [$register findITerm $pin] $best
+  touch $best
+  puts [format "eco: %s clocked from %s, %.1f um from its buffer" $name [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+set clock_buffers_added 0
+dict for {root registers} $unclocked {
+  for {set first 0} {$first < [llength $registers]} {incr first $clock_fanout} {
+    set group [lrange $registers $first [expr {$first + $clock_fanout - 1}]]
+    set xs {}
+    set ys {}
+    foreach register $group {
+      lassign [inst_center $register] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr clock_buffers_added
+    set name [format "eco1_clock_leaf_%d" $clock_buffers_added]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    attach [$buffer findITerm X] $leaf
+    foreach register $group {
+      attach [$register findITerm CLK] $leaf
+    }
+    touch $leaf
+
+    # Feed: the tree net nearest the new buffer that has room
+    set feed {}
+    set feed_distance {}
+    set leaf_nets [clock_leaves $root]
+    foreach net [clock_tree_nets $root] {
+      if {[load_count $net] >= $clock_fanout || $net in $leaf_nets} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq {}} {
+        continue
+      }
+      set d [distance $buffer [$driver getInst]]
+      if {$feed eq {} || $d < $feed_distance} {
+        set feed $net
+        set feed_distance $d
+      }
+    }
+    # A small tree whose only net is its leaf feeds the new buffer from it
+    if {$feed eq {}} {
+      foreach net $leaf_nets {
+        if {[load_count $net] >= $clock_fanout} {
+          continue
+        }
+        set d [distance $buffer [[net_driver $net] getInst]]
+        if {$feed eq {} || $d < $feed_distance} {
+          set feed $net
+          set feed_distance $d
+        }
+      }
+    }
+    if {$feed eq {}} {
+      error "eco: no net of $root with room for a new leaf"
+    }
+    attach [$buffer findITerm A] $feed
+    touch $feed
+    puts [format "eco: %s drives %d registers from %s, %.1f um away" $name [llength $group] \
+      [$feed getName] [expr {double($feed_distance) / $dbu}]]
+  }
+}
+puts "eco: $clock_buffers_added clock leaf buffers added"
+if {$clock_buffers_added > 0} {
+  place_in_rows [lrange $new_insts end-[expr {$clock_buffers_added - 1}] end]
+}
+legalize_new
+check_start_places $start_insts 0
+
+save_stage eco_1_patch
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The repair keeps setup slack in hand for the wires and the metal fill to
+# come
+set setup_margin $eco_setup_margin
+
+# The start's nets keep the sign-off's parasitics; the new and changed ones
+# are estimated from the placement
+estimate_parasitics -placement
+read_signoff_parasitics
+
+unset_case_analysis [get_ports $scan_enable_port]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The repair sizes and buffers only the new cells and nets' loads: every
+# start cell is held as it is, and locked in its place, so that none moves
+proc hold_start {} {
+  set ::held {}
+  set ::locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_insts [$inst getName]]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::held $inst
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend ::locked $inst
+      }
+    }
+  }
+}
+
+proc release_start {} {
+  foreach inst $::held {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+hold_start
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+
+release_start
+
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend repaired $inst
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+  }
+}
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "eco: repair added or resized [llength $repaired] cells"
+check_start_places $start_insts 0
+
+place_in_rows $repaired
+legalize_new
+check_start_places $start_insts 0
+
+# The cells that the repair added moved into the rows, so the repair runs
+# once more on their places
+hold_start
+estimate_parasitics -placement
+read_signoff_parasitics
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+release_start
+set again {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend again $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "eco: second repair added or resized [llength $again] cells"
+place_in_rows $again
+legalize_new
+check_start_places $start_insts 0
+refill_rows
+
+# ---------------------------------------------------------------------------
+# Incremental global route
+# ---------------------------------------------------------------------------
+
+# Every net whose pins changed or moved loses its wires and is routed again
+set rerouted 0
+dict for {name -} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route"
+
+global_route -end_incremental -congestion_report_file $pnr_dir/eco_2_congestion.rpt
+
+check_start_places $start_insts 1
+report_stage_timing $pnr_dir/eco_2_repair.rpt
+
+set touched_file [open $pnr_dir/eco_2_nets.txt w]
+puts $touched_file [join [dict keys $touched_nets] \n]
+close $touched_file
+
+save_stage eco_2_repair
