@@ -392,15 +392,27 @@ early: $(PNR)/3_place.def
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Builds whatever changed up to the GDS and the views, then runs sign-off
-# and every project check, and fails if any of them fails. From a clean
-# checkout, or after make clean, that is every stage. The sign-off run
-# stays on a line of its own, since make -n runs lines that call make.
+# Builds whatever changed up to the GDS and the views of release 1.3's
+# level, then runs its sign-off, every project check and its power with the
+# macros priced by their schedule. Then checks that its final DEF is release
+# 1.3's, builds the ECO level on that layout with the sign-off's parasitics,
+# and does the same for the ECO level, with the equivalence checker's proof
+# and the scan shift's power. From a clean checkout, or after make clean,
+# that is every stage. Fails if any step fails. The sign-off runs stay on
+# lines of their own, since make -n runs lines that call make.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+SIGNOFF_FAILED     := $(BUILD)/signoff.failed
+
 signoff: gds views
-	@rm -f $(BUILD)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) || touch $(BUILD)/signoff.failed
-	@$(MAKE) --no-print-directory own-checks; status=$$?; \
-	  if [ -f $(BUILD)/signoff.failed ]; then exit 1; fi; exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) || echo "sign-off of $(TOP)" >> $(SIGNOFF_FAILED)
+	@for step in own-checks test-power power-schedule check-start-digest eco-views check-eco-frozen; do \
+	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
+	signoff run $(ECO_SIGNOFF_CONFIG) || echo "sign-off of $(TOP)_eco1" >> $(SIGNOFF_FAILED)
+	@for step in eco-own-checks eco-equiv eco-test-power eco-shift-power eco-power-schedule; do \
+	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: both levels signed off and every project check passed"
 
 own-checks:
 	@failed=; \
@@ -413,4 +425,9 @@ clean:
 
 include tools/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/checks.mk
+include eco/digest.mk
+include scripts/power.mk
+include tests/word/word.mk
 include ci.mk

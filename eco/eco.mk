@@ -74,7 +74,7 @@ $(ECO_PNR)/eco_0_start.odb: $(PNR)/5_4_fill.odb $(ECO_START)/$(TOP).def
 
 # The units whose RTL the patches change. Their points also need equal
 # structure where random values cannot tell two functions apart.
-ECO_CHANGED := u_mbist.* u_line_store.*.u_compare.* u_line_store.*.u_macro
+ECO_CHANGED := u_mbist.* u_line_store.*.u_compare.* u_line_store.*.u_macro u_axi_regs.*
 
 $(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v \
                         scripts/eco_patch.py

@@ -34,10 +34,29 @@ set clock_edits {}
 set targets [dict create]
 set removed 0
 
+# The edit list gives names as the netlist writes them. The database keeps
+# the brackets of a name that is not a bus bit escaped, as it read them from
+# the synthesis netlist, so new names are stored the same way, and the DEF,
+# the netlist and the parasitics all name them alike.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc inst_named {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
 proc net_named {name} {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [db_name $name]]
   }
   return $net
 }
@@ -61,14 +80,14 @@ while {[gets $edits line] >= 0} {
       if {$master eq "NULL"} {
         error "eco: no master $master_name"
       }
-      lappend new_insts [odb::dbInst_create $block $master $name]
+      lappend new_insts [odb::dbInst_create $block $master [db_name $name]]
     }
     add_net {
       net_named [lindex $fields 1]
     }
     connect {
       lassign $fields - inst_name pin net_name
-      set inst [$block findInst $inst_name]
+      set inst [inst_named $inst_name]
       if {$inst eq "NULL"} {
         error "eco: no instance $inst_name"
       }
@@ -85,7 +104,7 @@ while {[gets $edits line] >= 0} {
       dict set targets [lindex $fields 1] [lrange $fields 2 3]
     }
     remove_inst {
-      set inst [$block findInst [lindex $fields 1]]
+      set inst [inst_named [lindex $fields 1]]
       if {$inst eq "NULL"} {
         error "eco: no instance [lindex $fields 1] to remove"
       }
@@ -259,7 +278,7 @@ proc load_count {net} {
 
 set new_registers {}
 foreach edit $clock_edits {
-  lappend new_registers [$block findInst [lindex $edit 0]]
+  lappend new_registers [inst_named [lindex $edit 0]]
 }
 
 foreach register $new_registers {
@@ -301,7 +320,7 @@ set unclocked [dict create]
 
 foreach edit $clock_edits {
   lassign $edit name pin root
-  set register [$block findInst $name]
+  set register [inst_named $name]
   set best {}
   set best_distance {}
   foreach leaf [clock_leaves $root] {

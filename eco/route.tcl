@@ -51,6 +51,14 @@ foreach name $start_names {
   }
 }
 
+# Places and masters of the ECO's cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
 set setup_margin $eco_route_setup_margin
 run_hook post_route
 
@@ -60,6 +68,41 @@ foreach inst $held {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The repair legalizes its cells and may shift the ECO's own cells, whose
+# wires then miss their pins. Every net of a cell that the repair added,
+# resized or moved is routed again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getName] in $eco_row_cells} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$master getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed] nets of cells that the repair changed are routed again"
+global_route -start_incremental
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route \
+  -output_drc $pnr_dir/eco_4_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -verbose 1
 
 check_antennas -report_file $pnr_dir/eco_4_antennas.rpt
 

@@ -3,11 +3,13 @@
 # power_breakdown.py  Power and cell analysis of a sign-off output folder
 # ===========================================================================
 # Usage: power_breakdown.py SIGNOFF_DIR [--pnr DIR] [--liberty LIB] [--delay D] [-o OUT]
+#        power_breakdown.py schedule --level NAME --workload DIR --memory-test DIR [-o OUT]
 #
 # The power engine takes the SRAM enables as independent; the report gives
 # the macros' power under the line store's schedule beside it.
 
 import argparse
+import itertools
 import json
 import math
 import os
@@ -842,49 +844,91 @@ def trace_clocks(d):
     return domain, gate_children
 
 
-def sram_section(d, delay):
-    lines = []
-    macros = sorted(n for n, k in d.kind.items() if k == "macro")
-    mc = d.cells[d.insts[macros[0]][0]]
-    pins = cell_pins(mc)
-    clk = pins.get("A_CLK")
+# ---------------------------------------------------------------------------
+# SRAM clock pin under independent enables and under the schedule
+# ---------------------------------------------------------------------------
+
+ENABLES = ("A_MEN", "A_REN", "A_WEN")
+
+
+def aclk_conditions(cell):
+    clk = cell_pins(cell).get("A_CLK")
     if clk is None:
         raise InputError("macro0.lib has no A_CLK pin")
     conds = []
     for ip in clk.find("internal_power"):
-        w = ip.attrs.get("when", "")
         rise = fall = 0.0
         for t in ip.find("rise_power"):
             rise = table_lookup(t, 0.1, 0.0)
         for t in ip.find("fall_power"):
             fall = table_lookup(t, 0.1, 0.0)
-        conds.append((w, rise, fall))
+        conds.append((ip.attrs.get("when", ""), rise, fall))
+    if not conds:
+        raise InputError("A_CLK of macro0.lib has no internal power")
+    return conds
+
+
+def when_literals(when):
+    levels = {}
+    if not when.strip():
+        return levels
+    for term in re.split(r"[&*]", when):
+        m = re.match(r"^\s*(!?)\s*([A-Za-z_]\w*)\s*$", term)
+        if not m or m.group(2) not in ENABLES:
+            raise InputError("A_CLK condition '%s' is not a product of %s" % (when, ", ".join(ENABLES)))
+        levels[m.group(2)] = m.group(1) != "!"
+    return levels
+
+
+def matches(levels, combo):
+    return all(levels.get(pin, level) == level for pin, level in zip(ENABLES, combo))
+
+
+# The schedule model sums each condition over the enable patterns that it
+# matches, so a pattern left out or matched twice would misprice the macro.
+def check_conditions(conds):
+    for combo in itertools.product((True, False), repeat=3):
+        hits = sum(1 for w, _, _ in conds if matches(when_literals(w), combo))
+        if hits != 1:
+            raise InputError("A_CLK conditions match %s %d times, not once" % (
+                " ".join(("" if level else "!") + pin for pin, level in zip(ENABLES, combo)), hits))
+
+
+def aclk_power_engine(conds, unit, density, men, ren, wen):
+    duty = {"A_MEN": men, "A_REN": ren, "A_WEN": wen}
+
+    def duty_of(pin):
+        if pin not in duty:
+            raise InputError("A_CLK condition names %s, which is not an enable" % pin)
+        return duty[pin]
+    return sum(when_duty(w, duty_of) * (r + f) / 2.0 for w, r, f in conds) * unit * density
+
+
+def aclk_power_schedule(conds, unit, density, men, ren, wen):
+    # a read or a write, never both, each with MEN; MEN alone is the rest of its duty
+    joint = {(True, True, False): ren, (True, False, True): wen, (True, False, False): max(0.0, men - ren - wen)}
+    joint[(False, False, False)] = 1.0 - sum(joint.values())
+    energy = 0.0
+    for w, r, f in conds:
+        levels = when_literals(w)
+        for combo, share in joint.items():
+            if matches(levels, combo):
+                energy += share * (r + f) / 2.0
+    return energy * unit * density
+
+
+def sram_section(d, delay):
+    lines = []
+    macros = sorted(n for n, k in d.kind.items() if k == "macro")
+    conds = aclk_conditions(d.cells[d.insts[macros[0]][0]])
     eu = energy_unit(d.mlib)
-    fclk = d.act["clk"][0] / 2.0
+    density = d.act["clk"][0]
 
-    def lit(w):
-        v = {}
-        for m in re.finditer(r"(!?)\s*(A_MEN|A_WEN|A_REN)", w):
-            v[m.group(2)] = m.group(1) != "!"
-        return v
-
-    # engine model: independent duties; schedule model: one access a cycle
     def clk_power_indep(men, ren, wen):
-        du = {"A_MEN": men, "A_REN": ren, "A_WEN": wen}
-        return sum(when_duty(w, lambda p: du[p]) * (r + f) / 2.0 for w, r, f in conds) * eu * 2 * fclk
+        return aclk_power_engine(conds, eu, density, men, ren, wen)
 
     def clk_power_sched(men, ren, wen):
-        # read and write are exclusive and each comes with MEN; MEN alone
-        # is the rest of MEN's duty
-        joint = {(1, 1, 0): ren, (1, 0, 1): wen, (1, 0, 0): max(0.0, men - ren - wen)}
-        joint[(0, 0, 0)] = 1.0 - sum(joint.values())
-        p = 0.0
-        for w, r, f in conds:
-            lv = lit(w)
-            for (m, rr, ww), q in joint.items():
-                if lv.get("A_MEN", m) == bool(m) and lv.get("A_REN", rr) == bool(rr) and lv.get("A_WEN", ww) == bool(ww):
-                    p += q * (r + f) / 2.0
-        return p * eu * 2 * fclk
+        return aclk_power_schedule(conds, eu, density, men, ren, wen)
 
     lines.append("A_CLK internal energy of macro0.lib by when condition (pJ a rising edge):")
     lines.append("")
@@ -924,7 +968,7 @@ def sram_section(d, delay):
     for w, r, f in conds:
         du = {"A_MEN": men, "A_REN": ren, "A_WEN": wen}
         pi = when_duty(w, lambda p: du[p])
-        lv = lit(w)
+        lv = when_literals(w)
         sched = {(True, True, False): ren, (True, False, True): wen,
                  (True, False, False): max(0.0, men - ren - wen)}
         ps = sched.get((lv.get("A_MEN"), lv.get("A_REN"), lv.get("A_WEN")), 0.0)
@@ -1140,10 +1184,162 @@ def pnr_stages(pnr):
 
 
 # ---------------------------------------------------------------------------
+# Block power with the SRAMs priced by their schedule
+# ---------------------------------------------------------------------------
+
+SLACK_DUTY = 1e-3
+
+
+def read_run_report(path):
+    try:
+        with open(path) as f:
+            rep = json.load(f)
+    except OSError as e:
+        raise InputError("cannot read %s: %s" % (path, e))
+    except ValueError as e:
+        raise InputError("%s is not JSON (%s): the file is truncated" % (path, e))
+    check = rep.get("checks", {}).get("power")
+    if not isinstance(check, dict):
+        raise InputError("%s holds no power check: the run left it out" % path)
+    items = dict((i.get("name"), i.get("status")) for i in check.get("items", []))
+    if items.get("annotated") != "pass":
+        raise InputError("%s: the power check's annotation is %s, not pass" % (path, items.get("annotated")))
+    fig = rep.get("figures", {})
+    for key in ("power_mw", "macro_power_mw"):
+        if not isinstance(fig.get(key), (int, float)):
+            raise InputError("%s gives no %s" % (path, key))
+    defs = [v for k, v in rep.get("inputs", {}).items() if k.endswith(".def")]
+    if len(defs) != 1:
+        raise InputError("%s names %d DEF inputs, not one" % (path, len(defs)))
+    return rep, defs[0]
+
+
+def schedule_case(label, folder):
+    if not os.path.isdir(folder):
+        raise InputError("%s: %s is not a folder" % (label, folder))
+    path = lambda *a: os.path.join(folder, *a)
+    rep, def_sum = read_run_report(path("report.json"))
+    fig = rep["figures"]
+    power = read_instances(path("power", "instances.tsv"))
+    act = read_activity(path("activity", "activity.tcl"))
+    mlib = read_liberty(path("power", "macro0.lib"))
+    unit = energy_unit(mlib)
+    mcells = lib_cells(mlib)
+
+    # A table cut at a line end still parses, so its sums must give the report's.
+    block = sum(v[4] for v in power.values()) * 1e3
+    if abs(block - fig["power_mw"]) > 1e-7:
+        raise InputError("%s sums to %.6f mW, report.json gives %.6f mW: the table is cut short "
+                         "or of another run" % (path("power", "instances.tsv"), block, fig["power_mw"]))
+    macros = sorted(n for n, v in power.items() if v[0] in mcells)
+    if not macros:
+        raise InputError("%s lists no instance of a macro0.lib cell" % path("power", "instances.tsv"))
+    engine_macros = sum(power[m][4] for m in macros) * 1e3
+    if abs(engine_macros - fig["macro_power_mw"]) > 1e-7:
+        raise InputError("the macros of instances.tsv draw %.6f mW, report.json gives %.6f mW" % (
+            engine_macros, fig["macro_power_mw"]))
+
+    rows = []
+    conds_of = {}
+    for m in macros:
+        cell, internal, _, _, total = power[m]
+        if cell not in conds_of:
+            conds_of[cell] = aclk_conditions(mcells[cell])
+            check_conditions(conds_of[cell])
+        acts = {}
+        for pin in ("A_CLK",) + ENABLES:
+            a = act.get("%s.%s" % (m, pin))
+            if a is None:
+                raise InputError("%s gives no activity for %s.%s" % (path("activity", "activity.tcl"), m, pin))
+            acts[pin] = a
+        men, ren, wen = (acts[pin][1] for pin in ENABLES)
+        if ren + wen > men + SLACK_DUTY:
+            raise InputError("%s: %s has REN %.4f plus WEN %.4f above MEN %.4f, so its accesses do not "
+                             "follow the schedule" % (label, m, ren, wen, men))
+        density = acts["A_CLK"][0]
+        engine = aclk_power_engine(conds_of[cell], unit, density, men, ren, wen)
+        sched = aclk_power_schedule(conds_of[cell], unit, density, men, ren, wen)
+        # the engine's A_CLK power lies within the macro's internal power
+        if engine > internal * (1 + 1e-6):
+            raise InputError("%s: A_CLK of %s recomputes to %.3f mW, above the macro's internal %.3f mW" % (
+                label, m, engine * 1e3, internal * 1e3))
+        rows.append((m, men, ren, wen, total * 1e3, engine * 1e3, sched * 1e3))
+    aclk_engine = sum(r[5] for r in rows)
+    aclk_sched = sum(r[6] for r in rows)
+    extra = aclk_sched - aclk_engine
+    return {"label": label, "folder": folder, "name": rep.get("name", "?"), "def": def_sum,
+            "block": fig["power_mw"], "macros": engine_macros, "rows": rows,
+            "aclk_engine": aclk_engine, "aclk_sched": aclk_sched,
+            "macros_sched": engine_macros + extra, "block_sched": fig["power_mw"] + extra}
+
+
+def schedule_report(level, cases):
+    out = []
+    out.append("power_schedule: level %s, layout DEF %s" % (level, cases[0]["def"]))
+    out.append("")
+    out.append("Sign-off runs read:")
+    out.append("")
+    out.append(table(["case", "run", "folder"], [(c["label"], c["name"], c["folder"]) for c in cases],
+                     ["l", "l", "l"]))
+    out.append("")
+    out.append("Enable duties and SRAM power (mW), A_CLK under independent enables and under the schedule:")
+    out.append("")
+    rows = []
+    for c in cases:
+        for m, men, ren, wen, total, engine, sched in c["rows"]:
+            rows.append((c["label"], m.split(".")[1], "%.4f" % men, "%.4f" % ren, "%.4f" % wen,
+                         "%.3f" % total, "%.3f" % engine, "%.3f" % sched, "%.3f" % (total - engine + sched)))
+    out.append(table(["case", "strip", "MEN", "REN", "WEN", "macro engine", "A_CLK engine", "A_CLK schedule",
+                      "macro schedule"], rows, ["l", "l"] + ["r"] * 7))
+    out.append("")
+    out.append("Block power (mW):")
+    out.append("")
+    rows = []
+    for c in cases:
+        rows.append((c["label"], "%.3f" % c["aclk_engine"], "%.3f" % c["aclk_sched"], "%.3f" % c["macros"],
+                     "%.3f" % c["macros_sched"], "%.3f" % c["block"], "%.3f" % c["block_sched"],
+                     "%+.3f" % (c["block_sched"] - c["block"])))
+    out.append(table(["case", "A_CLK engine", "A_CLK schedule", "SRAMs engine", "SRAMs schedule",
+                      "block engine", "block schedule", "difference"], rows))
+    out.append("")
+    for c in cases:
+        out.append("power_schedule: %-12s engine %8.3f mW  schedule %8.3f mW" % (
+            c["label"], c["block"], c["block_sched"]))
+    return "\n".join(out) + "\n"
+
+
+def main_schedule(argv):
+    ap = argparse.ArgumentParser(prog="power_breakdown.py schedule",
+                                 description="Block power with the SRAMs priced by their schedule")
+    ap.add_argument("--level", required=True, help="name of the sign-off run of the workload")
+    ap.add_argument("--workload", required=True, help="sign-off output folder of the level")
+    ap.add_argument("--memory-test", required=True, help="output folder of the memory test's power run")
+    ap.add_argument("-o", "--output", default=None)
+    a = ap.parse_args(argv)
+    try:
+        cases = [schedule_case("workload", a.workload), schedule_case("memory test", a.memory_test)]
+        if cases[0]["name"] != a.level:
+            raise InputError("workload: %s is the run %s, not %s" % (a.workload, cases[0]["name"], a.level))
+        if cases[0]["def"] != cases[1]["def"]:
+            raise InputError("the workload and the memory test were run on different layouts (DEF %s and %s)"
+                             % (cases[0]["def"][:12], cases[1]["def"][:12]))
+        text = schedule_report(a.level, cases)
+    except InputError as e:
+        fail(str(e))
+    if a.output:
+        with open(a.output, "w") as f:
+            f.write(text)
+    else:
+        sys.stdout.write(text)
+
+
+# ---------------------------------------------------------------------------
 # Main report
 # ---------------------------------------------------------------------------
 
 def main(argv):
+    if argv[:1] == ["schedule"]:
+        return main_schedule(argv[1:])
     ap = argparse.ArgumentParser(description="Power and cell analysis of a sign-off output folder")
     ap.add_argument("signoff_dir")
     ap.add_argument("--pnr", default=None, help="flow pnr folder of the same layout (logs, stage databases)")

@@ -1,0 +1,105 @@
+# ===========================================================================
+# checks.mk  Project checks, equivalence and power of the ECO level
+# ===========================================================================
+
+ECO_CHECKS := $(ECO)/checks
+
+# The netlist checks judge the ECO's final layout with its extracted
+# parasitics, and the shift check compares with the ECO's own chain view
+ECO_CHECK_VARS := CHECK_NETLIST=$(ECO_PNR)/6_final.def \
+                  CHECK_SPEF_SLOW=$(ECO_PNR)/6_final_slow.spef \
+                  CHECK_SPEF_FAST=$(ECO_PNR)/6_final_fast.spef \
+                  SCAN_CHAINS=$(ECO)/views/$(TOP)_scan.txt
+
+ECO_OWN_CHECKS   := $(addprefix eco-,$(OWN_CHECKS))
+ECO_PLAIN_CHECKS := $(filter-out eco-check-floorplan eco-check-congestion,$(ECO_OWN_CHECKS))
+
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+
+# A check of the main list without an ECO rule of its own fails here too
+eco-own-checks:
+	@failed=; \
+	  for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $${check#eco-}"; done; \
+	  if [ -n "$$failed" ]; then echo "eco own checks failed:$$failed"; exit 1; fi; \
+	  echo "eco own checks: pass"
+
+$(ECO_PLAIN_CHECKS): eco-%:
+	@$(ECO_MAKE) $* $(ECO_CHECK_VARS)
+
+# The ECO has no placed DEF, so the floorplan check reads the final one.
+# The placed DEF is marked old so that the ECO's folders never rebuild it.
+eco-check-floorplan:
+	@CHECK_DEF=$(abspath $(ECO_PNR)/6_final.def) $(ECO_MAKE) -o $(ECO_PNR)/3_place.def check-floorplan
+
+# ---------------------------------------------------------------------------
+# Congestion of the incremental global route
+# ---------------------------------------------------------------------------
+
+# The ECO's global route is the incremental one on the start's routed rows,
+# so the ECO has no database before global routing. Its macros, grid, pins
+# and keep-out are those of the start, and the blockage and reserve passes
+# run on the start's database before global routing. The ECO's usage is
+# nowhere below that of the reserve pass, and equals it in most gcells
+# without a wire.
+ECO_ROUTE_DB      := $(ECO_PNR)/eco_2_repair.odb
+ECO_UNROUTED_DB   := $(PNR)/4_2_clock_repair.odb
+ECO_CONGESTION    := $(ECO_CHECKS)/congestion
+ECO_CROWDED_LIMIT := 0.010
+
+ECO_CONGESTION_ENV = CONGESTION_BLOCKAGE=$(abspath $(ECO_CONGESTION))/gcell_blockage.txt \
+                     CONGESTION_RESERVE=$(abspath $(ECO_CONGESTION))/gcell_reserve.txt \
+                     CONGESTION_REPORT=$(abspath $(ECO_CONGESTION))/congestion.rpt
+
+# The script's own bar on crowded gcells is that of the main level. The
+# ECO's stricter bar is judged here on the counts of the report's table,
+# since its percentage is rounded.
+eco-check-congestion:
+	@for database in $(ECO_ROUTE_DB) $(ECO_UNROUTED_DB); do \
+	  test -f $$database || { echo "eco congestion: no $$database"; exit 1; }; \
+	done
+	@rm -rf $(ECO_CONGESTION) && mkdir -p $(ECO_CONGESTION)
+	@for pass in blockage reserve; do \
+	  CONGESTION_PASS=$$pass CONGESTION_DB=$(abspath $(ECO_UNROUTED_DB)) $(ECO_CONGESTION_ENV) \
+	    $(call route,scripts/check_congestion.tcl,$(ECO_CONGESTION)/$$pass.log) || \
+	    { tail -3 $(ECO_CONGESTION)/$$pass.log; exit 1; }; \
+	done
+	@CONGESTION_DB=$(abspath $(ECO_ROUTE_DB)) $(ECO_CONGESTION_ENV) \
+	  $(call route,scripts/check_congestion.tcl,$(ECO_CONGESTION)/judge.log); status=$$?; \
+	  sed -n '/^layer/,/^check_congestion/p' $(ECO_CONGESTION)/judge.log; \
+	  awk -v limit=$(ECO_CROWDED_LIMIT) \
+	    '/^Metal[234] / { cells += $$2; crowded += $$3; rows++ } \
+	     END { if (rows != 3 || cells == 0) { print "eco congestion: no Metal2 to Metal4 rows in the report"; exit 1 } \
+	           share = 100 * crowded / cells; passed = share <= limit; \
+	           printf "%s crowded_gcells  %d of %d, %.4f%% of Metal2-Metal4 gcells over 90%% usage (ECO limit %.3f%%)\n", \
+	             passed ? "PASS" : "FAIL", crowded, cells, share, limit; exit !passed }' \
+	    $(ECO_CONGESTION)/congestion.rpt || status=1; \
+	  exit $$status
+
+# ---------------------------------------------------------------------------
+# Equivalence with the patched RTL
+# ---------------------------------------------------------------------------
+
+eco-equiv:
+	@$(ECO_MAKE) equiv CHECK_NETLIST=$(ECO_PNR)/6_final.def EQUIV_STAGES=$(ECO_SYNTH)/stages
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+ECO_TEST_POWER_CONFIG := signoff/$(ECO_LEVEL)_test_power.toml
+ECO_TEST_POWER        := $(ECO)/test_power
+ECO_POWER_CORES       ?= 4
+
+eco-test-power: $(ECO_PNR)/6_final.def $(ECO_TEST_POWER_CONFIG)
+	signoff run $(ECO_TEST_POWER_CONFIG) --only power,ir -j $(ECO_POWER_CORES) --out $(ECO_TEST_POWER)
+
+# The typical parasitics of the ECO's own sign-off where a run left them,
+# else the flow's slow extraction of the ECO
+ECO_SHIFT_TYP_SPEF := $(BUILD)/signoff/$(ECO_LEVEL)/parasitics/typ_1p20V_25C.spef
+
+eco-shift-power:
+	@$(ECO_MAKE) shift-power SHIFT_SPEF=$(firstword $(wildcard $(ECO_SHIFT_TYP_SPEF)) $(ECO_PNR)/6_final_slow.spef)
