@@ -20,7 +20,6 @@ ECO_PLAIN_CHECKS := $(filter-out eco-check-floorplan eco-check-congestion,$(ECO_
 # Project checks
 # ---------------------------------------------------------------------------
 
-# A check of the main list without an ECO rule of its own fails here too
 eco-own-checks:
 	@failed=; \
 	  for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $${check#eco-}"; done; \

@@ -74,10 +74,19 @@ $(ECO_PNR)/eco_0_start.odb: $(PNR)/5_4_fill.odb $(ECO_START)/$(TOP).def
 
 # The units whose RTL the patches change. Their points also need equal
 # structure where random values cannot tell two functions apart.
-ECO_CHANGED := u_mbist.* u_line_store.*.u_compare.* u_line_store.*.u_macro u_axi_regs.*
+ECO_CHANGED := u_mbist.* u_line_store.*.u_compare.* u_line_store.*.u_macro
+
+# Registers whose new input cones are copied whole. Their functions differ
+# from the start's only in values that random words did not reach, and the
+# sign-off's equivalence and RTL checks showed seven of them wrong after
+# the random compare of a trial (run 028). The same logic of the other
+# compare units, and the first failure's bit and macro, are listed too.
+ECO_COPY := u_axi_regs.s_axi_rdata[0] u_axi_regs.s_axi_rdata[1] \
+            $(foreach strip,trail0 trail1 lead0 lead1 lead2,$(foreach bit,0 1 2 3 4 5,u_line_store.u_$(strip).u_compare.fail_bit[$(bit)])) \
+            $(foreach bit,0 1 2 3 4 5,u_mbist.first_bit[$(bit)]) $(foreach bit,0 1 2,u_mbist.first_macro[$(bit)])
 
 $(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v \
-                        scripts/eco_patch.py
+                        scripts/eco_patch.py eco/eco.mk
 	@mkdir -p $(ECO_PATCH)
 	@echo "eco: patch of the layout's netlist"
 	@python3 scripts/eco_patch.py \
@@ -86,7 +95,7 @@ $(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(
 	  --start-synthesis $(SYNTH)/$(TOP).v --synthesis $(ECO_SYNTH)/$(TOP).v \
 	  --hold scan_en=0 --hold test_mode=0 \
 	  --scan-flop sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-flop sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-	  $(foreach unit,$(ECO_CHANGED),--changed '$(unit)') \
+	  $(foreach unit,$(ECO_CHANGED),--changed '$(unit)') $(foreach register,$(ECO_COPY),--copy '$(register)') \
 	  --width 4096 --edits $@.part --report $(ECO_PATCH)/patch.rpt > $(ECO_PATCH)/patch.log 2>&1 || \
 	  { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
 	@mv $@.part $@

@@ -235,12 +235,45 @@ check_start_places $start_insts 0
 # Scan, scan enable and clock of the new registers
 # ---------------------------------------------------------------------------
 
-# A new register goes into the chain ahead of the nearest clk scan flop,
-# whose scan input it takes over
+# A new register goes into the shortest clk chain, ahead of that chain's
+# flop nearest to it, whose scan input it takes over, so that the chains of
+# one clock stay within one flop of each other
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "clk"} {
     lappend scan_flops $inst
+  }
+}
+
+# Flops of each chain, traced back from its output through buffers,
+# delay cells and inverters
+set chain_of [dict create]
+set chain_flops [dict create]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set net [[$block findBTerm "$scan_out_port\[$index\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+      dict set chain_of $inst $index
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  dict set chain_flops $index $flops
+}
+set clk_chains {}
+dict for {index flops} $chain_flops {
+  if {[llength $flops] > 0 && [clock_root [[lindex $flops 0] findITerm CLK]] eq "clk"} {
+    lappend clk_chains $index
   }
 }
 
@@ -282,7 +315,14 @@ foreach edit $clock_edits {
 }
 
 foreach register $new_registers {
-  set next [nearest $register $scan_flops]
+  set shortest {}
+  foreach index $clk_chains {
+    if {$shortest eq {} || [llength [dict get $chain_flops $index]] < [llength [dict get $chain_flops $shortest]]} {
+      set shortest $index
+    }
+  }
+  set next [nearest $register [dict get $chain_flops $shortest]]
+  dict lappend chain_flops $shortest $register
   set chain_net [[$next findITerm SCD] getNet]
   touch $chain_net
   attach [$register findITerm SCD] $chain_net
@@ -315,7 +355,7 @@ foreach register $new_registers {
 # nearest net of the same tree with room. A leaf keeps one place free for
 # such a buffer, since a small tree may have no other net.
 set clock_reach [expr {60.0 * $dbu}]
-set clock_leaf_buffer sg13g2_buf_2
+set clock_leaf_buffer sg13g2_buf_4
 set unclocked [dict create]
 
 foreach edit $clock_edits {
@@ -404,12 +444,24 @@ dict for {root registers} $unclocked {
     if {$feed eq {}} {
       error "eco: no net of $root with room for a new leaf"
     }
+    # A clock gate drives its own net weakly, so a leaf fed from it sits
+    # beside the gate and drives the long wire itself
+    set feed_driver [[net_driver $feed] getInst]
+    if {[[$feed_driver getMaster] getName] eq $clock_gate_cell} {
+      lassign [inst_center $feed_driver] gx gy
+      $buffer setLocation $gx $gy
+    }
     attach [$buffer findITerm A] $feed
     touch $feed
     puts [format "eco: %s drives %d registers from %s, %.1f um away" $name [llength $group] \
       [$feed getName] [expr {double($feed_distance) / $dbu}]]
   }
 }
+set lengths {}
+foreach index $clk_chains {
+  lappend lengths [llength [dict get $chain_flops $index]]
+}
+puts "eco: clk chain lengths after stitching: $lengths"
 puts "eco: $clock_buffers_added clock leaf buffers added"
 if {$clock_buffers_added > 0} {
   place_in_rows [lrange $new_insts end-[expr {$clock_buffers_added - 1}] end]

@@ -383,7 +383,7 @@ class Structure:
             cell_name, pins = self.netlist.insts[inst]
             cell = self.cells[cell_name]
             if cell.kind != "comb":
-                memo[current] = (cell.kind, inst, pin)
+                memo[current] = (cell.kind, register_key(inst) if cell.kind == "flop" else inst, pin)
                 stack.pop()
                 continue
             if BUFFER_CELLS.match(cell_name):
@@ -499,6 +499,7 @@ class Patch:
         self.risky_memo = {}
         self.old_risky_memo = {}
         self.strict = False
+        self.copying = False
         self.by_signature = defaultdict(list)
         for net in list(old.driver) + list(CONSTANT_NETS):
             if net in old.driver or net in CONSTANT_NETS:
@@ -581,7 +582,7 @@ class Patch:
             candidates = [n for n in candidates if self.old.driver[n][0] != "<port>"
                           and self.cells[self.old.insts[self.old.driver[n][0]][0]].kind == "tie"]
         if new_net is not None:
-            new_risky = self.risky(new_net)
+            new_risky = self.copying or self.risky(new_net)
             key = self.new_structure.key(new_net)
             candidates = [n for n in candidates
                           if not (new_risky or self.risky_old(n)) or self.old_structure.key(n) == key]
@@ -794,6 +795,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--debug", action="append", default=[])
+    parser.add_argument("--copy", action="append", default=[],
+                        help="register whose new input cone is copied whole, for points whose rare values random words miss")
     parser.add_argument("--changed", action="append", default=[],
                         help="instances of changed units, * as wildcard: their points also need equal structure where values are rare")
     parser.add_argument("--lanes", default="u_lane", help="register prefix whose cones must be unchanged")
@@ -847,7 +850,7 @@ def main():
             changed.append((key, None, net))
             continue
         judge.strict = in_scope(inst)
-        if not judge.same(old_points[key], net):
+        if (kind == "register" and inst in args.copy and pin == "D") or not judge.same(old_points[key], net):
             changed.append((key, old_points[key], net))
     removed_registers = sorted(i for k, i in old_registers.items() if k not in new_registers)
 
@@ -931,7 +934,14 @@ def main():
         group = inst.split(".")[0] if "." in inst else inst
         if ".u_compare." in inst or ".u_sram." in inst:
             group = ".".join(inst.split(".")[:2]) + (".compare" if ".u_compare." in inst else ".sram")
-        if kind == "register":
+        if kind == "register" and inst in args.copy:
+            # the new cone is copied whole, down to nets of equal structure
+            patch.copying = True
+            patch.made = {}
+            patch.connect(old_registers[inst], pin, patch.build(new_net, patch.location(old_registers[inst])))
+            patch.copying = False
+            patch.made = {}
+        elif kind == "register":
             patch.rectify_pin(old_registers[inst], pin, new_net)
         elif kind == "gate":
             patch.rectify_pin(inst, "GATE", new_net)

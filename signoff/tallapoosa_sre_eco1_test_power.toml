@@ -18,9 +18,13 @@ related_clocks = [["clk", "axi_clk"]]
 # Built views
 # ---------------------------------------------------------------------------
 
+# The DEF and the GDS carry the metal fill. A run may set another DEF.
+[vars]
+def = "build/eco1/pnr/6_final.def"
+
 [files]
 synth = "build/eco1/synth/tallapoosa_sre.v"
-def   = "build/eco1/pnr/6_final.def"
+def   = "$def"
 gds   = "build/eco1/gds/tallapoosa_sre.gds"
 
 # The layout is built on the PDK's own LEF views, whose TopVia1 rule
