@@ -180,3 +180,33 @@ P5     medium    shift at 25 MHz with every gate open and the SRAMs    A project
                  memory test, which sized the decap, and no run        decap rule; the macros idle while ``scan_en``
                  measured it                                           is high
 =====  ========  ====================================================  ==============================================  ==============================
+
+6 Findings on the ECO of release 1.4
+====================================
+
+The following table lists the findings on the ECO that makes the
+word-oriented memory test of release 1.4 on release 1.3's layout, with the
+check that covers each.
+
+=====  ========  ====================================================  ==============================================  ==============================
+ID     Severity  Failing case                                          Fix                                             Covered by
+=====  ========  ====================================================  ==============================================  ==============================
+E1     high      a patch found at the register inputs alone misses     The patch is found by comparing the new         The sign-off's equivalence and
+                 the clock-gate enables, macro input pins and output   synthesis with the layout's netlist at every    RTL checks of the ECO level;
+                 ports that equivalence also compares, and a macro     point that equivalence compares, and each       the memory test run of the
+                 pin moved to a new net leaves the observation         macro input pin keeps its net, so the           sign-off's gate-level bench on
+                 registers on a net that no longer drives the macro    observation registers keep taking the nets at   the ECO layout; the scan shift
+                                                                       the macro pins (specification, section 13.2)    check on the ECO netlist
+E2     medium    the new synthesis restructures most lane register     Unchanged gates are kept, new gates are         The ECO level's frozen figures
+                 cones with unchanged RTL, so a patch that copies      inserted only where the logic differs, and      against its goals on placed
+                 changed cones wholesale replaces placed gates and     only cells left without loads are removed; the  cells and moved cells
+                 exceeds the cell budget                               goal is on the net cells (specification,
+                                                                       sections 11.2.3 and 13.3)
+E3     medium    the short scan hops of new registers lose up to       The repair runs again on extracted wires after  The sign-off's hold in both
+                 0.1 ns of hold between the global route's estimate    the changed nets are routed, with the 0.07 ns   modes at the fast corner on
+                 and their extracted wires, so a repair before         hold margin, then routes what it changes and    the ECO level; the fill timing
+                 detailed routing leaves hold violations               checks antennas, and the metal fill comes last  check
+E4     high      a start DEF in a folder that the ECO writes can be    The frozen start is release 1.3's final DEF,    The sign-off's frozen check of
+                 overwritten by the ECO's own output, and the frozen   checked against its digest and kept read-only   the ECO level
+                 check then compares the layout with itself            where the ECO cannot overwrite it
+=====  ========  ====================================================  ==============================================  ==============================

@@ -10,11 +10,15 @@ Tallapoosa-SRE is a flat IHP SG13G2 hard macro of 2,539.68 x 1,595.16 um
 with five 1024x64 SRAMs, clocked at 103 MHz (``clk``) and 51.5 MHz
 (``axi_clk``). These notes give what the chip needs to place, connect,
 time and fill it. Figures name the run that measured them, from the runs
-table. Run 025 is the current layout, that of release 1.3, with decap
-cells in the rows and the metal fill in its database, which the flow
-rebuilds from the repository and which sign-off runs 025 to 027 passed.
-Figures that no later run has measured again are from the earlier layouts,
-whose pins, grid and antenna rules run 025 keeps.
+table. Release 1.4 is the current layout. It is the layout of release 1.3
+(run 025) with the ECO of the word-oriented memory test (specification,
+section 13), built as the level ``tallapoosa_sre_eco1`` and run through the
+sign-off in run 029, which left it open on the clock slew of its new
+registers and on its goal on placed cells (``signoff/pending``). The ECO keeps the pins, the outline, the power grid and
+every placed cell of release 1.3 other than those it removes, and it adds
+its cells in former decap and filler sites. Figures that no later run has
+measured again are from the earlier layouts, whose pins, grid and antenna
+rules the ECO keeps.
 
 1 Hand-off views
 ================
@@ -49,7 +53,9 @@ View                              Target              Content
                                                       generation (section 5.2)
 ================================  ==================  =========================================
 
-The runs table, the run records and the design review are in ``runs/`` and
+The views of release 1.4 are built under the same names by ``make
+eco-views``, into ``build/eco1/views/`` and ``build/eco1/gds/``. The runs
+table, the run records and the design review are in ``runs/`` and
 ``doc/``. ``make density`` runs the kit's DRC with its density rules on the
 GDS (section 7).
 
@@ -131,25 +137,32 @@ propagates the block's clocks counts each budget from it. The chip's own
 clock tree to the ports must be balanced against the mean arrivals in the
 following table, which the final stage records.
 
-=========  =====  ===========  ===========
-Clock      Run    Slow corner  Fast corner
-=========  =====  ===========  ===========
-clk        008    1.276 ns     0.533 ns
-axi_clk    008    1.271 ns     0.528 ns
-clk        013    1.306 ns     0.544 ns
-axi_clk    013    1.302 ns     0.538 ns
-clk        019    1.274 ns     0.555 ns
-axi_clk    019    1.309 ns     0.540 ns
-clk        025    1.475 ns     0.631 ns
-axi_clk    025    1.535 ns     0.619 ns
-=========  =====  ===========  ===========
+=========  ==========  ===========  ===========
+Clock      Run         Slow corner  Fast corner
+=========  ==========  ===========  ===========
+clk        008         1.276 ns     0.533 ns
+axi_clk    008         1.271 ns     0.528 ns
+clk        013         1.306 ns     0.544 ns
+axi_clk    013         1.302 ns     0.538 ns
+clk        019         1.274 ns     0.555 ns
+axi_clk    019         1.309 ns     0.540 ns
+clk        025         1.475 ns     0.631 ns
+axi_clk    025         1.535 ns     0.619 ns
+clk        029         1.595 ns     0.684 ns
+axi_clk    029         1.639 ns     0.662 ns
+=========  ==========  ===========  ===========
 
 The arrivals of run 013 are later than those of run 008 because the metal
 fill beside the clock wires adds to their capacitance. Run 019 is the
 layout of release 1.2. Run 025, that of release 1.3, builds its leaves of
 ``sg13g2_buf_2`` where the load allows, which saves power and adds about
-0.2 ns at the slow corner, so the chip must balance its tree to the
-figures of run 025. The budgets
+0.2 ns at the slow corner. The ECO of release 1.4 keeps that tree and
+clocks the new registers from its nearest leaves or from nine new leaf
+buffers. Those registers arrive up to 2.28 ns at the slow corner, so the
+skew of ``clk`` over all its sinks is 1.451 ns (0.563 ns fast), against
+0.29 ns in release 1.3; sign-off's setup and hold still pass on them.
+The chip must balance its own tree to the figures of release 1.4, the last
+rows of the table. The budgets
 themselves are given in the interface document, section 2, and in the
 constraints. Read in plain OpenSTA with the netlist and the slow SPEF,
 which holds the fill, the hand-off SDC of run 019 gives a worst setup slack
@@ -170,18 +183,20 @@ The static IR drop limit is 3% of 1.2 V on each rail. The block's share is
 pins within the remaining 2.8%. The drop that sign-off measured with every
 TopMetal1 pin fed is given in the following table.
 
-=====  =====  ==========  ============  ==============
-Rail   Run    Power       Worst drop    Share of 1.2 V
-=====  =====  ==========  ============  ==============
-VDD    009    50.5 mW     0.758 mV      0.063%
-VSS    009    50.5 mW     0.462 mV      0.039%
-VDD    014    50.6 mW     1.248 mV      0.104%
-VSS    014    50.6 mW     0.495 mV      0.041%
-VDD    019    51.5 mW     0.789 mV      0.066%
-VSS    019    51.5 mW     0.594 mV      0.050%
-VDD    025    44.0 mW     0.883 mV      0.074%
-VSS    025    44.0 mW     0.557 mV      0.046%
-=====  =====  ==========  ============  ==============
+=====  ==========  ==========  ============  ==============
+Rail   Run         Power       Worst drop    Share of 1.2 V
+=====  ==========  ==========  ============  ==============
+VDD    009         50.5 mW     0.758 mV      0.063%
+VSS    009         50.5 mW     0.462 mV      0.039%
+VDD    014         50.6 mW     1.248 mV      0.104%
+VSS    014         50.6 mW     0.495 mV      0.041%
+VDD    019         51.5 mW     0.789 mV      0.066%
+VSS    019         51.5 mW     0.594 mV      0.050%
+VDD    025         44.0 mW     0.883 mV      0.074%
+VSS    025         44.0 mW     0.557 mV      0.046%
+VDD    029         45.1 mW     0.857 mV      0.071%
+VSS    029         45.1 mW     0.559 mV      0.047%
+=====  ==========  ==========  ============  ==============
 
 In run 014 the worst VDD drop lies at the west edge near the pixel input
 buffers, where run 009 had it at the south pins. Run 019 found the cause
@@ -193,6 +208,30 @@ figure of run 009 again (run record 019). In run 025, the layout of
 release 1.3, the worst VDD node is a port buffer at the south pins, next
 to the clock roots, as in run 019. The drop with the memory test running
 and in the scan shift is given in section 5.1.
+
+4.1 Power budget
+----------------
+
+The block's power is given in the following table in two ways. The
+sign-off's power engine takes an SRAM's enables as independent, so it
+prices the macros below the line store's schedule, which makes one access
+a cycle. ``make power-schedule`` prices the macros again from the same
+activity at one access a cycle. The sign-off judged the power goal of each
+release on the engine's figure. The chip should budget the larger figure,
+which is the one priced at the schedule.
+
+==================  =======  ================  ========================
+Case                Release  Sign-off engine   SRAMs at their schedule
+==================  =======  ================  ========================
+pixel workload      1.3      43.99 mW          57.90 mW
+memory test         1.3      50.04 mW          60.93 mW
+pixel workload      1.4      45.13 mW          not computed
+memory test         1.4      58.72 mW          not computed
+==================  =======  ================  ========================
+
+The figures of release 1.3 are from the layout of run 025. The scan
+shift's figure (section 5.1) stands either way, because the macros take no
+access while ``scan_en`` is high.
 
 5 Resets and test
 =================
@@ -218,37 +257,50 @@ with the clocks running at their functional rates and both resets
 released. The procedure is as follows.
 
 1. Write 0x00000001 to MBIST (0x018) with ``s_axi_wstrb[0]`` set.
-2. Wait at least 20,485 ``clk`` cycles from the write's response (198.9
-   us at 103 MHz), or read MBIST until BUSY (bit 0) is 0.
+2. Wait at least 108,549 ``clk`` cycles from the write's response (1.054
+   ms at 103 MHz), or read MBIST until BUSY (bit 0) is 0.
 3. Read MBIST and MBIST_FAIL (0x01C). The test passes when MBIST reads
    0x00000002, which is DONE with no FAIL bit set. Otherwise FAIL[12:8]
    names the failing macros, and MBIST_FAIL gives the first failure for
-   diagnosis (interface document, section 6).
+   diagnosis, with the macro, bit, address and background (interface
+   document, section 6).
 
 The pixel path is held while the test runs and its line history is lost,
 so the chip should run the test with the sensor stopped, or accept that
-output resumes only after 4 + d complete line pairs. A core reset stops a
-running test and clears its result.
+output resumes only after 4 + d complete line pairs. The test of release
+1.4 lasts 50.6 of the shortest line periods, against 9.6 in release 1.3,
+and its ID register (0x000) reads 0x53524502. A core reset stops a running
+test and clears its result.
 
 The test accesses every macro in every cycle, which is more than the pixel
-workload does. Power and static drop over the test and over a scan shift
-of random data at 25 MHz are given in the following table with those of
-the pixel workload (run 025). The shift's figures come from the project's
-own target (``make shift-power``), whose drop is that of the router's
-solver, fed at the same pins.
+workload does. The power, charge and static drop of the test and of a
+scan shift of random data at 25 MHz are given in the following table with
+those of the pixel workload, for release 1.3 (run 025) and release 1.4.
+The power of the workload and of the test is given in section 4.1, and
+the charge rests on the engine's figure. The shift's figures come from
+the project's own target (``make shift-power``), whose drop is that of the
+router's solver, fed at the same pins.
 
-=================  ===============  ===================  ===============
-Figure             Pixel workload   Memory test running  Scan shift
-=================  ===============  ===================  ===============
-power              44.0 mW          50.0 mW              15.5 mW
-of it, the SRAMs   20.0 mW          41.3 mW              0.6 mW, idle
-charge a cycle     0.356 nC         0.405 nC             0.518 nC
-static drop, VDD   0.074%           0.073%               0.168%
-static drop, VSS   0.046%           0.024%               0.074%
-=================  ===============  ===================  ===============
+=================  ===================  ===============  ===============
+Figure             Case                 Release 1.3      Release 1.4
+=================  ===================  ===============  ===============
+power              scan shift           15.5 mW          18.6 mW
+of it, the SRAMs   pixel workload       20.0 mW          not computed
+of it, the SRAMs   memory test running  41.3 mW          not computed
+of it, the SRAMs   scan shift           0.6 mW, idle     1.6 mW, accessed
+charge a cycle     pixel workload       0.356 nC         not computed
+charge a cycle     memory test running  0.405 nC         not computed
+charge a cycle     scan shift           0.518 nC         0.619 nC
+static drop, VDD   pixel workload       0.074%           0.071%
+static drop, VDD   memory test running  0.073%           0.071%
+static drop, VDD   scan shift           0.168%           0.172%
+static drop, VSS   pixel workload       0.046%           0.047%
+static drop, VSS   memory test running  0.024%           0.033%
+static drop, VSS   scan shift           0.074%           0.081%
+=================  ===================  ===============  ===============
 
 The drop stays within the block's share of 0.2% (section 4) in all three
-cases.
+cases of release 1.3, and in all three of release 1.4.
 
 In scan test (``test_mode`` high) the 280 read-capture registers hold
 their shifted-in value at a capture edge, so the patterns need no mask for

@@ -209,7 +209,7 @@ or MBIST_FAIL changes nothing and returns OKAY.
 =========  ==============  ======  ============  ==========================================
 Offset     Name            Access  Reset         Description
 =========  ==============  ======  ============  ==========================================
-0x000      ID              RO      0x53524501    block identifier
+0x000      ID              RO      0x53524502    block identifier
 0x004      CTRL            RW      0x00000000    [0] ENABLE, [1] IRQ_ENABLE
 0x008      CONFIG          RW      0x00000000    [1:0] DELAY d, [6:4] SHIFT_TRAIL,
                                                  [10:8] SHIFT_LEAD
@@ -219,8 +219,9 @@ Offset     Name            Access  Reset         Description
 0x014      PARAM           RO      COEFF_SETS    [3:0] number of coefficient sets
 0x018      MBIST           RW      0x00000000    write [0] = 1: START a memory test;
                                                  read [0] BUSY, [1] DONE, [12:8] FAIL
-0x01C      MBIST_FAIL      RO      0x00000000    first failure: [31] VALID, [26:24] MACRO,
-                                                 [21:16] BIT, [9:0] ADDRESS
+0x01C      MBIST_FAIL      RO      0x00000000    first failure: [31] VALID, [29:27]
+                                                 BACKGROUND, [26:24] MACRO, [21:16] BIT,
+                                                 [9:0] ADDRESS
 0x100 +    COEFF[s][i]     RW      see below     shadow coefficient i of set s,
 0x40*s +                                         [9:0] two's complement, 8 fractional
 4*i                                              bits; i from 0 to 8, s below COEFF_SETS
@@ -288,15 +289,36 @@ A write of 1 to MBIST[0] with byte lane 0 enabled starts the memory test
 of the five SRAMs (specification, section 11.2). The write takes effect on
 its ``axi_clk`` edge as any write does, and the test starts on the next
 ``clk`` edge (edge E). From edge E, MBIST reads BUSY = 1, and DONE, FAIL
-and MBIST_FAIL read 0. BUSY falls and DONE rises on edge E + 20,484. The
-test passes when DONE is 1 and FAIL is 0. A test can be started again once
-BUSY is 0, which clears DONE, FAIL and MBIST_FAIL at its start.
+and MBIST_FAIL read 0. BUSY falls and DONE rises on edge E + 108,548,
+1.054 ms after edge E. In release 1.3 this was edge E + 20,484. The test
+passes when DONE is 1 and FAIL is 0. A test can be started again once BUSY
+is 0, which clears DONE, FAIL and MBIST_FAIL at its start.
+
+ID reads 0x53524502 from release 1.4 on, against 0x53524501 in release
+1.3, so that software can tell which test the block runs. The pins are
+those of release 1.3.
 
 FAIL[m] is set when a word of macro m compares wrong and stays set until
 the next start or core reset. MBIST_FAIL holds the first failure of the
-test: VALID, the macro, the lowest failing bit of its word and the word
-address. Where several macros fail in the same compare, MACRO gives the
-lowest number. The macros are numbered as in the following table.
+test in the fields of the following table. Bits 30, [23:22] and [15:10]
+are reserved.
+
+=======  ==========  ============================================================
+Bits     Field       Content
+=======  ==========  ============================================================
+31       VALID       1 once a compare of the test has failed
+29:27    BACKGROUND  background of the element in which the failing read was
+                     made, 0 for March C- and ``k`` for the stripe element on
+                     background ``B_k``
+26:24    MACRO       failing macro, the lowest number where several fail in the
+                     same compare
+21:16    BIT         lowest failing bit of the word
+9:0      ADDRESS     word address of the failing read
+=======  ==========  ============================================================
+
+A stripe element also reads solid words, and a failure in such a read
+records the stripe element's background. The macros are numbered as in the
+following table.
 
 =====  =====  ===========================
 MACRO  Strip  Lines held
@@ -326,7 +348,8 @@ Case                                             Outcome
 ===============================================  ======================================================
 START while pixel lines stream                   The test starts at edge E even in mid-line. Pairs in
                                                  flight are dropped and the line history is lost, as
-                                                 above.
+                                                 above. The test spans more than 50 line periods of
+                                                 2,144 cycles.
 START while BUSY is 1                            OKAY. The write is ignored and the running test
                                                  goes on unchanged.
 START on the ``clk`` edge at which BUSY falls    Ignored, as while BUSY is 1. A new START is needed.
@@ -336,7 +359,8 @@ COMMIT write during a test                       OKAY. The commit stays pending 
 CTRL or CONFIG write during a test               OKAY. The new values apply from the first pair that
                                                  opens after the test.
 STATUS, MBIST or MBIST_FAIL read during a test   Answered as usual. MBIST reads BUSY = 1 and the FAIL
-                                                 bits set so far, MBIST_FAIL the first failure so far.
+                                                 bits set so far, MBIST_FAIL the first failure so far
+                                                 with its BACKGROUND.
 STATUS bits set before the test                  Kept through the test.
 ``rst_n`` asserted during a test                 The test stops at once. After the reset, MBIST and
                                                  MBIST_FAIL read 0, and no test runs.

@@ -6,7 +6,155 @@
 Tallapoosa-SRE release notes
 =============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
+commit 81884b9 and later, with its layout from commit f2b3c2e (run 029). It replaces the memory test of release 1.3 with a
+word-oriented test, March C- on a solid background followed by six stripe
+elements, which also finds the coupling faults between two bits of one
+word (specification, section 11.2). The change was made as an ECO on the
+routed layout of release 1.3, and every cell of that layout that the patch
+keeps stays in its place (specification, section 13). The pins, the
+outline and the pixel path are those of release 1.3. The level
+``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
+ECO level is not signed off: its sign-off (run 029) failed on the clock
+slew of the new registers and on the goals on power and placed cells, and
+no run from a clean checkout of the release commit was made.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are given in the following table.
+
+================================  ==========================================================
+Change                            Reason
+================================  ==========================================================
+word-oriented memory test, March  The test of release 1.3 did not find inversion or
+C- on the solid background and    idempotent coupling between two bits of one word. Under
+six stripe elements               the model of the specification, section 11.2.2, it found
+                                  3,108 of the 30,800 coupling faults within a word, and
+                                  the new test finds all of them.
+ID reads 0x53524502               Software can tell which test the block runs.
+BACKGROUND field in MBIST_FAIL    The first failure names the element in which it was
+                                  read (interface document, section 6).
+per-strip registers of the        Flat synthesis merges logic that is equal in every strip,
+broadcast write and expected      and built one 56-bit pattern across the die on the first
+words                             trial (specification, section 11.2.3).
+lowest failing bit by a tree of   The expected word now takes part of the compare cycle,
+pairs                             and a priority chain failed setup on the trial layout.
+ECO on release 1.3's layout       The RTL is frozen, and an RTL change is made as an ECO
+                                  with its own sign-off configuration (freeze record).
+``make word-model``               It applies the sequence to every coupling fault of one
+                                  word and fails on a missed fault.
+``make power-schedule``           The sign-off's engine prices the SRAMs below the line
+                                  store's schedule (integration notes, section 4.1).
+``make check-start-digest``       The start of the ECO must be release 1.3's final DEF,
+                                  byte for byte.
+fault cases with the expected     ``make mbist-faults`` also runs on the ECO level's RTL
+background                        and checks the BACKGROUND that each case records.
+================================  ==========================================================
+
+1.2 Before and after
+--------------------
+
+The figures of the two releases are given in the following table, release
+1.3 from runs 025 and 026 and release 1.4 from run 029. The power
+with the SRAMs at their schedule comes from ``make power-schedule`` on the
+same layouts. Power is that of the workload ``+test=workload +seed=1`` at
+the typical corner unless the row names another case.
+
+==========================================  ==================  ===================
+Figure                                      1.3                 1.4
+==========================================  ==================  ===================
+cells added by the patch                    n/a                 3,299
+of them, registers                          n/a                 63
+cells removed by the patch                  n/a                 1,661
+cells added or resized by the repairs       n/a                 1,111 added
+cells of release 1.3 moved                  n/a                 0
+nets routed again                           n/a                 not counted
+placed cells (no filler, decap or fill)     36,451              39,200 (open)
+of them, hold buffers                       963                 1,142
+setup slack, func, slow                     +1.422 ns           +0.853 ns
+setup slack, shift, slow                    +28.764 ns          +28.346 ns (1)
+hold slack, func and shift, fast            +0.111 ns           +0.103 ns
+hold slack, func, slow                      +0.333 ns           +0.323 ns (1)
+setup slack, func, slow, with fill          +1.346 ns           +0.610 ns
+hold slack, fast, with fill                 +0.111 ns           +0.115 ns
+memory test length                          20,484 cycles,      108,548 cycles,
+                                            198.9 us            1.054 ms
+fault classes between words                 those of March C-   those of March C-
+coupling faults within a word found         3,108 of 30,800     30,800 of 30,800
+by the model
+workload power, sign-off engine             43.99 mW            45.13 mW (open)
+workload power, SRAMs at their schedule     57.90 mW            not computed
+memory test power, sign-off engine          50.04 mW            58.72 mW
+memory test power, SRAMs at their schedule  60.93 mW            not computed
+scan shift power                            15.55 mW            18.6 mW (2)
+static drop, VDD, workload                  0.074%              0.071%
+static drop, VDD, memory test               0.073%              0.071%
+static drop, VDD, scan shift (1)            0.168%              0.172%
+Metal2 to Metal4 gcells over 90%            0.004%              0.0176% (open)
+global routing overflow                     0                   305 tracks (open)
+decap                                       4.69 nF             4.55 nF
+==========================================  ==================  ===================
+
+(1) From the flow's extraction with the fill (``make check-fill-timing``);
+the scan shift's drop is the router's solver, fed at the same pins. (2) The
+power of the scan shift run at the typical corner (``make eco-shift-power``).
+
+The goals of release 1.4 are 44.43 mW of workload power on the engine's
+figure, no moved cell of release 1.3 and 37,751 placed cells
+(specification, section 13.3). The decap must still meet the rule of the
+specification, section 10.1, which the scan shift set at 4.32 nF in
+release 1.3.
+
+1.3 Known weaknesses
+--------------------
+
+The following weaknesses are known at release 1.4, each with its reason.
+
+* The test takes 1.054 ms, more than 50 line periods, and the pixel path
+  is held and loses its history while it runs.
+* The model covers unlinked coupling between two bits of one word. Linked
+  faults, coupling among three or more bits of a word, data retention and
+  read disturbance are not modelled, and bits [63:56] are not tested. The
+  coverage of all 30,800 faults rests on the model of one word. The fault
+  runs of ``make mbist-faults`` inject 180 of them into the RTL, and
+  none is injected into the netlist.
+* The power engine prices the SRAMs below the line store's schedule, and
+  the power goal is judged on its figure. The chip should budget the
+  figure at the schedule (integration notes, section 4.1).
+* The new cells take decap and filler sites, so the decap falls from
+  4.69 nF to 4.55 nF, which the scan shift's 5.16 nF no longer meets.
+* The reasons of the mutant table in the specification, section 12, were
+  given for the RTL of release 1.3, and its row for the compare units' bit
+  number names the priority chain that the ECO replaces.
+* The ECO netlist enables the SRAMs in 32% of the shift cycles. The patch
+  compares functions with ``scan_en`` held at 0, so it reused nets without
+  the gating of release 1.3 that keeps the macros idle while ``scan_en`` is
+  high. Equivalence, which holds ``scan_en`` at 0 too, cannot show it; the
+  scan shift's power run did (18.6 mW, 0.619 nC a cycle).
+* ``make eco-equiv`` ended without an answer after 772 s (exit 2), and
+  ``make eco-power-schedule`` stopped because the ECO level's sign-off
+  report names two DEFs (the frozen start and the final one).
+* The weaknesses of release 1.3 stand: the scan observation shown only in
+  RTL, timing with the fill from the flow's extraction, the IR explanation
+  of release 1.1, the RTL check's random compare points, the reset
+  sweep's single start, F6, TopMetal2 density and the commit handshake in
+  four states.
+
+1.4 Not run
+-----------
+
+The following items were not checked for release 1.4.
+
+* The kit's density rules, the mutant draws of seeds 2 and 3, ``make
+  signoff`` and ``signoff run --release`` from a clean checkout.
+* Dynamic supply droop, the drop with the chip's grid, scan fault coverage
+  and ATPG patterns, as in release 1.3.
+
+2 Release 1.3
 =============
 
 Release 1.3 of Tallapoosa-SRE is commit c4986a8. It recovers power and
@@ -20,7 +168,7 @@ layout passed in run 025, and the clean checkouts of the release commit
 passed ``make signoff`` and the sign-off's release bars in runs 026 and
 027.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are given in the following table. The power
@@ -58,7 +206,7 @@ scan chain view                   ``make views`` writes the chains for the chip'
                                   which only costs power.
 ================================  ==========================================================
 
-1.2 Before and after
+2.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following tables, from
@@ -139,7 +287,7 @@ hold buffers count in the placed cells. The clock leaves of
 the chip must balance its tree to the arrivals of run 025 (integration
 notes, section 3). The pins and their shapes are those of release 1.1.
 
-1.3 Known weaknesses
+2.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.3, each with its reason.
@@ -166,7 +314,7 @@ The following weaknesses are known at release 1.3, each with its reason.
   random compare points, the reset sweep's single start, F6, TopMetal2
   density and the commit handshake in four states.
 
-1.4 Not run
+2.4 Not run
 -----------
 
 The following items were not checked for release 1.3.
@@ -178,7 +326,7 @@ The following items were not checked for release 1.3.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at
   this size.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of Tallapoosa-SRE is commit 4b46eed. It adds a memory
@@ -194,7 +342,7 @@ checkout passed the sign-off's release bars (run 022). The figures of
 which the clean checkouts rebuilt byte for byte. The kit's density rules
 leave only TopMetal2's, as in release 1.1.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes and their reasons are given in the following table.
@@ -225,7 +373,7 @@ power and drop with the test      The test accesses every macro in every cycle (
 running                           review, M4; ``make test-power``).
 ================================  ==========================================================
 
-2.2 Cost
+3.2 Cost
 --------
 
 The cost of the changes is given in the following table, from the layout
@@ -263,7 +411,7 @@ arrivals that the chip must balance to changed, as the integration notes,
 section 3, give (clk 1.274 ns slow and 0.555 ns fast, ``axi_clk`` 1.309
 ns and 0.540 ns). The unread inputs are the same 29.
 
-2.3 Known weaknesses
+3.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.2, each with its reason.
@@ -290,7 +438,7 @@ The following weaknesses are known at release 1.2, each with its reason.
   the commit handshake in four states stand as in release 1.1.
 * Size. The layout places 39,078 cells, 22% over the planned 32,000.
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The following items were not checked for release 1.2.
@@ -304,7 +452,7 @@ The following items were not checked for release 1.2.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
   release of over 10,000 cells. They passed in runs 019 to 021.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of Tallapoosa-SRE is commit 8322449. A clean checkout of it
@@ -315,7 +463,7 @@ constraints of release 1.0 and changes the rows, the metal fill and the
 testbench. The release is known by its commit alone, since a git tag does
 not reach the landed repository.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes and their reasons are given in the following table.
@@ -342,7 +490,7 @@ memory test in the integration    The SRAMs' test access and their behaviour in 
 notes                             not stated (integration notes, section 5.1).
 ================================  ==========================================================
 
-3.2 Cost
+4.2 Cost
 --------
 
 The cost of the changes is given in the following table, from the
@@ -371,7 +519,7 @@ power rests on its own parasitics, without the fill. The fill adds 5.3% to
 the nets' total capacitance in the flow's extraction, so the switching
 part of the power, 7.84 mW, would rise by at most about 0.4 mW.
 
-3.3 Known weaknesses
+4.3 Known weaknesses
 --------------------
 
 The following weaknesses are known at release 1.1, each with its reason.
@@ -409,7 +557,7 @@ The following weaknesses are known at release 1.1, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-3.4 Not run
+4.4 Not run
 -----------
 
 The following items were not checked for release 1.1.
@@ -426,7 +574,7 @@ The following items were not checked for release 1.1.
 * The extra rules of the kit's DRC deck, which the sign-off leaves out at a
   release of over 10,000 cells. They passed in runs 014, 016 and 018.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Tallapoosa-SRE is commit 5edb49c.
@@ -437,7 +585,7 @@ from ``make signoff`` (run 011), with the project's own checks passing on
 the same layout, and then passed the sign-off's release bars (run 012).
 Both runs are recorded in the runs table.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the sources and scripts from which every view is
@@ -465,7 +613,7 @@ documents                   specification, interface document, integration
                             notes; the runs table and its records
 ==========================  ==================================================
 
-4.2 Known weaknesses
+5.2 Known weaknesses
 --------------------
 
 The following weaknesses were known at release 1.0, each with its reason.
@@ -502,7 +650,7 @@ The following weaknesses were known at release 1.0, each with its reason.
   leaves the commit toggles unknown; the reset-state check applies both
   resets together.
 
-4.3 Not run
+5.3 Not run
 -----------
 
 The following items were not checked for release 1.0.

@@ -262,8 +262,8 @@ sre_mac_lane         pre-adders, nine multipliers, sum, round, saturate         
 sre_control          line pairing, time base, history count, priming, status    clk
 sre_output           output registers                                           clk
 sre_axi_regs         AXI4-Lite slave, register file, shadow sets, interrupt     axi_clk
-sre_mbist            memory test controller, March C-                           clk
-sre_mbist_compare    memory test compare beside each SRAM                       clk
+sre_mbist            memory test controller, March C- and stripe elements       clk
+sre_mbist_compare    memory test compare and expected word beside each SRAM     clk
 sre_sram_1024x64     wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist, memory test   clk
                      multiplexer, scan observation of the macro inputs
 sre_clock_gate       wrapper of sg13g2_slgcp_1                                  any
@@ -605,66 +605,210 @@ the project compares its own trace of the netlist with that view.
 A memory built-in self-test (MBIST) checks the five SRAMs. It is started
 and read over the register port (interface document, section 6) and runs
 at the core clock on all five macros at once, with one access a cycle.
-The controller (``sre_mbist``) applies the March C- algorithm, whose six
-elements are given in the following table, with ``N`` = 1,024 words.
+The controller (``sre_mbist``) applies March C- on a solid background and
+then six stripe elements, S1 to S6, each on a background of its own. The
+elements are given in the following table in the order in which they run,
+with ``N`` = 1,024 words.
 
-=======  ==========  ===================  ======================
-Element  Order       Operations           Cycles
-=======  ==========  ===================  ======================
-M0       up          write 0              1,024
-M1       up          read 0, write 1      2,048
-M2       up          read 1, write 0      2,048
-M3       down        read 0, write 1      2,048
-M4       down        read 1, write 0      2,048
-M5       up          read 0               1,024
-=======  ==========  ===================  ======================
+=======  ========================  =====  ======================  =======
+Element  Background, bits [55:0]   Order  Operations              Cycles
+=======  ========================  =====  ======================  =======
+M0       solid                     up     write 0                   1,024
+M1       solid                     up     read 0, write 1           2,048
+M2       solid                     up     read 1, write 0           2,048
+M3       solid                     down   read 0, write 1           2,048
+M4       solid                     down   read 1, write 0           2,048
+M5       solid                     up     read 0                    1,024
+S1       B1 ``0xAAAAAAAAAAAAAA``   up     stripe walk, 16 a word   16,384
+S2       B2 ``0xCCCCCCCCCCCCCC``   up     stripe walk, 16 a word   16,384
+S3       B3 ``0xF0F0F0F0F0F0F0``   up     stripe walk, 16 a word   16,384
+S4       B4 ``0x00FF00FF00FF00``   up     stripe walk, 16 a word   16,384
+S5       B5 ``0xFF0000FFFF0000``   up     stripe walk, 16 a word   16,384
+S6       B6 ``0xFFFFFF00000000``   up     stripe walk, 16 a word   16,384
+total                                     106 a word              108,544
+=======  ========================  =====  ======================  =======
 
-Up is address 0 to 1,023 and down is 1,023 to 0. The algorithm runs
-twice, first with a solid data background, in which every tested bit of a
-word takes the March value, and then with an alternating background, in
-which the even bits take the March value and the odd bits its complement.
+Up is address 0 to 1,023 and down is 1,023 to 0. On the solid background
+every tested bit of a word takes the March value. Background ``B_k`` sets
+bit ``i`` of a word to bit ``k - 1`` of ``i``, so B1 alternates from 0 at
+bit 0, and B6 sets bits 32 to 55. At every address, stripe element ``S_k``
+writes and reads back ``B_k``, all ones, ``~B_k``, all zeros, ``~B_k``,
+all ones, ``B_k`` and all zeros, in that order, which gives 16 operations.
+The walk makes each of the eight changes between a solid word (0 or 1) and
+a stripe word (``B_k`` or ``~B_k``) exactly once.
+
 Bits [55:0] of every word are tested, which are the bits that the pixel
-path stores and reads. Bits [63:56] are written as zero in both modes and
-never read, so a fault in them cannot reach the output, and they are not
-compared.
+path stores and reads. Bits [63:56] are written as zero on every
+background and never read, so a fault in them cannot reach the output, and
+they are not compared.
 
 With its idle cycle ahead of the first access and three cycles after the
-last, the test takes 20,484 ``clk`` cycles, 198.9 us at 9.71 ns. It finds
-the classic fault classes of March C- in each macro: stuck-at and
-transition faults of every cell, the address decoder faults in which an
-address reaches no word, two addresses reach one word or one address
-reaches two words, and the unlinked inversion, idempotent and state
-coupling faults between cells of different words. The macro multiplexes
-two words onto each column group. With the usual bit interleave, a cell's
-neighbours in its row
-belong to the word at the other column address, and coupling between them
-is coupling between words. The alternating background also sets
-neighbouring bits of one word to opposite values, so state coupling
-between them is found in all four states. Inversion and idempotent
-coupling between bits of one word is not found in general, because both
-bits are written in the same cycle. Data retention and read disturbance
-are not tested.
+last, the test takes 108,548 ``clk`` cycles, 1.054 ms at 9.71 ns. The test
+of release 1.3 took 20,484 cycles (198.9 us).
+
+11.2.1 Fault classes
+~~~~~~~~~~~~~~~~~~~~
+
+March C- on the solid background is the test of release 1.3 without its
+second pass, and it finds the same classic fault classes in each macro:
+stuck-at and transition faults of every cell, the address decoder faults
+in which an address reaches no word, two addresses reach one word or one
+address reaches two words, and the unlinked inversion, idempotent and
+state coupling faults between cells of different words. The macro
+multiplexes two words onto each column group. With the usual bit
+interleave, a cell's neighbours in its row belong to the word at the other
+column address, and coupling between them is coupling between words.
+
+The solid background writes every bit of a word with the same value, so it
+cannot set two bits of one word apart. The stripe elements do, and B1 sets
+every pair of neighbouring bits apart. They find the coupling faults
+between two bits of one word, modelled as follows.
+
+A fault couples an aggressor bit ``a`` to a victim bit ``v`` of the same
+word, where ``a`` and ``v`` are different bits of [55:0]. It is sensitized
+in a write either by a transition of ``a`` or by the state that ``a``
+holds after the write, as the following table gives for each class.
+Every write drives all 64 bits, because ``A_BM`` is held high. When a
+write gives ``v`` a value other than the one it holds, ``v`` takes the
+written value. When it gives ``v`` the value that it holds and sensitizes
+the fault, ``v`` takes the faulty value of the table instead. A read
+returns the stored word and changes nothing. A fault is found when a read
+returns a word that differs from the expected word.
+
+============  =====================================  ==============  =========
+Class         Sensitized when, in the write          Victim becomes  Per pair
+============  =====================================  ==============  =========
+inversion     ``a`` rises (0 to 1) or falls          inverted        2
+              (1 to 0)
+idempotent    ``a`` rises or falls                   ``F``, 0 or 1   4
+state         ``a`` holds ``S`` (0 or 1) afterwards  ``F``, 0 or 1   4
+============  =====================================  ==============  =========
+
+The 56 tested bits form 56 x 55 = 3,080 ordered pairs, which gives 30,800
+faults. The content of a word is unknown when the test starts, so a fault
+counts as found only when it is found from each of the four start values
+of ``a`` and ``v``.
+
+Any two bits of [55:0] differ in at least one of the six bits of their
+index. If they differ in bit ``k - 1``, then ``B_k`` gives them opposite
+values, and every write of ``S_k`` changes exactly one of the two bits. In
+the walk the aggressor rises once with the victim at 0 and once with it at
+1, and falls in the same way, so every fault of the pair is sensitized
+while the victim holds a value that the fault changes, and the read that
+follows returns the faulty victim.
+
+11.2.2 Model
+~~~~~~~~~~~~
+
+A model of one word (``tests/word/word_model.py``, run by ``make
+word-model``) applies the sequence to each of the 30,800 faults from each
+start value. The address order plays no part within one word. The model
+finds all 30,800 faults: 6,160 inversion, 12,320 idempotent and 12,320
+state faults. The following table gives, for each class, the background of
+the element by which a fault is found from every start.
+
+==========  =====  ======  =====  =====  =====  ====  ====  ======
+Class       solid  B1      B2     B3     B4     B5    B6    Total
+==========  =====  ======  =====  =====  =====  ====  ====  ======
+inversion       0   3,136  1,568    784    384   192    96   6,160
+idempotent      0   6,272  3,136  1,568    768   384   192  12,320
+state           0   9,296  1,568    784    384   192    96  12,320
+all             0  18,704  6,272  3,136  1,536   768   384  30,800
+==========  =====  ======  =====  =====  =====  ====  ====  ======
+
+Under the same model the test of release 1.3, March C- on the solid and
+then on the alternating background (B1), finds 3,108 of the 30,800
+faults. The target fails when a fault-free word fails the sequence or a
+fault is missed. With S3 left out (``--leave-out B3``) it misses 448
+faults and fails. Data retention and read disturbance are not tested.
+
+11.2.3 Structure
+~~~~~~~~~~~~~~~~
 
 Each strip compares the word in its read-capture register with the
 expected word, one cycle after the capture, in a compare unit placed
-beside its macro (``sre_mbist_compare``). The unit registers a fail flag
-and the lowest failing bit. The controller broadcasts the access, the two
-data values and the expected values, 18 wires in all, and takes seven
-wires back from each macro, so that the 56-bit words never leave the
-macro's pin edge. The SRAM read path is unchanged, because the comparison
-starts from the capture register.
+beside its macro (``sre_mbist_compare``). The controller sends every word
+as a March value and a background number (0 for solid, ``k`` for
+``B_k``), and each strip builds the 56-bit words from them at its own pin
+edge, so no 56-bit bus crosses the channel. The wires from the controller
+to each strip are given in the following table.
 
-While the test runs, the core treats the pixel path as at a framing-error
-detection without a status bit (section 5.2). The line history is lost, and
-the output resumes after the test as after such a detection. The outcome
-of every request during a test is given in the interface document,
-section 6.
+========================  =====  ===============================================
+Signals                   Wires  Content
+========================  =====  ===============================================
+select                    1      the test holds the macro's port
+enable, write             2      access of this cycle
+address                   10     word address of this cycle
+write value, background   4      word of the next write, one cycle ahead
+expected value,           4      word that the next compare expects, one cycle
+background                       ahead of check
+check                     1      the compare of this cycle counts
+total                     22     18 in release 1.3
+========================  =====  ===============================================
+
+The controller takes seven wires back from each compare unit, the fail
+flag and the six-bit lowest failing bit. Each compare unit registers its
+own copies of both broadcast words. The write word is sent from the controller's next state, so the copy holds
+it in the cycle of the write. The strip forms the 56-bit write word beside
+its macro from the compare unit's copy, and the compare unit forms the
+expected word from its own. These per-strip registers are needed because
+flat synthesis merges logic that is equal in every strip. Without them one
+56-bit pattern was built once and run across the die, and the first trial
+layout failed setup by 8.8 ns.
+
+The expected word now takes part of the compare cycle, so the unit finds
+the lowest failing bit by a tree of pairs, in place of the priority chain
+of release 1.3. A priority chain failed setup by 2.6 ns on the trial
+layout. The registers of each compare unit are given in the following
+table, and all of them are clocked by its own clock gate.
+
+========================  ====  ==========================================
+Register                  Bits  Content
+========================  ====  ==========================================
+write value, background   4     copy of the next write word
+expected value,           4     copy of the expected word
+background
+fail                      1     the compare failed
+fail bit                  6     lowest failing bit
+total                     15
+========================  ====  ==========================================
+
+The new logic was estimated before the ECO at 110 to 200 cells a strip
+for the patterns and the compare, and about 80 cells in the controller,
+650 to 1,100 cells in all, plus hold, fanout and clock buffers. The registered
+copies add 8 registers a strip. The goal on placed cells of release 1.4
+(section 13.3) is derived from this estimate in the following table.
+
+==========================================  ==========
+Item                                        Cells
+==========================================  ==========
+placed cells of release 1.3 (run 025)       36,451
+new logic, top of the estimate              1,100
+hold, fanout and clock buffers              200
+goal, ``placed_cells``                      37,751
+==========================================  ==========
+
+11.2.4 Status, clocks and the pixel path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller records the first failure: the macro, the lowest failing
+bit, the word address and the background of the element in which the
+failing read was made (0 for March C-, ``k`` for ``S_k``). A solid word
+read inside ``S_k`` records ``k``. The register that the bus reads is
+given in the interface document, section 6.
 
 The controller's sequence and compare registers and the compare units run
 on gated clocks, which open only while a test runs. The status that the
 bus reads (busy, done, the fail flags and the first failure) stays on the
 free ``clk`` with the synchronous core reset, so each core reset clears
 it.
+
+The SRAM read path is unchanged, because the comparison starts from the
+capture register. While the test runs, the core treats the pixel path as
+at a framing-error detection without a status bit (section 5.2). The line
+history is lost, and the output resumes after the test as after such a
+detection. The outcome of every request during a test is given in the
+interface document, section 6.
 
 11.3 Test access around the macros
 ----------------------------------
@@ -831,6 +975,135 @@ sre_mbist_compare.sv:31 ``lowest``      a bit of the constant bit number      No
                                                                               bit 37 fails five of them.
 sre_line_strip.sv:139 ``fetch_a``       ``use_a`` stuck at 1 in strip L2, so  No output shows it. At ``d`` = 0 no window row takes line
                                         L2 reads line n-5 at ``d`` = 0        n-5, and the row select never takes the word registers
-                                                                              that the read loads. It costs power only. ``make
-                                                                              read-use`` flags 3,570 unused reads in the geometry run.
+                                                                              that the read loads. It costs power only.
+                                                                              ``make read-use`` flags 3,570 unused reads in the
+                                                                              geometry run.
 ======================================  ====================================  ==========================================================
+
+The table was drawn on the RTL of release 1.3. In release 1.4 the compare
+unit finds the lowest failing bit by a tree of pairs (section 11.2.3), so
+the row of ``sre_mbist_compare.sv:31`` names logic that the ECO level
+replaces. The mutant check of the ECO level's RTL catches 26 of 30
+and 17 of 20 (run 029). The fault runs of ``make mbist-faults`` also run on
+the ECO level's patched RTL, with coupling faults within a word on chosen
+pairs of bits, and each case there checks the background that MBIST_FAIL
+records as well as the macro, bit and address.
+
+13 ECO of release 1.4
+=====================
+
+13.1 Start
+----------
+
+Release 1.4 changes the memory test (section 11.2) on the routed layout of
+release 1.3, as an ECO, since the RTL is frozen and the freeze record
+requires an ECO for every change to it. The
+locked RTL and testbench are copied and patched (``eco/rtl.patch`` and
+``eco/tb.patch``), and a hunk that does not apply exactly fails the build.
+The level ``tallapoosa_sre`` rebuilds release 1.3, and its final DEF must
+match release 1.3's digest (``make check-start-digest``) before the ECO
+level ``tallapoosa_sre_eco1`` is built from it.
+
+The start of the ECO is release 1.3's final DEF, copied read-only into a
+folder that no stage of the ECO writes. The sign-off's frozen check
+compares the ECO layout with this copy, so an ECO stage cannot overwrite
+its own reference. Every cell of the start keeps its place. The only cells
+removed are those that the patch leaves without loads and the registers
+that the new test drops, each listed in the frozen table, apart from the
+decap and filler cells that make room, which the placement check leaves
+out.
+
+13.2 Patch
+----------
+
+The patched RTL is synthesized with the unchanged synthesis script.
+``scripts/eco_patch.py`` then compares the new synthesis with release
+1.3's layout netlist at every point that equivalence compares: register
+inputs, clock-gate enables, macro input pins and output ports. Each point
+is compared by random simulation of 4,096 words, in which the bits of a
+bus take their values together, so that decoders and end-of-count
+compares also see their rare values. Inside the changed units (the
+controller, the compare units and the macro pins) a point whose cone holds
+a value too rare for random words must also match in structure.
+
+At a point that differs, the logic is rectified in place. Every gate of
+the same function is kept and its inputs are rewired, and only the cones
+that differ are copied from the new synthesis, on nets of the layout that
+already carry an equal function wherever one exists. New registers are
+the scan twins of the new synthesis's flops, and a removed register closes
+its scan chain behind it. A macro input pin keeps its net, and the logic
+ahead of that net changes, because the observation registers take the nets
+at the macro pins (section 11.3). Cells left without loads are removed,
+and the patched netlist is compared again at every point on new random
+words.
+
+Random words cannot tell two functions apart where they differ only in
+values that the words never reach. The sign-off's equivalence and RTL
+checks found seven such registers on a trial layout (runs table, run 028):
+read data bits 0 and 1 and five bits of the first failure and the compare
+units' lowest failing bit. The input cones of those registers, of the same
+registers of every compare unit, and of the first failure's bit and macro
+are copied whole from the new synthesis, down to nets of equal structure
+(``ECO_COPY`` in ``eco/eco.mk``).
+
+The lanes keep their gates. Their RTL is unchanged, yet the new synthesis
+restructured 848 of the 948 lane register cones. The sign-off's
+equivalence proved release 1.3's lane gates against the new synthesis in
+41 s on a trial run, so the lanes are not patched.
+
+13.3 Layout
+-----------
+
+The ECO layout is built in the steps of the following table. The start
+cells are locked throughout, and the repairs size and buffer only the
+loads of new cells and nets.
+
+====  =====================  ==============================================================
+Step  Script                 Work
+====  =====================  ==============================================================
+1     ``eco/patch.tcl``      The edits are applied, and each new cell is given a target by
+                             the start cells that it serves.
+2     ``eco/patch.tcl``      The new cells are placed in decap and filler sites.
+3     ``eco/patch.tcl``      Each new register is stitched into the nearest ``clk`` scan
+                             chain.
+4     ``eco/patch.tcl``      Each new register is clocked from the nearest leaf of its
+                             gate, or from new leaf buffers of at most eight registers.
+5     ``eco/patch.tcl``      The repair runs twice with 0.8 ns of setup margin, on release
+                             1.3's sign-off parasitics for the start nets and placement
+                             estimates for the new ones.
+6     ``eco/patch.tcl``      The rows are refilled, decap first, and every changed net is
+                             routed again globally.
+7     ``eco/route.tcl``      The changed nets are routed in detail.
+8     ``eco/route.tcl``      The repair runs on their extracted wires with the hold margin
+                             of 0.07 ns and 1.2 ns of setup margin, with every start cell
+                             held, and the nets of every cell that it adds, sizes or moves
+                             are routed again. Antennas are checked.
+9     main flow              Metal fill, final stage, GDS and views are built on the ECO's
+                             folders.
+====  =====================  ==============================================================
+
+The setup margin is kept for the detailed wires, the metal fill and the
+final extraction, which the patch stage cannot see. On a trial layout the
+metal fill took up to 1.0 ns from the long wires of a test data leg, where
+it took 0.08 ns in release 1.3. The repair after
+detailed routing is needed because the short scan hops of new registers
+lose up to 0.1 ns of hold between the global route's estimate and their
+extracted wires. The metal fill comes last, on the repaired rows.
+
+The goals of the ECO level are given in the following table. The other
+limits are those of the level ``tallapoosa_sre``.
+
+=================  ==========  ===================================================
+Goal               Limit       Derivation
+=================  ==========  ===================================================
+``power_mw``       44.43 mW    release 1.3's 43.99 mW on the workload plus 1%
+``cells_moved``    0           no cell of release 1.3's layout moves
+``placed_cells``   37,751      release 1.3's 36,451 cells plus the estimate of
+                               section 11.2.3
+=================  ==========  ===================================================
+
+The power goal is judged on the sign-off's power engine. The placed cells
+are those of release 1.3, less the cells that the patch removes, plus the
+cells that the patch and the repairs add. New cells take decap sites, so the decap after the
+refill must still meet the rule of section 10.1. The figures of the ECO
+layout are given in the release notes, section 1.

@@ -32,9 +32,17 @@ $(ECO_SRC)/patched.stamp: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
 
 ECO_SYNTH := $(ECO)/synth
 
-# The unchanged synthesis script on the patched copy
-eco-synth: $(ECO_SRC)/patched.stamp
+# The unchanged synthesis script on the patched copy. Its own stamp decides
+# whether the netlist is made again. The stamp stands for the netlist, since
+# the main flow's rule for the netlist is the one that a sub-make with the
+# ECO's folders takes.
+ECO_SYNTH_DONE := $(ECO)/synth.done
+
+eco-synth: $(ECO_SYNTH_DONE)
+
+$(ECO_SYNTH_DONE): $(ECO_SRC)/patched.stamp FORCE
 	@$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl SYNTH=$(ECO_SYNTH)
+	@cmp -s $(ECO_SYNTH)/inputs.stamp $@ || cp $(ECO_SYNTH)/inputs.stamp $@
 
 # ---------------------------------------------------------------------------
 # Start of the ECO
@@ -85,7 +93,7 @@ ECO_COPY := u_axi_regs.s_axi_rdata[0] u_axi_regs.s_axi_rdata[1] \
             $(foreach strip,trail0 trail1 lead0 lead1 lead2,$(foreach bit,0 1 2 3 4 5,u_line_store.u_$(strip).u_compare.fail_bit[$(bit)])) \
             $(foreach bit,0 1 2 3 4 5,u_mbist.first_bit[$(bit)]) $(foreach bit,0 1 2,u_mbist.first_macro[$(bit)])
 
-$(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v \
+$(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(ECO_SYNTH_DONE) \
                         scripts/eco_patch.py eco/eco.mk
 	@mkdir -p $(ECO_PATCH)
 	@echo "eco: patch of the layout's netlist"

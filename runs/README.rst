@@ -41,6 +41,9 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 025  68b78d9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    025-power-release-layout.rst
 026  c4986a8  sign-off       +1.422    0.0       +0.111  0         0    1,991,594    026-release-signoff.rst
 027  c4986a8  release        +1.422    0.0       +0.111  0         0    1,991,594    026-release-signoff.rst
+028  various  final (8)      +0.610    0.0       +0.115  n/a       0    n/a          028-eco-trials.rst
+029  f2b3c2e  sign-off (5)   +0.853    0.0       +0.103  305 (9)   0    2,022,776    029-eco-release-layout.rst
+030  81884b9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    029-eco-release-layout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -57,4 +60,8 @@ all checks passed but the record, whose figures moved with the memory
 test's netlist; run 020 renewed them on the same layout. (7) the power
 and cell analysis of run 021's sign-off output; no layout was built. Run
 024 is six trial layouts taken to detailed routing, with the flow's slack
-of the last, T6.
+of the last, T6. (8) trial ECOs of release 1.4 on release 1.3's routed
+database; the figures are the flow's with fill on the last trial, T9,
+which run 029 signed off. Run 030 is release 1.3's level again, with
+``--record``, on the same layout as run 025. (9) tracks over the adjusted
+capacity of the ECO's incremental global route, all with free tracks.
