@@ -197,16 +197,16 @@ E1     high      a patch found at the register inputs alone misses     The patch
                  pin moved to a new net leaves the observation         macro input pin keeps its net, so the           sign-off's gate-level bench on
                  registers on a net that no longer drives the macro    observation registers keep taking the nets at   the ECO layout; the scan shift
                                                                        the macro pins (specification, section 13.2)    check on the ECO netlist
-E2     medium    the new synthesis restructures most lane register     Unchanged gates are kept, new gates are         The ECO level's frozen figures
-                 cones with unchanged RTL, so a patch that copies      inserted only where the logic differs, and      against its goals on placed
-                 changed cones wholesale replaces placed gates and     only cells left without loads are removed; the  cells and moved cells
-                 exceeds the cell budget                               goal is on the net cells (specification,
+E2     medium    a patch that copies whole cones makes every gate in   Unchanged gates are kept, new gates are         The ECO level's frozen figures
+                 them a new instance, about 2,290 re-created cells     inserted only where the logic differs, and      against its goals on placed
+                 with as many removed, and moves the pixel path's      only cells left without loads are removed; the  cells and moved cells
+                 multiplexers in the wrappers                          goal is on the net cells (specification,
                                                                        sections 11.2.3 and 13.3)
 E3     medium    the short scan hops of new registers lose up to       The repair runs again on extracted wires after  The sign-off's hold in both
                  0.1 ns of hold between the global route's estimate    the changed nets are routed, with the 0.07 ns   modes at the fast corner on
                  and their extracted wires, so a repair before         hold margin, then routes what it changes and    the ECO level; the fill timing
                  detailed routing leaves hold violations               checks antennas, and the metal fill comes last  check
-E4     high      a start DEF in a folder that the ECO writes can be    The frozen start is release 1.3's final DEF,    The sign-off's frozen check of
-                 overwritten by the ECO's own output, and the frozen   checked against its digest and kept read-only   the ECO level
-                 check then compares the layout with itself            where the ECO cannot overwrite it
+E4     low       the start as the router's final database, which the   The frozen start is release 1.3's final DEF,    The sign-off's frozen check of
+                 sign-off cannot read, so the frozen check cannot run  checked against its digest and kept read-only   the ECO level
+                                                                       where the ECO cannot overwrite it
 =====  ========  ====================================================  ==============================================  ==============================
