@@ -1,5 +1,5 @@
 # ===========================================================================
-# check_floorplan.tcl  Placed design held to floorplan and scan targets
+# check_floorplan.tcl  Layout held to the floorplan and scan targets
 # ===========================================================================
 
 # The targets below are the specification's own, and the flow settings are
@@ -61,6 +61,27 @@ proc overlaps {a b} {
 
 proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Segments and vias of a routed net as {layer x0 y0 x1 y1}, a via on its
+# top layer
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    lappend shapes [list $layer {*}[box_of $shape]]
+  }
+  $iterator -delete
+  $shape -delete
+  return $shapes
 }
 
 set die [box_of [$block getDieArea]]
@@ -210,12 +231,22 @@ foreach net [$block getNets] {
       }
     }
   }
+
+  # A routed net's box can span the keep-out's corner while every segment
+  # passes outside it, so each segment and via is judged on its own
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set wire_box [$wire getBBox]
-    if {$wire_box ne "NULL" && [overlaps [box_of $wire_box] $keepout]} {
-      lappend intruders "wire of [$net getName]"
+    foreach shape [wire_shapes $wire] {
+      if {[overlaps [lrange $shape 1 end] $keepout]} {
+        lappend intruders "wire of [$net getName]"
+        break
+      }
     }
+  }
+}
+foreach fill [$block getFills] {
+  if {[overlaps [box_of [$fill getRect]] $keepout]} {
+    lappend intruders "fill on [[$fill getTechLayer] getName]"
   }
 }
 foreach bterm [$block getBTerms] {
@@ -418,12 +449,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    foreach shape [wire_shapes $wire] {
+      set layer [lindex $shape 0]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
         lappend faults "[$net getName] on [$layer getName]"
       }
     }
+  }
+}
+foreach fill [$block getFills] {
+  set name [[$fill getTechLayer] getName]
+  if {$name in $chip_layers} {
+    lappend faults "fill on $name"
   }
 }
 foreach bterm [$block getBTerms] {
@@ -444,7 +481,35 @@ verdict layers [expr {[llength $faults] == 0}] \
 
 set twin_masters [dict values $scan_twins]
 
-# Follows a net through buffers and inverters to the pins that it feeds
+# Buffers, delay cells and inverters, known by one input, one output and a
+# Liberty function of the input or its complement. The hold repair of a
+# routed layout puts delay cells on chain nets.
+read_liberty $::env(STDCELL_SLOW_LIB)
+set through_masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set pins [dict create INPUT {} OUTPUT {} INOUT {}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        dict lappend pins [$mterm getIoType] [$mterm getName]
+      }
+    }
+    set inputs  [dict get $pins INPUT]
+    set outputs [dict get $pins OUTPUT]
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1 || [llength [dict get $pins INOUT]] || $cell in {NULL {}}} {
+      continue
+    }
+    set port [$cell find_liberty_port [lindex $outputs 0]]
+    set input [lindex $inputs 0]
+    if {$port ni {NULL {}} && [string map {" " ""} [$port function]] in [list $input "!$input" "$input'"]} {
+      lappend through_masters [$master getName]
+    }
+  }
+}
+
+# Follows a net through buffers, delay cells and inverters to the pins that
+# it feeds
 proc net_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -461,7 +526,7 @@ proc net_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] getName] in $::through_masters} {
         lappend pending [[$inst getFirstOutput] getNet]
       } else {
         lappend sinks $iterm
@@ -503,6 +568,9 @@ foreach inst [$block getInsts] {
 }
 
 set faults {}
+if {[llength $through_masters] == 0} {
+  lappend faults "no buffer in the Liberty"
+}
 set lengths {}
 set chain_clocks {}
 for {set index 0} {$index < $target_chains} {incr index} {
