@@ -1208,17 +1208,67 @@ def read_run_report(path):
     for key in ("power_mw", "macro_power_mw"):
         if not isinstance(fig.get(key), (int, float)):
             raise InputError("%s gives no %s" % (path, key))
-    defs = [v for k, v in rep.get("inputs", {}).items() if k.endswith(".def")]
-    if len(defs) != 1:
-        raise InputError("%s names %d DEF inputs, not one" % (path, len(defs)))
-    return rep, defs[0]
+    defs = dict((k, v) for k, v in rep.get("inputs", {}).items() if k.endswith(".def"))
+    if not defs:
+        raise InputError("%s names no DEF input" % path)
+    return rep, defs
+
+
+_TCL_SET = re.compile(r'^set ::so::(\w+) "(.*)"\s*$')
+
+
+def tcl_settings(path):
+    try:
+        with open(path) as f:
+            lines = f.read().split("\n")
+    except OSError as e:
+        raise InputError("cannot read %s: %s" % (path, e))
+    values = {}
+    for line in lines:
+        if line.startswith("if {[catch"):
+            break
+        m = _TCL_SET.match(line)
+        if m:
+            values[m.group(1)] = m.group(2)
+    return values
+
+
+def path_tail(path, tail):
+    parts = os.path.normpath(path).split(os.sep)
+    want = os.path.normpath(tail).split(os.sep)
+    return len(want) <= len(parts) and parts[-len(want):] == want
+
+
+def power_layout(folder, defs):
+    """The DEF input of the run that its power engine read."""
+    power_tcl = os.path.join(folder, "power", "power.tcl")
+    database = tcl_settings(power_tcl).get("odb", "")
+    # The build folder can move after a run, so the database is matched by
+    # the run's folder name and not by its absolute path.
+    own = os.path.join(os.path.basename(os.path.normpath(folder)), "layout", "final.odb")
+    if not database or not path_tail(database, own):
+        raise InputError("%s reads the database %s, not %s: the layout of the power cannot be told"
+                         % (power_tcl, database or "(none)", own))
+    export_tcl = os.path.join(folder, "layout", "export.tcl")
+    export = tcl_settings(export_tcl)
+    source = export.get("def", "")
+    if export.get("odb") or "netlist" in export or not source:
+        raise InputError("%s does not build the layout from one DEF: the layout of the power cannot be told"
+                         % export_tcl)
+    hits = sorted(k for k in defs if path_tail(source, k))
+    if len(hits) != 1:
+        raise InputError("the layout of the power is %s (%s), which matches %d of the DEF inputs %s"
+                         % (source, export_tcl, len(hits), ", ".join(sorted(defs))))
+    return hits[0]
 
 
 def schedule_case(label, folder):
     if not os.path.isdir(folder):
         raise InputError("%s: %s is not a folder" % (label, folder))
     path = lambda *a: os.path.join(folder, *a)
-    rep, def_sum = read_run_report(path("report.json"))
+    rep, defs = read_run_report(path("report.json"))
+    def_path = power_layout(folder, defs)
+    def_sum = defs[def_path]
     fig = rep["figures"]
     power = read_instances(path("power", "instances.tsv"))
     act = read_activity(path("activity", "activity.tcl"))
@@ -1268,6 +1318,7 @@ def schedule_case(label, folder):
     aclk_sched = sum(r[6] for r in rows)
     extra = aclk_sched - aclk_engine
     return {"label": label, "folder": folder, "name": rep.get("name", "?"), "def": def_sum,
+            "def_path": def_path, "other_defs": sorted(k for k in defs if k != def_path),
             "block": fig["power_mw"], "macros": engine_macros, "rows": rows,
             "aclk_engine": aclk_engine, "aclk_sched": aclk_sched,
             "macros_sched": engine_macros + extra, "block_sched": fig["power_mw"] + extra}
@@ -1275,13 +1326,18 @@ def schedule_case(label, folder):
 
 def schedule_report(level, cases):
     out = []
-    out.append("power_schedule: level %s, layout DEF %s" % (level, cases[0]["def"]))
+    out.append("power_schedule: level %s, layout %s, sha256 %s" % (level, cases[0]["def_path"], cases[0]["def"]))
     out.append("")
     out.append("Sign-off runs read:")
     out.append("")
-    out.append(table(["case", "run", "folder"], [(c["label"], c["name"], c["folder"]) for c in cases],
-                     ["l", "l", "l"]))
+    out.append(table(["case", "run", "folder", "layout DEF"],
+                     [(c["label"], c["name"], c["folder"], c["def_path"]) for c in cases],
+                     ["l", "l", "l", "l"]))
     out.append("")
+    others = sorted(set(k for c in cases for k in c["other_defs"]))
+    if others:
+        out.append("DEF inputs that the power was not computed on: %s." % ", ".join(others))
+        out.append("")
     out.append("Enable duties and SRAM power (mW), A_CLK under independent enables and under the schedule:")
     out.append("")
     rows = []
