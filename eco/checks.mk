@@ -82,8 +82,11 @@ eco-check-congestion:
 # Equivalence with the patched RTL
 # ---------------------------------------------------------------------------
 
+# The layout keeps the start's gates wherever the patch changed nothing, so
+# it is proved through the netlist of the ECO's own synthesis
 eco-equiv:
-	@$(ECO_MAKE) equiv CHECK_NETLIST=$(ECO_PNR)/6_final.def EQUIV_STAGES=$(ECO_SYNTH)/stages
+	@$(ECO_MAKE) equiv CHECK_NETLIST=$(ECO_PNR)/6_final.def EQUIV_STAGES=$(ECO_SYNTH)/stages \
+	  EQUIV_SYNTHESIS=$(ECO_SYNTH)/$(TOP).v
 
 # ---------------------------------------------------------------------------
 # Power
