@@ -8,19 +8,74 @@
 set eco_setup_margin 0.8
 set eco_route_setup_margin 1.2
 
+# Hold margin of the repairs before routing, just under zero so that they
+# mend misses only. At the flow's 0.07 ns the router also pads each
+# endpoint near the margin, and a trial took 199 hold buffers where the
+# repair found no miss. The repair on extracted wires keeps 0.07 ns.
+set eco_placement_hold_margin -0.001
+
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Sign-off's extraction of the start layout at each corner
-proc read_signoff_parasitics {} {
+# Sign-off's extraction of the start layout at each corner. Nets named in
+# skip, whose pins the ECO changed, are left out and keep the placement
+# estimate, since their extraction lacks the new pins. Read whole, it had
+# the repairs of an earlier trial pad start paths for hold that the
+# routed layout met.
+proc read_signoff_parasitics {{skip {}}} {
   foreach corner {slow fast} {
     set file $::env(ECO_SPEF_[string toupper $corner])
     if {![file exists $file]} {
       error "eco: no sign-off parasitics $file"
     }
+    if {[dict size $skip] > 0} {
+      set file [filtered_spef $file $::pnr_dir/eco_start_$corner.spef $skip]
+    }
     read_spef -corner $corner $file
   }
+}
+
+proc filtered_spef {source target skip} {
+  set input [open $source]
+  set output [open $target w]
+  set names [dict create]
+  foreach name [dict keys $skip] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  set indices [dict create]
+  set section header
+  set dropping 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [string match {\*D_NET *} $line]} {
+      set section nets
+    }
+    if {$section eq "map"} {
+      if {[regexp {^(\*\d+) (.*)$} $line -> index name] &&
+          [dict exists $names [string map {\\ {}} $name]]} {
+        dict set indices $index 1
+      }
+    } elseif {$section eq "nets"} {
+      if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+        set dropping [dict exists $indices $index]
+        incr dropped $dropping
+      }
+      if {$dropping} {
+        if {$line eq "*END"} {
+          set dropping 0
+        }
+        continue
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  puts "eco: [file tail $target] leaves out $dropped of [dict size $skip] changed nets, which keep the estimate"
+  return $target
 }
 
 # ---------------------------------------------------------------------------

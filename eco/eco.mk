@@ -93,6 +93,9 @@ ECO_COPY := u_axi_regs.s_axi_rdata[0] u_axi_regs.s_axi_rdata[1] \
             $(foreach strip,trail0 trail1 lead0 lead1 lead2,$(foreach bit,0 1 2 3 4 5,u_line_store.u_$(strip).u_compare.fail_bit[$(bit)])) \
             $(foreach bit,0 1 2 3 4 5,u_mbist.first_bit[$(bit)]) $(foreach bit,0 1 2,u_mbist.first_macro[$(bit)])
 
+# The scan enable and test mode stay free in the compare. Held at 0 they
+# made the macro enables' scan gating look redundant, and a patch of run
+# 029 dropped it, so the macros ran in a third of the shift cycles.
 $(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(ECO_SYNTH_DONE) \
                         scripts/eco_patch.py eco/eco.mk
 	@mkdir -p $(ECO_PATCH)
@@ -101,7 +104,6 @@ $(ECO_PATCH)/edits.tsv: $(PNR)/6_final.v $(PNR)/6_final.def $(SYNTH)/$(TOP).v $(
 	  --liberty $(STDCELL_SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
 	  --layout $(PNR)/6_final.v --def $(PNR)/6_final.def \
 	  --start-synthesis $(SYNTH)/$(TOP).v --synthesis $(ECO_SYNTH)/$(TOP).v \
-	  --hold scan_en=0 --hold test_mode=0 \
 	  --scan-flop sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-flop sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
 	  $(foreach unit,$(ECO_CHANGED),--changed '$(unit)') $(foreach register,$(ECO_COPY),--copy '$(register)') \
 	  --width 4096 --edits $@.part --report $(ECO_PATCH)/patch.rpt > $(ECO_PATCH)/patch.log 2>&1 || \

@@ -232,7 +232,333 @@ legalize_new
 check_start_places $start_insts 0
 
 # ---------------------------------------------------------------------------
-# Scan, scan enable and clock of the new registers
+# Clock of the new registers
+# ---------------------------------------------------------------------------
+
+proc distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc nearest {inst candidates} {
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    if {$candidate eq $inst} {
+      continue
+    }
+    set d [distance $inst $candidate]
+    if {$best eq {} || $d < $best_distance} {
+      set best $candidate
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A register takes the nearest leaf of its gate, or of the free clock tree
+# for a register without a gate, that is within reach and keeps a place free
+set clock_reach [expr {60.0 * $dbu}]
+set unclocked [dict create]
+
+foreach edit $clock_edits {
+  lassign $edit name pin root
+  set register [inst_named $name]
+  set best {}
+  set best_distance {}
+  foreach leaf [clock_leaves $root] {
+    if {[load_count $leaf] >= $clock_fanout - 1} {
+      continue
+    }
+    set d [distance $register [[net_driver $leaf] getInst]]
+    if {$d <= $clock_reach && ($best eq {} || $d < $best_distance)} {
+      set best $leaf
+      set best_distance $d
+    }
+  }
+  if {$best eq {}} {
+    dict lappend unclocked $root $register
+    continue
+  }
+  attach [$register findITerm $pin] $best
+  touch $best
+  puts [format "eco: %s clocked from %s, %.1f um from its buffer" $name [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Registers that find no such leaf take a copy of the cell that drives
+# their nearest leaf, the clock gate or buffer, on the same inputs, and sit
+# in a cluster with it beside that cell, so that the tree above them is a
+# replica of the leaf's own. A buffer of their own beside the gate had put
+# them 0.6 ns late at the slow corner, and copies at the registers' loads
+# hung long stubs on the tree above, which made whole subtrees late. A
+# copy takes at most the loads of the net that it copies. Where the net
+# that a copy takes is full, or driven by a clock gate, whose weak output
+# slowed its whole tree when it took copies, the driver of that net is
+# copied in turn beside the original, and shared while it has room.
+# Registers of the free tree take its nearest leaf with room and move to
+# it.
+proc clock_pin {inst pins} {
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has none of the clock pins $pins"
+}
+
+set tree_copies [dict create clock {} scan_enable {}]
+set copy_limit  [dict create]
+set feed_copies [dict create]
+set free_leaves [dict create]
+foreach net [clock_leaves port:clk] {
+  dict set free_leaves [$net getName] $net
+}
+
+proc gate_driven {net} {
+  set driver [net_driver $net]
+  return [expr {$driver ne {} && [[[$driver getInst] getMaster] getName] eq $::clock_gate_cell}]
+}
+
+# A start net of the clock tree takes a copy only where it feeds buffers
+# alone. A copy on a net that clocks gates or registers made them late:
+# one more load on a leaf took 0.125 ns from a compare unit's registers.
+proc has_room {net kind} {
+  if {[dict exists $::copy_limit [$net getName]]} {
+    return [expr {[load_count $net] < [dict get $::copy_limit [$net getName]]}]
+  }
+  if {[gate_driven $net]} {
+    return 0
+  }
+  if {$kind eq "clock"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {[load_count $net] < $::clock_fanout}]
+}
+
+proc point_distance {inst point} {
+  lassign [inst_center $inst] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# The free leaf with room nearest to a point
+proc nearest_free_leaf {point} {
+  set best {}
+  set best_distance {}
+  dict for {name net} $::free_leaves {
+    if {[gate_driven $net] || [load_count $net] >= $::clock_fanout - 1} {
+      continue
+    }
+    set d [point_distance [[net_driver $net] getInst] $point]
+    if {$best eq {} || $d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no leaf of the free clock tree has room"
+  }
+  return $best
+}
+
+proc copy_tree_driver {driver kind near} {
+  set name [format "eco1_%s_copy_%d" $kind [expr {[llength [dict get $::tree_copies $kind]] + 1}]]
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  dict lappend ::tree_copies $kind $copy
+  lappend ::new_insts $copy
+  if {$near eq {}} {
+    $copy setLocation {*}[$driver getLocation]
+  } else {
+    $copy setLocation {*}$near
+  }
+  $copy setPlacementStatus PLACED
+  set tree_input [clock_pin $driver {CLK A}]
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {$iterm eq $tree_input} {
+      set net [tree_feed $net $kind]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      set net [tree_feed $net scan_enable]
+    }
+    attach [$copy findITerm [[$iterm getMTerm] getName]] $net
+    touch $net
+  }
+  set original [[clock_pin $driver {GCLK X Y}] getNet]
+  set output [odb::dbNet_create $::block ${name}_net]
+  if {$kind eq "clock"} {
+    $output setSigType CLOCK
+  }
+  attach [clock_pin $copy {GCLK X Y}] $output
+  touch $output
+  dict set ::copy_limit [$output getName] \
+    [expr {min([load_count $original], $kind eq "clock" ? $::clock_fanout : $::scan_enable_fanout)}]
+  return $copy
+}
+
+proc tree_feed {net kind} {
+  if {[has_room $net $kind]} {
+    return $net
+  }
+  if {[dict exists $::feed_copies [$net getName]]} {
+    foreach copy_net [dict get $::feed_copies [$net getName]] {
+      if {[has_room $copy_net $kind]} {
+        return $copy_net
+      }
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq {}} {
+    error "eco: net [$net getName] has no room and no driver to copy"
+  }
+  set copy [copy_tree_driver [$driver getInst] $kind {}]
+  set output [[clock_pin $copy {GCLK X Y}] getNet]
+  dict lappend ::feed_copies [$net getName] $output
+  puts "eco: [$copy getName] copies [[$driver getInst] getName] to feed from [$net getName]"
+  return $output
+}
+
+# The nearest point with free row room for a cluster of the given width
+# within three rows and 25 um either way
+set row_height [expr {[[[lindex [$block getRows] 0] getBBox] yMax] - [[[lindex [$block getRows] 0] getBBox] yMin]}]
+
+proc free_spot {point width} {
+  set rows [row_spans]
+  set ys [lsort -integer [dict keys $rows]]
+  set half [expr {25 * $::dbu}]
+  set step [expr {5 * $::dbu}]
+  lassign $point ax ay
+  for {set ring 0} {$ring <= 40} {incr ring} {
+    set best {}
+    set best_distance {}
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} {
+          continue
+        }
+        set cx [expr {$ax + $i * $step}]
+        set cy [expr {$ay + $j * $step}]
+        set room 0
+        foreach y $ys {
+          if {abs($y + $::row_height / 2 - $cy) > 3 * $::row_height} {
+            continue
+          }
+          foreach span [dict get $rows $y] {
+            lassign $span x0 x1
+            set overlap [expr {min($x1, $cx + $half) - max($x0, $cx - $half)}]
+            if {$overlap > 0} {
+              incr room $overlap
+            }
+          }
+        }
+        if {$room >= 1.2 * $width} {
+          set d [expr {abs($i) + abs($j)}]
+          if {$best eq {} || $d < $best_distance} {
+            set best [list $cx $cy]
+            set best_distance $d
+          }
+        }
+      }
+    }
+    if {$best ne {}} {
+      return [list [expr {int([lindex $best 0])}] [expr {int([lindex $best 1])}]]
+    }
+  }
+  error "eco: no room for a clock cluster near [expr {$ax / $::dbu}] [expr {$ay / $::dbu}]"
+}
+
+set moved_registers {}
+set clustered {}
+dict for {root registers} $unclocked {
+  if {$root eq "port:clk"} {
+    foreach register $registers {
+      set leaf [nearest_free_leaf [inst_center $register]]
+      attach [$register findITerm CLK] $leaf
+      touch $leaf
+      set spot [free_spot [inst_center [[net_driver $leaf] getInst]] [[$register getMaster] getWidth]]
+      $register setLocation {*}$spot
+      place_in_rows [list $register]
+      lappend moved_registers $register
+      puts [format "eco: %s clocked from %s, moved to %.1f um from its buffer" [$register getName] [$leaf getName] \
+        [expr {double([distance $register [[net_driver $leaf] getInst]]) / $dbu}]]
+    }
+    continue
+  }
+  set leaves [clock_leaves $root]
+  set by_driver [dict create]
+  foreach register $registers {
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+      set driver [[net_driver $leaf] getInst]
+      set d [distance $register $driver]
+      if {$best eq {} || $d < $best_distance} {
+        set best $driver
+        set best_distance $d
+      }
+    }
+    dict lappend by_driver [$best getName] $register
+  }
+  dict for {driver_name group} $by_driver {
+    set driver [$block findInst $driver_name]
+    set limit [expr {min([load_count [[clock_pin $driver {GCLK X Y}] getNet]], $clock_fanout)}]
+    set parts [expr {([llength $group] + $limit - 1) / $limit}]
+    set size [expr {([llength $group] + $parts - 1) / $parts}]
+    for {set first 0} {$first < [llength $group]} {incr first $size} {
+      set part [lrange $group $first [expr {$first + $size - 1}]]
+      set width [[$driver getMaster] getWidth]
+      foreach register $part {
+        incr width [[$register getMaster] getWidth]
+      }
+      set spot [free_spot [inst_center $driver] $width]
+      set copy [copy_tree_driver $driver clock $spot]
+      set output [[clock_pin $copy {GCLK X Y}] getNet]
+      foreach register $part {
+        attach [$register findITerm CLK] $output
+        $register setLocation {*}$spot
+      }
+      place_in_rows [concat [list $copy] $part]
+      lappend clustered $copy
+      lappend moved_registers {*}$part
+      puts [format "eco: %s copies %s for %d registers, %.1f um from it" \
+        [$copy getName] $driver_name [llength $part] [expr {double([distance $copy $driver]) / $dbu}]]
+    }
+  }
+}
+set clock_copies [dict get $tree_copies clock]
+puts "eco: [llength $clock_copies] clock gate and buffer copies added, [llength $moved_registers] registers moved to them"
+set feeders {}
+foreach copy $clock_copies {
+  if {$copy ni $clustered} {
+    lappend feeders $copy
+  }
+}
+if {[llength $feeders] > 0} {
+  place_in_rows $feeders
+}
+legalize_new
+check_start_places $start_insts 0
+
+# ---------------------------------------------------------------------------
+# Scan and scan enable of the new registers
 # ---------------------------------------------------------------------------
 
 # A new register goes into the shortest clk chain, ahead of that chain's
@@ -240,7 +566,8 @@ check_start_places $start_insts 0
 # one clock stay within one flop of each other
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "clk"} {
+  if {[dict exists $start_insts [$inst getName]] && [$inst findITerm SCD] ne "NULL" &&
+      [clock_root [$inst findITerm CLK]] eq "clk"} {
     lappend scan_flops $inst
   }
 }
@@ -277,38 +604,6 @@ dict for {index flops} $chain_flops {
   }
 }
 
-proc distance {a b} {
-  lassign [inst_center $a] ax ay
-  lassign [inst_center $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-proc nearest {inst candidates} {
-  set best {}
-  set best_distance {}
-  foreach candidate $candidates {
-    if {$candidate eq $inst} {
-      continue
-    }
-    set d [distance $inst $candidate]
-    if {$best eq {} || $d < $best_distance} {
-      set best $candidate
-      set best_distance $d
-    }
-  }
-  return $best
-}
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 set new_registers {}
 foreach edit $clock_edits {
   lappend new_registers [inst_named [lindex $edit 0]]
@@ -331,11 +626,16 @@ foreach register $new_registers {
   touch $q_net
   lappend scan_flops $register
 
-  # The scan enable of the nearest flop whose enable net has room
+  # The scan enable of the nearest flop whose enable net has room. The patch
+  # takes the scan enable for its logic too, and where no net has room the
+  # driver of the nearest is copied.
   set enable_net {}
   set candidates $scan_flops
   while {$enable_net eq {} && [llength $candidates] > 0} {
     set flop [nearest $register $candidates]
+    if {$flop eq {}} {
+      break
+    }
     set net [[$flop findITerm SCE] getNet]
     if {$net ne "NULL" && [load_count $net] < $scan_enable_fanout} {
       set enable_net $net
@@ -343,128 +643,22 @@ foreach register $new_registers {
     set candidates [lsearch -all -inline -not -exact $candidates $flop]
   }
   if {$enable_net eq {}} {
-    error "eco: no scan enable net with room for [$register getName]"
+    set flop [nearest $register [lrange $scan_flops 0 end-1]]
+    set enable_net [tree_feed [[$flop findITerm SCE] getNet] scan_enable]
   }
   attach [$register findITerm SCE] $enable_net
   touch $enable_net
 }
 
-# The clock comes from the nearest leaf of the register's gate, or of the
-# free clock tree for a register without a gate, within reach. Registers
-# that find none share new leaf buffers, eight at most, fed from the
-# nearest net of the same tree with room. A leaf keeps one place free for
-# such a buffer, since a small tree may have no other net.
-set clock_reach [expr {60.0 * $dbu}]
-set clock_leaf_buffer sg13g2_buf_4
-set unclocked [dict create]
-
-foreach edit $clock_edits {
-  lassign $edit name pin root
-  set register [inst_named $name]
-  set best {}
-  set best_distance {}
-  foreach leaf [clock_leaves $root] {
-    if {[load_count $leaf] >= $clock_fanout - 1} {
-      continue
-    }
-    set d [distance $register [[net_driver $leaf] getInst]]
-    if {$d <= $clock_reach && ($best eq {} || $d < $best_distance)} {
-      set best $leaf
-      set best_distance $d
-    }
-  }
-  if {$best eq {}} {
-    dict lappend unclocked $root $register
-    continue
-  }
-  attach [$register findITerm $pin] $best
-  touch $best
-  puts [format "eco: %s clocked from %s, %.1f um from its buffer" $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
-
-set clock_buffers_added 0
-dict for {root registers} $unclocked {
-  for {set first 0} {$first < [llength $registers]} {incr first $clock_fanout} {
-    set group [lrange $registers $first [expr {$first + $clock_fanout - 1}]]
-    set xs {}
-    set ys {}
-    foreach register $group {
-      lassign [inst_center $register] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    incr clock_buffers_added
-    set name [format "eco1_clock_leaf_%d" $clock_buffers_added]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    attach [$buffer findITerm X] $leaf
-    foreach register $group {
-      attach [$register findITerm CLK] $leaf
-    }
-    touch $leaf
-
-    # Feed: the tree net nearest the new buffer that has room
-    set feed {}
-    set feed_distance {}
-    set leaf_nets [clock_leaves $root]
-    foreach net [clock_tree_nets $root] {
-      if {[load_count $net] >= $clock_fanout || $net in $leaf_nets} {
-        continue
-      }
-      set driver [net_driver $net]
-      if {$driver eq {}} {
-        continue
-      }
-      set d [distance $buffer [$driver getInst]]
-      if {$feed eq {} || $d < $feed_distance} {
-        set feed $net
-        set feed_distance $d
-      }
-    }
-    # A small tree whose only net is its leaf feeds the new buffer from it
-    if {$feed eq {}} {
-      foreach net $leaf_nets {
-        if {[load_count $net] >= $clock_fanout} {
-          continue
-        }
-        set d [distance $buffer [[net_driver $net] getInst]]
-        if {$feed eq {} || $d < $feed_distance} {
-          set feed $net
-          set feed_distance $d
-        }
-      }
-    }
-    if {$feed eq {}} {
-      error "eco: no net of $root with room for a new leaf"
-    }
-    # A clock gate drives its own net weakly, so a leaf fed from it sits
-    # beside the gate and drives the long wire itself
-    set feed_driver [[net_driver $feed] getInst]
-    if {[[$feed_driver getMaster] getName] eq $clock_gate_cell} {
-      lassign [inst_center $feed_driver] gx gy
-      $buffer setLocation $gx $gy
-    }
-    attach [$buffer findITerm A] $feed
-    touch $feed
-    puts [format "eco: %s drives %d registers from %s, %.1f um away" $name [llength $group] \
-      [$feed getName] [expr {double($feed_distance) / $dbu}]]
-  }
-}
 set lengths {}
 foreach index $clk_chains {
   lappend lengths [llength [dict get $chain_flops $index]]
 }
 puts "eco: clk chain lengths after stitching: $lengths"
-puts "eco: $clock_buffers_added clock leaf buffers added"
-if {$clock_buffers_added > 0} {
-  place_in_rows [lrange $new_insts end-[expr {$clock_buffers_added - 1}] end]
+set enable_copies [dict get $tree_copies scan_enable]
+puts "eco: [llength $enable_copies] scan enable buffer copies added"
+if {[llength $enable_copies] > 0} {
+  place_in_rows $enable_copies
 }
 legalize_new
 check_start_places $start_insts 0
@@ -482,7 +676,7 @@ set setup_margin $eco_setup_margin
 # The start's nets keep the sign-off's parasitics; the new and changed ones
 # are estimated from the placement
 estimate_parasitics -placement
-read_signoff_parasitics
+read_signoff_parasitics $touched_nets
 
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -523,7 +717,7 @@ hold_start
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_placement_hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 
 release_start
 
@@ -552,14 +746,14 @@ check_start_places $start_insts 0
 # once more on their places
 hold_start
 estimate_parasitics -placement
-read_signoff_parasitics
+read_signoff_parasitics $touched_nets
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_placement_hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 release_start
 set again {}
 foreach inst [$block getInsts] {

@@ -550,7 +550,26 @@ class Patch:
             return False
         if not self.strict or not (self.risky(new_net) or self.risky_old(old_net)):
             return True
+        if self.tied(self.old, old_net) and self.tied(self.new, new_net):
+            return True
         return self.old_structure.key(old_net) == self.new_structure.key(new_net)
+
+    def tied(self, netlist, net):
+        """True for a net that a tie cell drives through buffers and
+        inverters only, whose value is constant by its structure."""
+        for _ in range(64):
+            if net in CONSTANT_NETS:
+                return True
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == "<port>":
+                return False
+            cell_name, pins = netlist.insts[driver[0]]
+            if self.cells[cell_name].kind == "tie":
+                return True
+            if not (BUFFER_CELLS.match(cell_name) or cell_name.startswith("sg13g2_inv")):
+                return False
+            net = pins.get("A")
+        return False
 
     # Edits are made on the old netlist as well, so that later lookups see them
     def connect(self, inst, pin, net):
@@ -576,11 +595,12 @@ class Patch:
     def existing(self, signature, near, new_net=None):
         """An old net with this function, the nearest with room for a load."""
         candidates = [n for n in self.by_signature.get(signature, []) if self.live_net(n)]
-        # A constant is taken only from a tie cell, since held inputs such as
-        # the scan enable are constant here too
+        # A constant is taken only from a tie cell below the fanout limit, else
+        # a new tie is made. A held input is constant too, but is no tie.
         if signature in (0, self.old_sim.mask):
             candidates = [n for n in candidates if self.old.driver[n][0] != "<port>"
-                          and self.cells[self.old.insts[self.old.driver[n][0]][0]].kind == "tie"]
+                          and self.cells[self.old.insts[self.old.driver[n][0]][0]].kind == "tie"
+                          and self.load_count(n) < self.max_fanout]
         if new_net is not None:
             new_risky = self.copying or self.risky(new_net)
             key = self.new_structure.key(new_net)
@@ -627,9 +647,14 @@ class Patch:
 
     def build(self, new_net, near):
         """An old net carrying the function of new_net, made if need be."""
-        if new_net in self.made:
-            return self.made[new_net]
         signature = self.new_sim.value(new_net)
+        if new_net in self.made:
+            made = self.made[new_net]
+            # a tie serves at most the fanout limit, since the router leaves
+            # a constant's fanout as it is
+            if signature not in (0, self.old_sim.mask) or made in CONSTANT_NETS or \
+                    self.load_count(made) < self.max_fanout:
+                return made
         found = self.existing(signature, near, new_net)
         if found is not None:
             self.made[new_net] = found
@@ -706,10 +731,19 @@ class Patch:
         cell_name, pins = self.old.insts[inst]
         new_cell, new_pins = self.new.insts[new_driver[0]]
         if BUFFER_CELLS.match(cell_name) and not BUFFER_CELLS.match(new_cell):
+            # A buffer or hold delay chain stays: the net behind it changes
+            # if it serves the chain alone, else the chain's input is taken
+            # to a net of the new function, so that the delay that the
+            # start's hold repair put ahead of a pin is kept
             input_net = pins.get("A")
-            if input_net is not None and self.load_count(input_net) == 1:
+            if input_net is None:
+                return False
+            if self.load_count(input_net) == 1:
                 return self.rectify_net(input_net, new_net)
-            return False
+            self.forget(net)
+            self.rectify_pin(inst, "A", new_net)
+            self.by_signature[self.old_sim.value(net)].append(net)
+            return True
         if self.cells[cell_name].kind != "comb" or self.cells[new_cell].kind != "comb":
             return False
         if self.cells[cell_name].outputs.get(pin) != self.cells[new_cell].outputs.get(new_driver[1]):
