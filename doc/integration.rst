@@ -13,8 +13,9 @@ time and fill it. Figures name the run that measured them, from the runs
 table. Release 1.4 is the current layout. It is the layout of release 1.3
 (run 025) with the ECO of the word-oriented memory test (specification,
 section 13), built as the level ``tallapoosa_sre_eco1`` and run through the
-sign-off in run 029, which left it open on the clock slew of its new
-registers and on its goal on placed cells (``signoff/pending``). The ECO keeps the pins, the outline, the power grid and
+sign-off in run 032, which left it open on the clock slew of seven
+registers and on its goals on power and placed cells
+(``signoff/pending``). The ECO keeps the pins, the outline, the power grid and
 every placed cell of release 1.3 other than those it removes, and it adds
 its cells in former decap and filler sites. Figures that no later run has
 measured again are from the earlier layouts, whose pins, grid and antenna
@@ -150,6 +151,8 @@ clk        025         1.475 ns     0.631 ns
 axi_clk    025         1.535 ns     0.619 ns
 clk        029         1.595 ns     0.684 ns
 axi_clk    029         1.639 ns     0.662 ns
+clk        031         1.602 ns     0.690 ns
+axi_clk    031         1.644 ns     0.664 ns
 =========  ==========  ===========  ===========
 
 The arrivals of run 013 are later than those of run 008 because the metal
@@ -157,10 +160,12 @@ fill beside the clock wires adds to their capacitance. Run 019 is the
 layout of release 1.2. Run 025, that of release 1.3, builds its leaves of
 ``sg13g2_buf_2`` where the load allows, which saves power and adds about
 0.2 ns at the slow corner. The ECO of release 1.4 keeps that tree and
-clocks the new registers from its nearest leaves or from nine new leaf
-buffers. Those registers arrive up to 2.28 ns at the slow corner, so the
-skew of ``clk`` over all its sinks is 1.451 ns (0.563 ns fast), against
-0.29 ns in release 1.3; sign-off's setup and hold still pass on them.
+clocks the new registers from copies of their leaves' gates and buffers
+beside the originals (run 031, layout T13). The copies load the tree above
+them, so the skew of ``clk`` over all its sinks is 0.336 ns at the slow
+corner (0.127 ns fast), against 0.257 ns in release 1.3 and the project's
+0.29 ns; sign-off's setup and hold pass. Run 029 is the ECO's first layout,
+which no release carries.
 The chip must balance its own tree to the figures of release 1.4, the last
 rows of the table. The budgets
 themselves are given in the interface document, section 2, and in the
@@ -196,6 +201,8 @@ VDD    025         44.0 mW     0.883 mV      0.074%
 VSS    025         44.0 mW     0.557 mV      0.046%
 VDD    029         45.1 mW     0.857 mV      0.071%
 VSS    029         45.1 mW     0.559 mV      0.047%
+VDD    032         45.0 mW     0.886 mV      0.074%
+VSS    032         45.0 mW     0.596 mV      0.050%
 =====  ==========  ==========  ============  ==============
 
 In run 014 the worst VDD drop lies at the west edge near the pixel input
@@ -225,11 +232,12 @@ Case                Release  Sign-off engine   SRAMs at their schedule
 ==================  =======  ================  ========================
 pixel workload      1.3      43.99 mW          57.90 mW
 memory test         1.3      50.04 mW          60.93 mW
-pixel workload      1.4      45.13 mW          not computed
-memory test         1.4      58.72 mW          not computed
+pixel workload      1.4      45.04 mW          58.94 mW
+memory test         1.4      58.81 mW          69.71 mW
 ==================  =======  ================  ========================
 
-The figures of release 1.3 are from the layout of run 025. The scan
+The figures of release 1.3 are from the layout of run 025, those of
+release 1.4 from the layout of run 032. The scan
 shift's figure (section 5.1) stands either way, because the macros take no
 access while ``scan_en`` is high.
 
@@ -275,7 +283,8 @@ test and clears its result.
 The test accesses every macro in every cycle, which is more than the pixel
 workload does. The power, charge and static drop of the test and of a
 scan shift of random data at 25 MHz are given in the following table with
-those of the pixel workload, for release 1.3 (run 025) and release 1.4.
+those of the pixel workload, for release 1.3 (run 025) and release 1.4
+(the layout of run 032).
 The power of the workload and of the test is given in section 4.1, and
 the charge rests on the engine's figure. The shift's figures come from
 the project's own target (``make shift-power``), whose drop is that of the
@@ -284,18 +293,18 @@ router's solver, fed at the same pins.
 =================  ===================  ===============  ===============
 Figure             Case                 Release 1.3      Release 1.4
 =================  ===================  ===============  ===============
-power              scan shift           15.5 mW          18.6 mW
-of it, the SRAMs   pixel workload       20.0 mW          not computed
-of it, the SRAMs   memory test running  41.3 mW          not computed
-of it, the SRAMs   scan shift           0.6 mW, idle     1.6 mW, accessed
-charge a cycle     pixel workload       0.356 nC         not computed
-charge a cycle     memory test running  0.405 nC         not computed
-charge a cycle     scan shift           0.518 nC         0.619 nC
-static drop, VDD   pixel workload       0.074%           0.071%
-static drop, VDD   memory test running  0.073%           0.071%
-static drop, VDD   scan shift           0.168%           0.172%
-static drop, VSS   pixel workload       0.046%           0.047%
-static drop, VSS   memory test running  0.024%           0.033%
+power              scan shift           15.5 mW          16.7 mW
+of it, the SRAMs   pixel workload       20.0 mW          20.0 mW
+of it, the SRAMs   memory test running  41.3 mW          42.4 mW
+of it, the SRAMs   scan shift           0.6 mW, idle     0.6 mW, idle
+charge a cycle     pixel workload       0.356 nC         0.364 nC
+charge a cycle     memory test running  0.405 nC         0.476 nC
+charge a cycle     scan shift           0.518 nC         0.557 nC
+static drop, VDD   pixel workload       0.074%           0.074%
+static drop, VDD   memory test running  0.073%           0.074%
+static drop, VDD   scan shift           0.168%           0.177%
+static drop, VSS   pixel workload       0.046%           0.050%
+static drop, VSS   memory test running  0.024%           0.027%
 static drop, VSS   scan shift           0.074%           0.081%
 =================  ===================  ===============  ===============
 

@@ -10,17 +10,19 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-commit 81884b9 and later, with its layout from commit f2b3c2e (run 029). It replaces the memory test of release 1.3 with a
-word-oriented test, March C- on a solid background followed by six stripe
-elements, which also finds the coupling faults between two bits of one
-word (specification, section 11.2). The change was made as an ECO on the
-routed layout of release 1.3, and every cell of that layout that the patch
-keeps stays in its place (specification, section 13). The pins, the
-outline and the pixel path are those of release 1.3. The level
+commit 0fd7c76 and later, with its layout from commit f7c2e54 (trial T13 of
+run 031, signed off in run 032). It replaces the memory test of release
+1.3 with a word-oriented test, March C- on a solid background followed by
+six stripe elements, which also finds the coupling faults between two bits
+of one word (specification, section 11.2). The change was made as an ECO
+on the routed layout of release 1.3, and every cell of that layout that
+the patch keeps stays in its place (specification, section 13). The pins,
+the outline and the pixel path are those of release 1.3. The level
 ``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
-ECO level is not signed off: its sign-off (run 029) failed on the clock
-slew of the new registers and on the goals on power and placed cells, and
-no run from a clean checkout of the release commit was made.
+ECO level is not signed off: its sign-off (run 032) fails on the clock
+slew of seven registers of one compare unit and on the goals on power and
+placed cells, and three of the project's own checks fail on its layout
+(clock skew, congestion, the scan shift's decap rule).
 
 1.1 Changes
 -----------
@@ -53,13 +55,33 @@ ECO on release 1.3's layout       The RTL is frozen, and an RTL change is made a
                                   byte for byte.
 fault cases with the expected     ``make mbist-faults`` also runs on the ECO level's RTL
 background                        and checks the BACKGROUND that each case records.
+patch compared with the scan      Held at 0, they let the patch drop the macros' gating
+enable and test mode free         while shifting, and the macros ran in 32% of the shift
+                                  cycles (run 031).
+hold delay chains ahead of the    The patch had swept release 1.3's hold delay cells, and
+macro data pins kept              the repairs put 415 buffers back (run 031).
+copies of clock gates and         New registers sit in clusters beside copies of their
+buffers                           leaf's driver, so the tree above them is a replica of
+                                  the leaf's own; new leaf buffers had made them 0.6 ns
+                                  late (run 031).
+repairs before routing mend hold  At the 0.07 ns margin the router padded endpoints that
+misses only                       had no miss, with 199 hold buffers (run 031).
+bench cases on held words         Started in test mode, the test compares the words that
+                                  the capture registers hold, so the bench predicts a
+                                  failure and reaches the compare trees (specification,
+                                  section 12).
+``make eco-equiv`` through the    The layout keeps release 1.3's gates where the patch
+ECO's synthesis                   changed nothing, which the checker could not follow in
+                                  one proof (tools README).
+floorplan check of a routed       It judged a routed DEF's wires by their boxes and could
+layout                            not trace chains through hold delay cells.
 ================================  ==========================================================
 
 1.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following table, release
-1.3 from runs 025 and 026 and release 1.4 from run 029. The power
+1.3 from runs 025 and 026 and release 1.4 from runs 031 and 032. The power
 with the SRAMs at their schedule comes from ``make power-schedule`` on the
 same layouts. Power is that of the workload ``+test=workload +seed=1`` at
 the typical corner unless the row names another case.
@@ -67,47 +89,47 @@ the typical corner unless the row names another case.
 ==========================================  ==================  ===================
 Figure                                      1.3                 1.4
 ==========================================  ==================  ===================
-cells added by the patch                    n/a                 3,299
+cells added (patch, copies, repairs)        n/a                 3,913
 of them, registers                          n/a                 63
-cells removed by the patch                  n/a                 1,661
-cells added or resized by the repairs       n/a                 1,111 added
-cells of release 1.3 moved                  n/a                 0
-nets routed again                           n/a                 not counted
-placed cells (no filler, decap or fill)     36,451              39,200 (open)
-of them, hold buffers                       963                 1,142
-setup slack, func, slow                     +1.422 ns           +0.853 ns
-setup slack, shift, slow                    +28.764 ns          +28.346 ns (1)
-hold slack, func and shift, fast            +0.111 ns           +0.103 ns
-hold slack, func, slow                      +0.333 ns           +0.323 ns (1)
-setup slack, func, slow, with fill          +1.346 ns           +0.610 ns
-hold slack, fast, with fill                 +0.111 ns           +0.115 ns
+cells removed by the patch                  n/a                 2,023
+cells of release 1.3 moved or resized       n/a                 0
+nets routed again                           n/a                 8,082
+placed cells (no filler, decap or fill)     36,451              38,341 (open)
+setup slack, func, slow                     +1.422 ns           +0.838 ns
+setup slack, shift, slow                    +28.764 ns          +28.689 ns
+hold slack, func and shift, fast            +0.111 ns           +0.120 ns
+hold slack, func, slow                      +0.333 ns           +0.360 ns
+setup slack, func, slow, with fill (1)      +1.346 ns           +0.579 ns
+hold slack, fast, with fill (1)             +0.111 ns           +0.106 ns
 memory test length                          20,484 cycles,      108,548 cycles,
                                             198.9 us            1.054 ms
 fault classes between words                 those of March C-   those of March C-
 coupling faults within a word found         3,108 of 30,800     30,800 of 30,800
 by the model
-workload power, sign-off engine             43.99 mW            45.13 mW (open)
-workload power, SRAMs at their schedule     57.90 mW            not computed
-memory test power, sign-off engine          50.04 mW            58.72 mW
-memory test power, SRAMs at their schedule  60.93 mW            not computed
-scan shift power                            15.55 mW            18.6 mW (2)
-static drop, VDD, workload                  0.074%              0.071%
-static drop, VDD, memory test               0.073%              0.071%
-static drop, VDD, scan shift (1)            0.168%              0.172%
-Metal2 to Metal4 gcells over 90%            0.004%              0.0176% (open)
-global routing overflow                     0                   305 tracks (open)
+workload power, sign-off engine             43.99 mW            45.04 mW (open)
+workload power, SRAMs at their schedule     57.90 mW            58.94 mW
+memory test power, sign-off engine          50.04 mW            58.81 mW
+memory test power, SRAMs at their schedule  60.93 mW            69.71 mW
+scan shift charge a cycle (2)               0.518 nC            0.557 nC
+static drop, VDD, workload                  0.074%              0.074%
+static drop, VDD, memory test               0.073%              0.074%
+static drop, VDD, scan shift (2)            0.168%              0.177%
+Metal2 to Metal4 gcells over 90%            0.004%              0.0210% (open)
+global routing overflow                     0                   224 tracks (open)
 decap                                       4.69 nF             4.55 nF
+decap asked by the scan shift               4.32 nF             4.64 nF (open)
+clock skew, project's check, slow           0.257 ns            0.336 ns (open)
 ==========================================  ==================  ===================
 
-(1) From the flow's extraction with the fill (``make check-fill-timing``);
-the scan shift's drop is the router's solver, fed at the same pins. (2) The
-power of the scan shift run at the typical corner (``make eco-shift-power``).
+(1) From the flow's extraction with the fill (``make check-fill-timing``),
+and (2) from the scan shift run at the typical corner (``make
+shift-power``), whose drop is the router's solver, fed at the same pins.
 
 The goals of release 1.4 are 44.43 mW of workload power on the engine's
 figure, no moved cell of release 1.3 and 37,751 placed cells
 (specification, section 13.3). The decap must still meet the rule of the
 specification, section 10.1, which the scan shift set at 4.32 nF in
-release 1.3.
+release 1.3 and sets at 4.64 nF on the ECO layout.
 
 1.3 Known weaknesses
 --------------------
@@ -126,18 +148,31 @@ The following weaknesses are known at release 1.4, each with its reason.
   the power goal is judged on its figure. The chip should budget the
   figure at the schedule (integration notes, section 4.1).
 * The new cells take decap and filler sites, so the decap falls from
-  4.69 nF to 4.55 nF, which the scan shift's 5.16 nF no longer meets.
+  4.69 nF to 4.55 nF, and the scan shift, whose charge the new logic
+  raises to 0.557 nC a cycle, asks 4.64 nF.
+* The clock tree keeps release 1.3's, and the copies that clock the new
+  registers load it. Seven start registers of one compare unit miss the
+  clock slew limit by 8 ps, and the clock skew over all registers is
+  0.336 ns against the project's 0.29 ns. The new memory test registers
+  arrive 0.26 ns before their gate's own registers, since each copy above
+  them drives one to four loads where its original drives up to eight.
+* The compare units of strips L1 and L2 crowd one window, so the
+  incremental global route overflows there, although detailed routing
+  closes.
+* The ECO's patch compares functions by random words, with equal structure
+  required for rare values inside the changed units. Only the sign-off's
+  and the equivalence checker's proofs show the patch right. The checker
+  proves the patched RTL against the ECO's synthesis and that synthesis
+  against the layout, with copies of clock gates taken to power up alike,
+  since no single proof of the RTL against the layout ended.
+* The bench's cases on held words change ``test_mode`` while the clocks
+  run, which the interface document calls static, and assume the order of
+  samples in a word. Eight single-bit cases reach a few paths of the
+  compare trees, so other mutants of the trees may survive later draws.
 * The reasons of the mutant table in the specification, section 12, were
   given for the RTL of release 1.3, and its row for the compare units' bit
-  number names the priority chain that the ECO replaces.
-* The ECO netlist enables the SRAMs in 32% of the shift cycles. The patch
-  compares functions with ``scan_en`` held at 0, so it reused nets without
-  the gating of release 1.3 that keeps the macros idle while ``scan_en`` is
-  high. Equivalence, which holds ``scan_en`` at 0 too, cannot show it; the
-  scan shift's power run did (18.6 mW, 0.619 nC a cycle).
-* ``make eco-equiv`` ended without an answer after 772 s (exit 2), and
-  ``make eco-power-schedule`` stopped because the ECO level's sign-off
-  report names two DEFs (the frozen start and the final one).
+  number names the priority chain that the ECO replaces. One survivor of
+  the draw of seed 3 is left with a reason read from the RTL.
 * The weaknesses of release 1.3 stand: the scan observation shown only in
   RTL, timing with the fill from the flow's extraction, the IR explanation
   of release 1.1, the RTL check's random compare points, the reset

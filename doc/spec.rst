@@ -983,11 +983,24 @@ sre_line_strip.sv:139 ``fetch_a``       ``use_a`` stuck at 1 in strip L2, so  No
 The table was drawn on the RTL of release 1.3. In release 1.4 the compare
 unit finds the lowest failing bit by a tree of pairs (section 11.2.3), so
 the row of ``sre_mbist_compare.sv:31`` names logic that the ECO level
-replaces. The mutant check of the ECO level's RTL catches 26 of 30
-and 17 of 20 (run 029). The fault runs of ``make mbist-faults`` also run on
-the ECO level's patched RTL, with coupling faults within a word on chosen
-pairs of bits, and each case there checks the background that MBIST_FAIL
-records as well as the macro, bit and address.
+replaces. The ECO level's bench adds cases that start the memory test in
+test mode, where each strip's capture register holds the last word that
+the pixel path read (section 11.3). The first compare of M1 then fails on
+a word that the bench planned, in a macro and bit that it predicts, so the
+bench sees the compare trees and the word that a strip's last read
+loaded. Through a read-skip case it also catches the ``fetch_a`` mutant of
+strip L2, whose row above holds for release 1.3's bench. The mutant check
+of the ECO level's RTL catches 29 of 30 and 18 of 20 in the default draw,
+29 and 19 in the draw of seed 2 and 28 and 19 in that of seed 3. Its
+survivors are rows of the table (``word_b``, ``read_address``,
+``request_data``, ``lead_arrived``, ``pair_age``, the copy gate's clock
+and ``window_busy``), and in the draw of seed 3 ``active`` stuck at 1 in
+``active & reading`` of the line store, which no output shows because
+``reading`` is high only while ``active`` is. That reason was read from the
+RTL, not from this document. The fault runs of ``make mbist-faults`` also
+run on the ECO level's patched RTL, with coupling faults within a word on
+chosen pairs of bits, and each case there checks the background that
+MBIST_FAIL records as well as the macro, bit and address.
 
 13 ECO of release 1.4
 =====================
@@ -1022,14 +1035,19 @@ The patched RTL is synthesized with the unchanged synthesis script.
 inputs, clock-gate enables, macro input pins and output ports. Each point
 is compared by random simulation of 4,096 words, in which the bits of a
 bus take their values together, so that decoders and end-of-count
-compares also see their rare values. Inside the changed units (the
-controller, the compare units and the macro pins) a point whose cone holds
-a value too rare for random words must also match in structure.
+compares also see their rare values. The scan enable and test mode are
+free like any other input, so that the gating that keeps the macros idle
+while shifting is compared too. Inside the changed units (the controller,
+the compare units and the macro pins) a point whose cone holds a value too
+rare for random words must also match in structure, unless both cones are
+a tie through buffers and inverters.
 
 At a point that differs, the logic is rectified in place. Every gate of
 the same function is kept and its inputs are rewired, and only the cones
 that differ are copied from the new synthesis, on nets of the layout that
-already carry an equal function wherever one exists. New registers are
+already carry an equal function wherever one exists. A hold delay chain
+ahead of a macro pin is kept, with its input taken to the new function,
+and a tie takes at most eight loads. New registers are
 the scan twins of the new synthesis's flops, and a removed register closes
 its scan chain behind it. A macro input pin keeps its net, and the logic
 ahead of that net changes, because the observation registers take the nets
@@ -1064,13 +1082,18 @@ Step  Script                 Work
 1     ``eco/patch.tcl``      The edits are applied, and each new cell is given a target by
                              the start cells that it serves.
 2     ``eco/patch.tcl``      The new cells are placed in decap and filler sites.
-3     ``eco/patch.tcl``      Each new register is stitched into the nearest ``clk`` scan
-                             chain.
-4     ``eco/patch.tcl``      Each new register is clocked from the nearest leaf of its
-                             gate, or from new leaf buffers of at most eight registers.
-5     ``eco/patch.tcl``      The repair runs twice with 0.8 ns of setup margin, on release
-                             1.3's sign-off parasitics for the start nets and placement
-                             estimates for the new ones.
+3     ``eco/patch.tcl``      Each new register is clocked from the nearest leaf of its
+                             gate within 60 um that keeps a place free, or else from a
+                             copy of that leaf's gate or buffer on the same inputs, in a
+                             cluster beside it. A start net takes a copy only where it
+                             feeds buffers alone; otherwise its driver is copied in turn.
+4     ``eco/patch.tcl``      Each new register is stitched into the shortest ``clk`` scan
+                             chain, and takes the scan enable of its nearest flop, or of
+                             a buffer copy where that net is full.
+5     ``eco/patch.tcl``      The repair runs twice with 0.8 ns of setup margin, mending
+                             hold misses only, on release 1.3's sign-off parasitics for
+                             the nets that the ECO left alone and placement estimates for
+                             the rest.
 6     ``eco/patch.tcl``      The rows are refilled, decap first, and every changed net is
                              routed again globally.
 7     ``eco/route.tcl``      The changed nets are routed in detail.

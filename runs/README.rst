@@ -44,6 +44,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 028  various  final (8)      +0.610    0.0       +0.115  n/a       0    n/a          028-eco-trials.rst
 029  f2b3c2e  sign-off (5)   +0.853    0.0       +0.103  305 (9)   0    2,022,776    029-eco-release-layout.rst
 030  81884b9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    029-eco-release-layout.rst
+031  various  final (10)     +0.579    0.0       +0.106  224 (9)   0    n/a          031-eco-second-round.rst
+032  f7c2e54  sign-off (5)   +0.838    0.0       +0.120  224 (9)   0    2,015,334    032-eco-record.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -65,3 +67,6 @@ database; the figures are the flow's with fill on the last trial, T9,
 which run 029 signed off. Run 030 is release 1.3's level again, with
 ``--record``, on the same layout as run 025. (9) tracks over the adjusted
 capacity of the ECO's incremental global route, all with free tracks.
+(10) trial ECOs T10 to T14 on release 1.3's routed database; the figures
+are the flow's with fill on T13, the layout of commit f7c2e54, which run
+032 signed off.
