@@ -14,6 +14,12 @@ set eco_route_setup_margin 1.2
 # repair found no miss. The repair on extracted wires keeps 0.07 ns.
 set eco_placement_hold_margin -0.001
 
+# Slew and load margins of the ECO's design repairs, in percent. Sign-off
+# takes 1.12 times the extraction rules' capacitance at the slow corner,
+# and a new net that the flow's repairs passed left three pins 5% over
+# their slew limit there.
+set eco_design_margin 20
+
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------

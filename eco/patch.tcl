@@ -715,7 +715,7 @@ proc release_start {} {
 
 hold_start
 
-repair_design
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_placement_hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 
@@ -751,7 +751,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_placement_hold_margin -setup_margin $setup_margin -max_buffer_percent 5
 release_start

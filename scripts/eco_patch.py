@@ -595,6 +595,11 @@ class Patch:
     def existing(self, signature, near, new_net=None):
         """An old net with this function, the nearest with room for a load."""
         candidates = [n for n in self.by_signature.get(signature, []) if self.live_net(n)]
+        # An input port is taken only where no buffered net carries it, since
+        # sign-off wants a buffer between a port and its logic
+        buffered = [n for n in candidates if self.old.driver[n][0] != "<port>"]
+        if buffered:
+            candidates = buffered
         # A constant is taken only from a tie cell below the fanout limit, else
         # a new tie is made. A held input is constant too, but is no tie.
         if signature in (0, self.old_sim.mask):
