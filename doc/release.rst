@@ -22,7 +22,10 @@ the outline and the pixel path are those of release 1.3. The level
 ECO level is not signed off: its sign-off (run 032) fails on the clock
 slew of seven registers of one compare unit and on the goals on power and
 placed cells, and three of the project's own checks fail on its layout
-(clock skew, congestion, the scan shift's decap rule).
+(clock skew, congestion, the scan shift's decap rule). A clean checkout of
+commit 0fd7c76 rebuilt both levels' final DEFs byte for byte (run 033);
+its ECO sign-off and release run failed as run 032 did, and on the
+record check, since that checkout predates run 032's record (run 034).
 
 1.1 Changes
 -----------

@@ -1047,7 +1047,8 @@ the same function is kept and its inputs are rewired, and only the cones
 that differ are copied from the new synthesis, on nets of the layout that
 already carry an equal function wherever one exists. A hold delay chain
 ahead of a macro pin is kept, with its input taken to the new function,
-and a tie takes at most eight loads. New registers are
+an input port is taken only where no buffered net carries it, and a tie
+takes at most eight loads. New registers are
 the scan twins of the new synthesis's flops, and a removed register closes
 its scan chain behind it. A macro input pin keeps its net, and the logic
 ahead of that net changes, because the observation registers take the nets
@@ -1090,10 +1091,10 @@ Step  Script                 Work
 4     ``eco/patch.tcl``      Each new register is stitched into the shortest ``clk`` scan
                              chain, and takes the scan enable of its nearest flop, or of
                              a buffer copy where that net is full.
-5     ``eco/patch.tcl``      The repair runs twice with 0.8 ns of setup margin, mending
-                             hold misses only, on release 1.3's sign-off parasitics for
-                             the nets that the ECO left alone and placement estimates for
-                             the rest.
+5     ``eco/patch.tcl``      The repair runs twice with 0.8 ns of setup margin and 20%
+                             slew and load margins, mending hold misses only, on release
+                             1.3's sign-off parasitics for the nets that the ECO left
+                             alone and placement estimates for the rest.
 6     ``eco/patch.tcl``      The rows are refilled, decap first, and every changed net is
                              routed again globally.
 7     ``eco/route.tcl``      The changed nets are routed in detail.
@@ -1104,6 +1105,10 @@ Step  Script                 Work
 9     main flow              Metal fill, final stage, GDS and views are built on the ECO's
                              folders.
 ====  =====================  ==============================================================
+
+Release 1.4's layout (commit f7c2e54) was built without the port rule of
+section 13.2 and the slew and load margins of step 5, which its sign-off
+showed to be needed (runs 031 and 032, trial T15).
 
 The setup margin is kept for the detailed wires, the metal fill and the
 final extraction, which the patch stage cannot see. On a trial layout the

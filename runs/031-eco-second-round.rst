@@ -55,6 +55,9 @@ T13    start clock nets take copies only where      38,341    45.041   158 ps   
        they feed buffers alone; repairs before
        routing mend hold misses only
 T14    T13 with a free site beside each new cell    38,491    45.064   162 ps     0.348 ns  20, 228
+T15    T13 with ports taken only where no buffered  38,382    45.059   164 ps     0.340 ns  28, 228
+       net carries them, and 20% slew and load
+       margins in the design repairs
 =====  ===========================================  ========  =======  =========  ========  ===============
 
 Power is the sign-off engine's workload figure in mW (goal 44.43 mW).
@@ -82,6 +85,14 @@ hold buffers, since at the flow's 0.07 ns margin the router pads each
 endpoint near it. T13's repairs before routing mend misses only; the
 repair on extracted wires keeps the 0.07 ns margin. That took T13's
 repairs from 573 cells to 376.
+
+T15 answers the two electrical failures that run 032 found on T13: the
+``scan_en`` port taken straight into two new gates, and one new net 5%
+over its slew limit at the slow corner. On T15 the sign-off's electrical
+check passes (19 of 19, ``--only electrical,clocks,power,slack``), with
+setup +1.231 ns and hold +0.115 ns; the clock slew of the seven start
+registers rose from 158 to 164 ps. T15 is the layout of the commit that
+follows the release; its full sign-off was not run.
 
 Left open on T13
 ----------------

@@ -64,7 +64,9 @@ check.
 
 A patch that takes a port only where no buffered net carries its
 function, and design repairs with 20% slew and load margins, are the
-fixes. They were not in the layout that this run judged.
+fixes. Trial T15 of run 031 passed the electrical check with them, and
+they are in the ECO flow after the release commit; the layout that this
+run judged does not have them.
 
 Project checks
 --------------

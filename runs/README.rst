@@ -46,6 +46,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 030  81884b9  sign-off (5)   +1.422    0.0       +0.111  0         0    1,991,594    029-eco-release-layout.rst
 031  various  final (10)     +0.579    0.0       +0.106  224 (9)   0    n/a          031-eco-second-round.rst
 032  f7c2e54  sign-off (5)   +0.838    0.0       +0.120  224 (9)   0    2,015,334    032-eco-record.rst
+033  0fd7c76  make signoff   +0.838    0.0       +0.120  224 (9)   0    2,015,334    033-clean-checkout.rst
+034  0fd7c76  release        +0.838    0.0       +0.120  224 (9)   0    2,015,334    033-clean-checkout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -69,4 +71,6 @@ which run 029 signed off. Run 030 is release 1.3's level again, with
 capacity of the ECO's incremental global route, all with free tracks.
 (10) trial ECOs T10 to T14 on release 1.3's routed database; the figures
 are the flow's with fill on T13, the layout of commit f7c2e54, which run
-032 signed off.
+032 signed off. Runs 033 and 034 are the ECO level from a clean checkout
+of commit 0fd7c76, whose final DEF equals run 032's; release 1.3's level
+in run 033 passed with the figures of run 030.
