@@ -150,6 +150,30 @@ proc row_spans {} {
   return $rows
 }
 
+# Decap that a run of row cells loses to a new cell, as a distance: the
+# decap cells taken out, less the decap that the refill can put into the
+# sites left over, at decap_weight um a pF. Row cells are taken first from
+# filler and empty sites, since the cells of the first ECO trials took
+# 142 pF of decap and left the scan shift's decap rule short.
+set decap_weight 280.0
+
+proc decap_cost {spans rest} {
+  set lost 0.0
+  foreach span $spans {
+    set cell [lindex $span 2]
+    if {$cell ne ""} {
+      set master [[$cell getMaster] getName]
+      if {[dict exists $::decap_cells $master]} {
+        set lost [expr {$lost + [dict get $::decap_cells $master]}]
+      }
+    }
+  }
+  set sites [expr {$rest / $::eco_site_width}]
+  set refill [expr {($sites / $::eco_decap_sites) * [dict get $::decap_cells sg13g2_decap_8] + \
+    ($sites % $::eco_decap_sites >= 4 ? [dict get $::decap_cells sg13g2_decap_4] : 0.0)}]
+  return [expr {max(0.0, $lost - $refill) * $::decap_weight * $::eco_dbu}]
+}
+
 # Puts each cell given into the nearest run of decap, filler or empty sites
 # that is wide enough, taking out only the cells of that run. Rows are
 # searched outwards from the cell's row until a row's own distance exceeds
@@ -157,6 +181,9 @@ proc row_spans {} {
 proc place_in_rows {insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set ::eco_dbu $dbu
+  set ::eco_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set ::eco_decap_sites [expr {[[[ord::get_db] findMaster sg13g2_decap_8] getWidth] / $::eco_site_width}]
   set rows [row_spans]
   set ys [lsort -integer [dict keys $rows]]
   set orients [dict create]
@@ -213,7 +240,7 @@ proc place_in_rows {insts} {
         if {$x1 - $x0 < $width} {
           continue
         }
-        set cost [expr {abs($x0 - $tx) + $row_cost}]
+        set cost [expr {abs($x0 - $tx) + $row_cost + [decap_cost [lrange $spans $i $j] [expr {$x1 - $x0 - $width}]]}]
         if {$best eq {} || $cost < $best_cost} {
           set best [list $y $i $j]
           set best_cost $cost
@@ -276,9 +303,26 @@ proc legalize_new {} {
   check_placement
 }
 
-# Decap first, where it fits, then plain filler
+# Decap first, where it fits, then plain filler. The filler placement
+# fills each gap with the widest cells first, and sg13g2_fill_8 is a site
+# wider than sg13g2_decap_8, so with every filler cell given it took
+# sg13g2_fill_8 in 1,248 gaps and sg13g2_decap_8 in 36 (trial T13). Only
+# the one- and two-site filler cells are given, to close what decap leaves.
+# The filler cells of four and eight sites, the start's among them, make
+# way for decap first: the start's decap insertion stopped at its target
+# and left 2,083 eight-site filler cells, and the ECO's logic adds to the
+# charge a shift cycle switches, for which the decap rule of specification
+# section 10.1 asks more decap than the ECO's cells left.
 proc refill_rows {} {
-  filler_placement -prefix ECO1_ROW_ [concat [dict keys $::decap_cells] $::fill_cells]
+  set opened 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_fill_8 sg13g2_fill_4}} {
+      odb::dbInst_destroy $inst
+      incr opened
+    }
+  }
+  puts "eco: $opened filler cells of four and eight sites make way for decap"
+  filler_placement -prefix ECO1_ROW_ [concat [dict keys $::decap_cells] sg13g2_fill_2 sg13g2_fill_1]
   global_connect
   set capacitance 0.0
   foreach inst [[ord::get_db_block] getInsts] {

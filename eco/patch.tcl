@@ -320,6 +320,7 @@ proc clock_pin {inst pins} {
 }
 
 set tree_copies [dict create clock {} scan_enable {}]
+set copy_original [dict create]
 set copy_limit  [dict create]
 set feed_copies [dict create]
 set free_leaves [dict create]
@@ -381,6 +382,7 @@ proc copy_tree_driver {driver kind near} {
   set name [format "eco1_%s_copy_%d" $kind [expr {[llength [dict get $::tree_copies $kind]] + 1}]]
   set copy [odb::dbInst_create $::block [$driver getMaster] $name]
   dict lappend ::tree_copies $kind $copy
+  dict set ::copy_original $copy $driver
   lappend ::new_insts $copy
   if {$near eq {}} {
     $copy setLocation {*}[$driver getLocation]
@@ -680,6 +682,225 @@ read_signoff_parasitics $touched_nets
 
 unset_case_analysis [get_ports $scan_enable_port]
 
+# ---------------------------------------------------------------------------
+# Balance of the clock copies
+# ---------------------------------------------------------------------------
+
+# A copy drives one to four loads where its original drives up to eight,
+# so with the original's drive strength its registers came up to 0.26 ns
+# ahead of the original's at the slow corner (trial T15), which broke the
+# clock skew, and its input loaded the tree above with a large buffer's
+# pin. Each buffer copy, from the root down, takes the buffer size whose
+# registers' mean clock arrival lies nearest to that of its original's
+# registers, with every load's slew within copy_slew_limit at the slow
+# corner. Clock gate copies keep their only size. A copy whose registers
+# stay more than copy_early_limit ahead gets a buffer in front of it,
+# sized in the same way, unless a copy above it already got one. The
+# arrivals are those of the placement's wire estimate, which with slews
+# up to 0.18 ns chose one-fold buffers on wires of up to 530 um and put
+# the registers 0.10 to 0.13 ns later on the routed wires than estimated
+# (trial T16); with sharp slews the estimate holds better.
+set copy_slew_limit  0.12
+set copy_early_limit 0.06
+set copy_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc output_net_of {inst} {
+  return [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]]
+}
+
+# Clock pins of registers and macros below a net of the tree
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq $::clock_gate_cell} {
+        if {$master eq $::clock_gate_cell && [get_property $pin lib_pin_name] ne "CLK"} {
+          continue
+        }
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$sum / $count}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Cells under balance, each with the original whose registers set its
+# target: the copies, and the buffers put in front of them
+set balance_original [dict create]
+foreach copy [dict get $tree_copies clock] {
+  dict set balance_original $copy [dict get $copy_original $copy]
+}
+
+# The cells under balance above a cell, nearest first
+proc balance_ancestors {inst} {
+  set above {}
+  while {1} {
+    set driver [net_driver [[clock_pin $inst {CLK A}] getNet]]
+    if {$driver eq {} || ![dict exists $::balance_original [$driver getInst]]} {
+      return $above
+    }
+    set inst [$driver getInst]
+    lappend above $inst
+  }
+}
+
+proc balance_order {} {
+  set ordered {}
+  dict for {inst original} $::balance_original {
+    lappend ordered [list [llength [balance_ancestors $inst]] $inst]
+  }
+  set insts {}
+  foreach item [lsort -integer -index 0 $ordered] {
+    lappend insts [lindex $item 1]
+  }
+  return $insts
+}
+
+# Registers' mean arrival below a cell less that below its original
+proc balance_error {inst} {
+  set target [mean_arrival [tree_sinks [output_net_of [dict get $::balance_original $inst]]]]
+  set arrival [mean_arrival [tree_sinks [output_net_of $inst]]]
+  if {$target eq {} || $arrival eq {}} {
+    return {}
+  }
+  return [expr {$arrival - $target}]
+}
+
+set balance_grown {}
+
+proc size_for_balance {inst round} {
+  set start_master [[$inst getMaster] getName]
+  if {$start_master ni $::copy_sizes} {
+    return
+  }
+  set output [output_net_of $inst]
+  set best {}
+  set best_cost {}
+  set best_error {}
+  foreach size $::copy_sizes {
+    replace_cell [$inst getName] $size
+    set error [balance_error $inst]
+    if {$error eq {} || [worst_load_slew $output] > $::copy_slew_limit} {
+      continue
+    }
+    if {$best eq {} || abs($error) < $best_cost - 0.002} {
+      set best $size
+      set best_cost [expr {abs($error)}]
+      set best_error $error
+    }
+  }
+  if {$best eq {}} {
+    set best $start_master
+  }
+  replace_cell [$inst getName] $best
+  if {[[$inst getMaster] getWidth] > [[$::db findMaster $start_master] getWidth]} {
+    lappend ::balance_grown $inst
+  }
+  puts [format "eco: balance %d %s (for %s) %s to %s, registers' mean clock %s ns from the original's" \
+    $round [$inst getName] [[dict get $::balance_original $inst] getName] $start_master $best \
+    [expr {$best_error eq {} ? "-" : [format %+.3f $best_error]}]]
+}
+
+foreach inst [balance_order] {
+  size_for_balance $inst 1
+}
+
+# A buffer in front of the topmost copy of each branch that stays early
+set delays {}
+foreach inst [balance_order] {
+  set error [balance_error $inst]
+  if {$error eq {} || $error >= -$copy_early_limit} {
+    continue
+  }
+  set delayed_above 0
+  foreach above [balance_ancestors $inst] {
+    if {$above in $delays} {
+      set delayed_above 1
+    }
+  }
+  if {$delayed_above} {
+    continue
+  }
+  set name [format "eco1_clock_delay_%d" [expr {[llength $delays] + 1}]]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+  lappend new_insts $buffer
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set input [clock_pin $inst {CLK A}]
+  set feed [$input getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  attach [$buffer findITerm A] $feed
+  attach [$buffer findITerm X] $net
+  attach $input $net
+  touch $feed
+  touch $net
+  dict set balance_original $buffer [dict get $balance_original $inst]
+  lappend delays $buffer
+  puts [format "eco: %s put in front of %s, whose registers' mean clock is %+.3f ns from the original's" \
+    $name [$inst getName] $error]
+}
+puts "eco: [llength $delays] clock delay buffers added"
+if {[llength $delays] > 0} {
+  place_in_rows $delays
+  legalize_new
+  estimate_parasitics -placement
+  read_signoff_parasitics $touched_nets
+}
+
+foreach round {2 3} {
+  foreach inst [balance_order] {
+    size_for_balance $inst $round
+  }
+}
+set balance_grown [lsort -unique $balance_grown]
+if {[llength $balance_grown] > 0} {
+  place_in_rows $balance_grown
+}
+legalize_new
+check_start_places $start_insts 0
+dict for {inst original} $balance_original {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+estimate_parasitics -placement
+read_signoff_parasitics $touched_nets
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -770,6 +991,47 @@ place_in_rows $again
 legalize_new
 check_start_places $start_insts 0
 refill_rows
+
+# ---------------------------------------------------------------------------
+# Start clock nets of small slew margin
+# ---------------------------------------------------------------------------
+
+# The ECO's wires run beside start clock nets where its cells crowd, and
+# their coupling raised the wire capacitance of the net from u_lead2's
+# compare gate to its seven registers from 13.1 to 18.2 fF, whose slew
+# then broke the clock slew limit (160.6 ps at the typical corner, trial
+# T16). Each start clock net whose load slew at the slow corner is above
+# clock_ndr_slew on the sign-off's parasitics of the start takes the clock
+# tree's non-default rule, with its wider spacing, and is routed again.
+set clock_ndr_slew 0.20
+set tree_rule {}
+foreach rule [$block getNonDefaultRules] {
+  set tree_rule $rule
+}
+if {$tree_rule eq {}} {
+  error "eco: the start has no non-default rule of the clock tree"
+}
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq {} || ![dict exists $start_insts [[$driver getInst] getName]]} {
+    continue
+  }
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] == 0} {
+    continue
+  }
+  set slew [worst_load_slew $sta_net]
+  if {$slew > $clock_ndr_slew} {
+    $net setNonDefaultRule $tree_rule
+    touch $net
+    lappend ruled [format "%s (%.3f ns)" [$net getName] $slew]
+  }
+}
+puts "eco: [llength $ruled] start clock nets take the rule [$tree_rule getName]: [join $ruled {, }]"
 
 # ---------------------------------------------------------------------------
 # Incremental global route
