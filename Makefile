@@ -396,8 +396,9 @@ early: $(PNR)/3_place.def
 # level, then runs its sign-off, every project check and its power with the
 # macros priced by their schedule. Then checks that its final DEF is release
 # 1.3's, builds the ECO level on that layout with the sign-off's parasitics,
-# and does the same for the ECO level, with the equivalence checker's proof
-# and the scan shift's power. From a clean checkout, or after make clean,
+# and does the same for the ECO level, with the equivalence checker's proof,
+# the scan shift's power and the list of wires that the router changed on
+# its own. From a clean checkout, or after make clean,
 # that is every stage. Fails if any step fails. The sign-off runs stay on
 # lines of their own, since make -n runs lines that call make.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
@@ -409,7 +410,7 @@ signoff: gds views
 	@for step in own-checks test-power power-schedule check-start-digest eco-views check-eco-frozen; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
 	signoff run $(ECO_SIGNOFF_CONFIG) || echo "sign-off of $(TOP)_eco1" >> $(SIGNOFF_FAILED)
-	@for step in eco-own-checks eco-equiv eco-test-power eco-shift-power eco-power-schedule; do \
+	@for step in eco-own-checks eco-equiv eco-test-power eco-shift-power eco-power-schedule eco-route-diff; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: both levels signed off and every project check passed"

@@ -14,7 +14,7 @@ ECO_CHECK_VARS := CHECK_NETLIST=$(ECO_PNR)/6_final.def \
 ECO_OWN_CHECKS   := $(addprefix eco-,$(OWN_CHECKS))
 ECO_PLAIN_CHECKS := $(filter-out eco-check-floorplan eco-check-congestion,$(ECO_OWN_CHECKS))
 
-.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power eco-density eco-route-diff
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -105,3 +105,29 @@ ECO_SHIFT_TYP_SPEF := $(BUILD)/signoff/$(ECO_LEVEL)/parasitics/typ_1p20V_25C.spe
 
 eco-shift-power:
 	@$(ECO_MAKE) shift-power SHIFT_SPEF=$(firstword $(wildcard $(ECO_SHIFT_TYP_SPEF)) $(ECO_PNR)/6_final_slow.spef)
+
+# ---------------------------------------------------------------------------
+# Density
+# ---------------------------------------------------------------------------
+
+# The kit's DRC with its density rules on the ECO's GDS, in a folder of its
+# own, since a run empties its folder
+ECO_DENSITY_CONFIG := signoff/$(ECO_LEVEL)_density.toml
+
+eco-density: $(ECO_DENSITY_CONFIG)
+	@test -f $(ECO)/gds/$(TOP).gds || { echo "eco density: no $(ECO)/gds/$(TOP).gds"; exit 1; }
+	signoff run $(ECO_DENSITY_CONFIG) --only drc -j $(THREADS) --out $(ECO)/density
+
+# ---------------------------------------------------------------------------
+# Wires that the router changed on its own
+# ---------------------------------------------------------------------------
+
+# Start nets whose wires differ in the final DEF, split into those that the
+# ECO gave to the router and those that the router changed on its own. It
+# reads the built files and builds nothing.
+ECO_ROUTE_DIFF_FILES := $(ECO_START)/$(TOP).def $(ECO_PNR)/6_final.def $(ECO_PNR)/eco_2_nets.txt
+
+eco-route-diff:
+	@for file in $(ECO_ROUTE_DIFF_FILES); do test -f $$file || { echo "eco route diff: no $$file"; exit 1; }; done
+	@mkdir -p $(ECO_CHECKS)
+	@python3 scripts/eco_route_diff.py $(ECO_ROUTE_DIFF_FILES) --output $(ECO_CHECKS)/route_diff.txt
