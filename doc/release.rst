@@ -10,22 +10,21 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-commit 0fd7c76 and later, with its layout from commit f7c2e54 (trial T13 of
-run 031, signed off in run 032). It replaces the memory test of release
-1.3 with a word-oriented test, March C- on a solid background followed by
-six stripe elements, which also finds the coupling faults between two bits
-of one word (specification, section 11.2). The change was made as an ECO
-on the routed layout of release 1.3, and every cell of that layout that
-the patch keeps stays in its place (specification, section 13). The pins,
-the outline and the pixel path are those of release 1.3. The level
+commit 56b5fcb, with its layout from commit 92808bd (trial T20 of run 035,
+signed off in run 036). It replaces the memory test of release 1.3 with a
+word-oriented test, March C- on a solid background followed by six stripe
+elements, which also finds the coupling faults between two bits of one
+word (specification, section 11.2). The change was made as an ECO on the
+routed layout of release 1.3, and every cell of that layout that the patch
+keeps stays in its place (specification, section 13). The pins, the
+outline and the pixel path are those of release 1.3. The level
 ``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
-ECO level is not signed off: its sign-off (run 032) fails on the clock
-slew of seven registers of one compare unit and on the goals on power and
-placed cells, and three of the project's own checks fail on its layout
-(clock skew, congestion, the scan shift's decap rule). A clean checkout of
-commit 0fd7c76 rebuilt both levels' final DEFs byte for byte (run 033);
-its ECO sign-off and release run failed as run 032 did, and on the
-record check, since that checkout predates run 032's record (run 034).
+ECO level is not signed off: its sign-off (run 036) passes 29 checks and
+leaves the goals on power and placed cells open, and on its layout the
+project's congestion check of the incremental global route and the kit's
+Metal2 density rule in one window fail.
+The runs of ``make signoff`` and ``signoff run --release`` from a clean
+checkout of commit 56b5fcb are not recorded here.
 
 1.1 Changes
 -----------
@@ -78,13 +77,29 @@ ECO's synthesis                   changed nothing, which the checker could not f
                                   one proof (tools README).
 floorplan check of a routed       It judged a routed DEF's wires by their boxes and could
 layout                            not trace chains through hold delay cells.
+ports taken only where no         The patch had taken the ``scan_en`` port straight into
+buffered net carries them; 20%    two new gates, and one new net missed its slew limit at
+slew and load margins in the      the slow corner by 5% (run 032).
+design repairs
+clock copies sized to their       Copies with their originals' drive put the memory
+originals' arrival, with a        test's registers up to 0.26 ns early, and the skew over
+buffer in front where one stays   all registers at 0.336 ns (run 035).
+early
+decap before filler in the        The widest-first filler placement had put eight-site
+refill, the start's leftover      filler cells where decap fitted, and the scan shift's
+filler opened for decap           decap rule failed (run 035).
+the clock tree's non-default      New wires beside the net of one compare gate doubled its
+rule on start clock nets of       coupling, and its seven registers broke the clock slew
+small slew margin                 limit (run 035).
+``make eco-density``,             The kit's density rules and the router's own changes had
+``make eco-route-diff``           not been run on an ECO layout.
 ================================  ==========================================================
 
 1.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following table, release
-1.3 from runs 025 and 026 and release 1.4 from runs 031 and 032. The power
+1.3 from runs 025 and 026 and release 1.4 from runs 035 and 036. The power
 with the SRAMs at their schedule comes from ``make power-schedule`` on the
 same layouts. Power is that of the workload ``+test=workload +seed=1`` at
 the typical corner unless the row names another case.
@@ -92,47 +107,53 @@ the typical corner unless the row names another case.
 ==========================================  ==================  ===================
 Figure                                      1.3                 1.4
 ==========================================  ==================  ===================
-cells added (patch, copies, repairs)        n/a                 3,913
+cells added (patch, copies, repairs)        n/a                 3,944
 of them, registers                          n/a                 63
-cells removed by the patch                  n/a                 2,023
+cells removed by the patch                  n/a                 2,022
 cells of release 1.3 moved or resized       n/a                 0
-nets routed again                           n/a                 8,082
-placed cells (no filler, decap or fill)     36,451              38,341 (open)
-setup slack, func, slow                     +1.422 ns           +0.838 ns
-setup slack, shift, slow                    +28.764 ns          +28.689 ns
-hold slack, func and shift, fast            +0.111 ns           +0.120 ns
-hold slack, func, slow                      +0.333 ns           +0.360 ns
-setup slack, func, slow, with fill (1)      +1.346 ns           +0.579 ns
-hold slack, fast, with fill (1)             +0.111 ns           +0.106 ns
+nets routed again (sign-off's count)        n/a                 8,086
+start nets changed by the router alone (3)  n/a                 779
+placed cells (no filler, decap or fill)     36,451              38,373 (open)
+hold buffers                                963                 1,001
+setup slack, func, slow                     +1.422 ns           +0.939 ns
+setup slack, shift, slow                    +28.764 ns          +28.679 ns
+hold slack, func and shift, fast            +0.111 ns           +0.118 ns
+hold slack, func, slow                      +0.333 ns           +0.367 ns
+setup slack, func, slow, with fill (1)      +1.346 ns           +0.772 ns
+hold slack, fast, with fill (1)             +0.111 ns           +0.111 ns
 memory test length                          20,484 cycles,      108,548 cycles,
                                             198.9 us            1.054 ms
 fault classes between words                 those of March C-   those of March C-
 coupling faults within a word found         3,108 of 30,800     30,800 of 30,800
 by the model
-workload power, sign-off engine             43.99 mW            45.04 mW (open)
-workload power, SRAMs at their schedule     57.90 mW            58.94 mW
-memory test power, sign-off engine          50.04 mW            58.81 mW
-memory test power, SRAMs at their schedule  60.93 mW            69.71 mW
-scan shift charge a cycle (2)               0.518 nC            0.557 nC
+workload power, sign-off engine             43.99 mW            45.08 mW (open)
+workload power, SRAMs at their schedule     57.90 mW            58.98 mW
+memory test power, sign-off engine          50.04 mW            58.83 mW
+memory test power, SRAMs at their schedule  60.93 mW            69.73 mW
+scan shift charge a cycle (2)               0.518 nC            0.558 nC
 static drop, VDD, workload                  0.074%              0.074%
 static drop, VDD, memory test               0.073%              0.074%
-static drop, VDD, scan shift (2)            0.168%              0.177%
-Metal2 to Metal4 gcells over 90%            0.004%              0.0210% (open)
-global routing overflow                     0                   224 tracks (open)
-decap                                       4.69 nF             4.55 nF
-decap asked by the scan shift               4.32 nF             4.64 nF (open)
-clock skew, project's check, slow           0.257 ns            0.336 ns (open)
+static drop, VDD, scan shift (2)            0.168%              0.175%
+Metal2 to Metal4 gcells over 90%            0.004%              0.0203% (open)
+global routing overflow                     0                   246 tracks (open)
+decap                                       4.69 nF             4.68 nF
+decap asked by the scan shift               4.32 nF             4.65 nF
+clock skew, project's check, slow           0.257 ns            0.273 ns
+lowest Metal2 window with fill (4)          25.67%              24.94% (open)
 ==========================================  ==================  ===================
 
 (1) From the flow's extraction with the fill (``make check-fill-timing``),
 and (2) from the scan shift run at the typical corner (``make
 shift-power``), whose drop is the router's solver, fed at the same pins.
+(3) From ``make eco-route-diff``, which leaves out the nets that the ECO
+gave to the router. (4) From ``make check-fill`` on each GDS, the window
+of 800 um at (800, 400), for which the kit asks at least 25%.
 
 The goals of release 1.4 are 44.43 mW of workload power on the engine's
 figure, no moved cell of release 1.3 and 37,751 placed cells
 (specification, section 13.3). The decap must still meet the rule of the
 specification, section 10.1, which the scan shift set at 4.32 nF in
-release 1.3 and sets at 4.64 nF on the ECO layout.
+release 1.3 and sets at 4.65 nF on the ECO layout.
 
 1.3 Known weaknesses
 --------------------
@@ -150,18 +171,25 @@ The following weaknesses are known at release 1.4, each with its reason.
 * The power engine prices the SRAMs below the line store's schedule, and
   the power goal is judged on its figure. The chip should budget the
   figure at the schedule (integration notes, section 4.1).
-* The new cells take decap and filler sites, so the decap falls from
-  4.69 nF to 4.55 nF, and the scan shift, whose charge the new logic
-  raises to 0.557 nC a cycle, asks 4.64 nF.
-* The clock tree keeps release 1.3's, and the copies that clock the new
-  registers load it. Seven start registers of one compare unit miss the
-  clock slew limit by 8 ps, and the clock skew over all registers is
-  0.336 ns against the project's 0.29 ns. The new memory test registers
-  arrive 0.26 ns before their gate's own registers, since each copy above
-  them drives one to four loads where its original drives up to eight.
+* The scan shift's decap rule passes with little room: 4.68 nF placed
+  against 4.65 nF asked (10.1 times the switched capacitance), after the
+  refill was made to put decap first and the start's leftover filler was
+  opened for decap.
+* The clock copies are sized by the placement's wire estimate, which on
+  one trial put their registers 0.10 to 0.13 ns later on the routed wires
+  than estimated (run 035, T16). The skew over all registers is 0.273 ns
+  against the project's 0.29 ns, 17 ps of room.
+* Seven start clock nets take the clock tree's non-default rule and are
+  routed again, so their wires differ from release 1.3's, and the router
+  changed the wires of 779 further start nets on its own (``make
+  eco-route-diff``).
 * The compare units of strips L1 and L2 crowd one window, so the
   incremental global route overflows there, although detailed routing
   closes.
+* The kit's density rule M2Fil.h fails in the window of 800 um at
+  (800, 400), which holds 24.94% of Metal2 with its fill against 25%; the
+  ECO's wires and cells left fewer fill squares there. A denser Metal2
+  fill was not tried.
 * The ECO's patch compares functions by random words, with equal structure
   required for rare values inside the changed units. Only the sign-off's
   and the equivalence checker's proofs show the patch right. The checker
@@ -187,8 +215,10 @@ The following weaknesses are known at release 1.4, each with its reason.
 
 The following items were not checked for release 1.4.
 
-* The kit's density rules, the mutant draws of seeds 2 and 3, ``make
-  signoff`` and ``signoff run --release`` from a clean checkout.
+* The mutant draws of seeds 2 and 3 on the ECO level's RTL ran once,
+  before run 032 (specification, section 12), and not again: the patched
+  RTL and bench have not changed since, and the draws do not read the
+  layout.
 * Dynamic supply droop, the drop with the chip's grid, scan fault coverage
   and ATPG patterns, as in release 1.3.
 

@@ -1082,12 +1082,17 @@ Step  Script                 Work
 ====  =====================  ==============================================================
 1     ``eco/patch.tcl``      The edits are applied, and each new cell is given a target by
                              the start cells that it serves.
-2     ``eco/patch.tcl``      The new cells are placed in decap and filler sites.
+2     ``eco/patch.tcl``      The new cells are placed in decap and filler sites, each run
+                             of sites costed by its distance and by the decap it loses.
 3     ``eco/patch.tcl``      Each new register is clocked from the nearest leaf of its
                              gate within 60 um that keeps a place free, or else from a
                              copy of that leaf's gate or buffer on the same inputs, in a
                              cluster beside it. A start net takes a copy only where it
                              feeds buffers alone; otherwise its driver is copied in turn.
+                             Each buffer copy takes the size whose registers' mean clock
+                             arrival is nearest to that of its original's registers, with
+                             load slews within 0.12 ns at the slow corner, and a copy that
+                             stays over 0.06 ns early gets a sized buffer in front of it.
 4     ``eco/patch.tcl``      Each new register is stitched into the shortest ``clk`` scan
                              chain, and takes the scan enable of its nearest flop, or of
                              a buffer copy where that net is full.
@@ -1095,8 +1100,11 @@ Step  Script                 Work
                              slew and load margins, mending hold misses only, on release
                              1.3's sign-off parasitics for the nets that the ECO left
                              alone and placement estimates for the rest.
-6     ``eco/patch.tcl``      The rows are refilled, decap first, and every changed net is
-                             routed again globally.
+6     ``eco/patch.tcl``      The rows are refilled, decap first, the start's four- and
+                             eight-site filler cells included. Start clock nets whose load
+                             slew is over 0.20 ns at the slow corner take the clock tree's
+                             non-default rule. Every changed net is routed again
+                             globally.
 7     ``eco/route.tcl``      The changed nets are routed in detail.
 8     ``eco/route.tcl``      The repair runs on their extracted wires with the hold margin
                              of 0.07 ns and 1.2 ns of setup margin, with every start cell
@@ -1106,9 +1114,12 @@ Step  Script                 Work
                              folders.
 ====  =====================  ==============================================================
 
-Release 1.4's layout (commit f7c2e54) was built without the port rule of
-section 13.2 and the slew and load margins of step 5, which its sign-off
-showed to be needed (runs 031 and 032, trial T15).
+Release 1.4's layout is that of commit 92808bd (trial T20 of run 035,
+signed off in run 036). The sizing of the copies, the refill's decap and
+the non-default rule came from the trials of run 035: the copies' registers
+had arrived up to 0.26 ns early, the refill had put eight-site filler
+cells where decap fitted, and the coupling of new wires beside the net of
+one compare gate had broken the clock slew limit on its seven registers.
 
 The setup margin is kept for the detailed wires, the metal fill and the
 final extraction, which the patch stage cannot see. On a trial layout the

@@ -48,6 +48,8 @@ Check                   Damage                                            Result
 wrapper assertion       an RTL copy in which the test makes its first     ``memory test multiplexer switched next to a
                         access in the cycle after the multiplexer         test access``, ``+test=mbist`` fails
                         switches
+``eco-route-diff``      a start DEF that holds one unrouted net and no    ``eco_route_diff: FAIL, no routed net``, exit 1
+                        components (run 036)
 ======================  ================================================  =============================================
 
 Not run: a damaged input for the bench's own scoreboard beyond a stand-in

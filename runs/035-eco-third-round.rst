@@ -73,7 +73,9 @@ The clock slew column gives the worst clock pin at the typical corner
 (limit 150 ps), the skew column the project's check (limit 0.29 ns), the
 next the Metal2 to Metal4 gcells over 90% (limit 14, which is 0.010%) and
 the tracks over the adjusted capacity of the incremental global route
-(limit 0), and the last the decap cells placed. Setup and hold slack at
+(limit 0), and the last the decap cells after the refill, before the
+repair on extracted wires takes a few of their sites (T20: 4.689 nF after
+the refill, 4.684 nF in the final rows). Setup and hold slack at
 the sign-off's slack check were +0.886 and +0.122 ns on T16 and T18,
 +0.746 and +0.123 ns on T17, and +0.939 and +0.118 ns on T20 (T15:
 +1.231 and +0.115 ns).
@@ -97,7 +99,7 @@ the copies from one-fold to sixteen-fold buffers.
 
 The decap rule of the scan shift (``make eco-shift-power`` with the
 typical parasitics of the sign-off's extraction) asks 4.65 nF on T18 and
-T20 and passes with 4.69 nF placed. The row cost alone (T16) saved
+T20 and passes with 4.68 nF placed. The row cost alone (T16) saved
 little: the ECO took 5,214 row cells against T13's 5,252, and the gain
 came from the refill.
 
