@@ -6,15 +6,15 @@
 =============================================
 
 Run 035 is the third round of trial ECOs on release 1.3's routed
-database, T16 to T20, on the items that run 032 left open on trial T13
+database, T16 to T21, on the items that run 032 left open on trial T13
 and that trial T15 (run 031) still showed: the clock slew of seven start
 registers, the project's clock skew, the scan shift's decap rule and the
-incremental global route's congestion. Each trial was taken through the
-fill, the final stage and the views, and judged by the sign-off's
+incremental global route's congestion. Each trial but T21 was taken
+through the fill, the final stage and the views, and judged by the sign-off's
 electrical, clocks, power and slack checks alone (``--only``) and by the
 project's clock and congestion checks. T20 is the layout of commit
 92808bd, which run 036 signs off. Every trial ran at a pinned thread
-count (8 for T16, 6 for T17 and T20, 4 for T18 and T19).
+count (8 for T16, 6 for T17 and T20, 4 for T18, T19 and T21).
 
 Causes found on T13 and T15
 ---------------------------
@@ -66,6 +66,9 @@ T19    T18 with T17's crowding cost                 not       not run  not run  
 T20    T18 with copy slews up to 0.12 ns, and the   38,373    45.077   none over  0.273 ns  30, 246          4.69
        tree's non-default rule on start clock nets                     150 ps
        whose load slew is over 0.20 ns
+T21    T20 with each new gate that reads start      not       not run  not run    not run   29, 253          4.69
+       registers given a target halfway between     counted
+       them and the start cells that it serves
 =====  ===========================================  ========  =======  =========  ========  ===============  =======
 
 Power is the sign-off engine's workload figure in mW (goal 44.43 mW).
@@ -112,12 +115,24 @@ The crowding cost (T17) left the crowded gcells and the overflow about
 where they were (30 gcells and 237 tracks, against T16's 28 and 243), and
 cost 0.14 ns of setup and 4 ps of clock slew, so it was dropped. T19 was built with it but not judged.
 
+T21 was built after T20's sign-off, as the third attempt on the
+congestion, and judged at the incremental global route only, which is
+what the congestion check reads; its build was stopped in the metal fill.
+Each compare unit's new gates had their target at the unit's result
+registers, in the crowded window, and T21 moved the gates that read the
+capture registers halfway towards them, along the strips' capture rows.
+The crowded gcells and the overflow stayed in the same window (29 gcells,
+253 tracks), which points to the wires into the compare units' start
+cells there rather than to the places of the new gates. Its change
+to the patch's targets was not kept.
+
 Left open on T20
 ----------------
 
 * The incremental global route: 246 tracks over the adjusted capacity
   and 30 crowded gcells (limit 14), in the window of the compare units of
   ``u_lead1`` and ``u_lead2``. Detailed routing closes with 0 violations.
-  Two attempts (T14, T17) moved the gcells but not below the limit.
+  Three attempts (T14, T17, T21) moved the gcells but not below the
+  limit.
 * The goals on placed cells (38,373 against 37,751) and power (45.077 mW
   against 44.43 mW), each after three attempts (runs 029 and 031).

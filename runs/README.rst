@@ -76,5 +76,5 @@ are the flow's with fill on T13, the layout of commit f7c2e54, which run
 032 signed off. Runs 033 and 034 are the ECO level from a clean checkout
 of commit 0fd7c76, whose final DEF equals run 032's; release 1.3's level
 in run 033 passed with the figures of run 030. (11) trial ECOs T16 to
-T20 on release 1.3's routed database; the figures are the flow's with fill
+T21 on release 1.3's routed database; the figures are the flow's with fill
 on T20, the layout of commit 92808bd, which run 036 signed off.
