@@ -23,8 +23,10 @@ ECO level is not signed off: its sign-off (run 036) passes 29 checks and
 leaves the goals on power and placed cells open, and on its layout the
 project's congestion check of the incremental global route and the kit's
 Metal2 density rule in one window fail.
-The runs of ``make signoff`` and ``signoff run --release`` from a clean
-checkout of commit 56b5fcb are not recorded here.
+A clean checkout of commit 56b5fcb rebuilt both levels' final DEFs byte
+for byte and signed release 1.3's level off (run 037); the ECO level's
+sign-off there left the two goals open, and its release run failed on
+them alone (run 038).
 
 1.1 Changes
 -----------

@@ -50,6 +50,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 034  0fd7c76  release        +0.838    0.0       +0.120  224 (9)   0    2,015,334    033-clean-checkout.rst
 035  various  final (11)     +0.772    0.0       +0.111  246 (9)   0    n/a          035-eco-third-round.rst
 036  92808bd  sign-off (5)   +0.939    0.0       +0.118  246 (9)   0    2,015,580    036-eco-record.rst
+037  56b5fcb  make signoff   +0.939    0.0       +0.118  246 (9)   0    2,015,580    037-clean-checkout.rst
+038  56b5fcb  release        +0.939    0.0       +0.118  246 (9)   0    2,015,580    037-clean-checkout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -77,4 +79,7 @@ are the flow's with fill on T13, the layout of commit f7c2e54, which run
 of commit 0fd7c76, whose final DEF equals run 032's; release 1.3's level
 in run 033 passed with the figures of run 030. (11) trial ECOs T16 to
 T21 on release 1.3's routed database; the figures are the flow's with fill
-on T20, the layout of commit 92808bd, which run 036 signed off.
+on T20, the layout of commit 92808bd, which run 036 signed off. Runs 037
+and 038 are the ECO level from a clean checkout of commit 56b5fcb, whose
+final DEF equals run 036's; release 1.3's level in run 037 passed with the
+figures of run 030.
