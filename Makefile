@@ -156,15 +156,27 @@ $(GDS)/5_4_fill.gds: $(GDS)/5_4_fill.stamp
 	@echo "layout: GDS of the filled rows"
 	@$(call gds_from_def,$(PNR)/5_4_fill.def,$@,$(GDS)/5_4_fill_gds.log)
 
+# FILL_EXTRA names a script that adds squares to the fill's own, with the
+# same inputs and the first squares as its base; the main level sets none.
+FILL_EXTRA ?=
+
 $(GDS)/metal_fill.stamp: $(GDS)/5_4_fill.gds FORCE
-	@scripts/stamp $@ flow/fill.py flow/gds.py $(PNR)/5_4_fill.def
+	@scripts/stamp $@ flow/fill.py flow/gds.py $(FILL_EXTRA) $(PNR)/5_4_fill.def
 
 $(GDS)/metal_fill.txt: $(GDS)/metal_fill.stamp
 	@echo "layout: metal fill squares"
-	@klayout -zz -r flow/fill.py -rd gds=$(abspath $(GDS)/5_4_fill.gds) -rd rects=$(abspath $@) \
+	@klayout -zz -r flow/fill.py -rd gds=$(abspath $(GDS)/5_4_fill.gds) -rd rects=$(abspath $@)$(if $(FILL_EXTRA),.base) \
 	  -rd def=$(abspath $(PNR)/5_4_fill.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
 	  > $(GDS)/fill.log 2>&1 || { tail -5 $(GDS)/fill.log; rm -f $@; exit 1; }
 	@sed -n '/^layer/,$$p' $(GDS)/fill.log
+ifneq ($(FILL_EXTRA),)
+	@echo "layout: metal fill squares added by $(FILL_EXTRA)"
+	@klayout -zz -r $(FILL_EXTRA) -rd gds=$(abspath $(GDS)/5_4_fill.gds) -rd base=$(abspath $@).base \
+	  -rd rects=$(abspath $@) -rd def=$(abspath $(PNR)/5_4_fill.def) -rd top=$(TOP) -rd macros=$(SRAM_MASTER) \
+	  > $(GDS)/fill_extra.log 2>&1 || { tail -5 $(GDS)/fill_extra.log; rm -f $@; exit 1; }
+	@grep '^fill' $(GDS)/fill_extra.log
+	@rm -f $@.base
+endif
 
 $(PNR)/5_5_metal_fill.stamp: $(PNR)/5_4_fill.odb $(GDS)/metal_fill.txt FORCE
 	@STAMP_TEXT="$(FLOW_VIEWS)" scripts/stamp $@ flow/metal_fill.tcl $(FLOW_COMMON) $(SDC) \

@@ -146,7 +146,7 @@ eco-layout: $(ECO_PNR)/5_4_fill.odb
 # Metal fill, final database, GDS and hand-off views by the main flow's
 # rules on the ECO's folders, which take the ECO's filled rows as they are
 ECO_MAKE = $(MAKE) --no-print-directory PNR=$(ECO_PNR) GDS=$(ECO)/gds VIEWS=$(ECO)/views CHECKS=$(ECO)/checks \
-  SYNTH=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl -o $(ECO_PNR)/5_4_fill.odb -o $(ECO_PNR)/5_4_fill.def
+  SYNTH=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl FILL_EXTRA=eco/fill_metal2.py -o $(ECO_PNR)/5_4_fill.odb -o $(ECO_PNR)/5_4_fill.def
 
 eco-final: $(ECO_PNR)/5_4_fill.odb
 	@$(ECO_MAKE) final
