@@ -14,7 +14,7 @@ ECO_CHECK_VARS := CHECK_NETLIST=$(ECO_PNR)/6_final.def \
 ECO_OWN_CHECKS   := $(addprefix eco-,$(OWN_CHECKS))
 ECO_PLAIN_CHECKS := $(filter-out eco-check-floorplan eco-check-congestion,$(ECO_OWN_CHECKS))
 
-.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power eco-density eco-route-diff
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power eco-density eco-route-diff eco-power-diff
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -105,6 +105,17 @@ ECO_SHIFT_TYP_SPEF := $(BUILD)/signoff/$(ECO_LEVEL)/parasitics/typ_1p20V_25C.spe
 
 eco-shift-power:
 	@$(ECO_MAKE) shift-power SHIFT_SPEF=$(firstword $(wildcard $(ECO_SHIFT_TYP_SPEF)) $(ECO_PNR)/6_final_slow.spef)
+
+# The workload power of the two levels' sign-offs split by cell: removed,
+# added and kept cells, each by role. An analysis that judges nothing; it
+# reads the sign-off outputs and builds nothing.
+ECO_POWER_DIFF_FILES := $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+                        $(BUILD)/signoff/$(ECO_LEVEL)/power/instances.tsv
+
+eco-power-diff:
+	@for file in $(ECO_POWER_DIFF_FILES); do test -f $$file || { echo "eco power diff: no $$file"; exit 1; }; done
+	@mkdir -p $(ECO)
+	@python3 scripts/eco_power_diff.py $(ECO_POWER_DIFF_FILES) --output $(ECO)/power_diff.txt
 
 # ---------------------------------------------------------------------------
 # Density
