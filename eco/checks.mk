@@ -14,7 +14,7 @@ ECO_CHECK_VARS := CHECK_NETLIST=$(ECO_PNR)/6_final.def \
 ECO_OWN_CHECKS   := $(addprefix eco-,$(OWN_CHECKS))
 ECO_PLAIN_CHECKS := $(filter-out eco-check-floorplan eco-check-congestion,$(ECO_OWN_CHECKS))
 
-.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power eco-density eco-route-diff eco-power-diff
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS) eco-equiv eco-test-power eco-shift-power eco-density eco-route-diff eco-power-diff eco-congestion-start
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -77,6 +77,17 @@ eco-check-congestion:
 	             passed ? "PASS" : "FAIL", crowded, cells, share, limit; exit !passed }' \
 	    $(ECO_CONGESTION)/congestion.rpt || status=1; \
 	  exit $$status
+
+# The same check on the start's routed rows after the ECO's incremental
+# global route with no edit: the part of the ECO's figures that the start's
+# own wires give by this method. It fails where the start alone is over the
+# ECO's bars.
+eco-congestion-start: $(ECO_PNR)/eco_0_start.odb eco/start_route.tcl
+	@echo "eco: incremental global route of the start with no edit"
+	@$(ECO_ENV) $(call route,eco/start_route.tcl,$(ECO_PNR)/eco_start_route.log) || \
+	  { tail -5 $(ECO_PNR)/eco_start_route.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-check-congestion ECO_ROUTE_DB=$(ECO_PNR)/eco_start_route.odb \
+	  ECO_CONGESTION=$(ECO_CHECKS)/congestion_start
 
 # ---------------------------------------------------------------------------
 # Equivalence with the patched RTL
