@@ -10,8 +10,8 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-commit 56b5fcb, with its layout from commit 92808bd (trial T20 of run 035,
-signed off in run 036). It replaces the memory test of release 1.3 with a
+commit 57da247, with its layout from commit 085ee71 (trial T22, the layout
+of trial T20 of run 035 with a denser Metal2 fill, signed off in run 039). It replaces the memory test of release 1.3 with a
 word-oriented test, March C- on a solid background followed by six stripe
 elements, which also finds the coupling faults between two bits of one
 word (specification, section 11.2). The change was made as an ECO on the
@@ -19,14 +19,15 @@ routed layout of release 1.3, and every cell of that layout that the patch
 keeps stays in its place (specification, section 13). The pins, the
 outline and the pixel path are those of release 1.3. The level
 ``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
-ECO level is not signed off: its sign-off (run 036) passes 29 checks and
+ECO level is not signed off: its sign-off (run 039) passes 29 checks and
 leaves the goals on power and placed cells open, and on its layout the
-project's congestion check of the incremental global route and the kit's
-Metal2 density rule in one window fail.
-A clean checkout of commit 56b5fcb rebuilt both levels' final DEFs byte
-for byte and signed release 1.3's level off (run 037); the ECO level's
+project's congestion check of the incremental global route fails. The
+kit's density rules fail on TopMetal2 alone, the chip's layer, as on
+release 1.3.
+A clean checkout of commit 57da247 rebuilt both levels' final DEFs byte
+for byte and signed release 1.3's level off (run 041); the ECO level's
 sign-off there left the two goals open, and its release run failed on
-them alone (run 038).
+them alone (run 042).
 
 1.1 Changes
 -----------
@@ -95,13 +96,19 @@ rule on start clock nets of       coupling, and its seven registers broke the cl
 small slew margin                 limit (run 035).
 ``make eco-density``,             The kit's density rules and the router's own changes had
 ``make eco-route-diff``           not been run on an ECO layout.
+a denser Metal2 fill on the ECO   The ECO's wires and cells left the Metal2 window at
+layout                            (800, 400) at 24.94% with the main flow's fill, and the
+                                  kit's rule M2Fil.h failed (runs 036 and 039).
+``make eco-power-diff``           It splits the ECO's workload power into removed, added and
+                                  kept cells, each by role, for the goal's cause.
 ================================  ==========================================================
 
 1.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following table, release
-1.3 from runs 025 and 026 and release 1.4 from runs 035 and 036. The power
+1.3 from runs 025 and 026 and release 1.4 from runs 035, 036, 039 and
+041, whose layouts differ only in the Metal2 fill. The power
 with the SRAMs at their schedule comes from ``make power-schedule`` on the
 same layouts. Power is that of the workload ``+test=workload +seed=1`` at
 the typical corner unless the row names another case.
@@ -141,7 +148,7 @@ global routing overflow                     0                   246 tracks (open
 decap                                       4.69 nF             4.68 nF
 decap asked by the scan shift               4.32 nF             4.65 nF
 clock skew, project's check, slow           0.257 ns            0.273 ns
-lowest Metal2 window with fill (4)          25.67%              24.94% (open)
+lowest Metal2 window with fill (4)          25.67%              25.36%
 ==========================================  ==================  ===================
 
 (1) From the flow's extraction with the fill (``make check-fill-timing``),
@@ -187,11 +194,14 @@ The following weaknesses are known at release 1.4, each with its reason.
   eco-route-diff``).
 * The compare units of strips L1 and L2 crowd one window, so the
   incremental global route overflows there, although detailed routing
-  closes.
-* The kit's density rule M2Fil.h fails in the window of 800 um at
-  (800, 400), which holds 24.94% of Metal2 with its fill against 25%; the
-  ECO's wires and cells left fewer fill squares there. A denser Metal2
-  fill was not tried.
+  closes. Measured the same way, release 1.3's routed rows with no edit
+  have no overflow but 16 crowded gcells (0.0108%, against the bar of
+  0.010%) below the pin edge of the northern macros (``make
+  eco-congestion-start``, run 040).
+* The Metal2 window of 800 um at (800, 400) holds 25.36% with its fill
+  against the kit's 25%, 0.36 points of room, after the ECO added Metal2
+  squares on eight more grids; with the main flow's fill alone it held
+  24.94% (run 036).
 * The ECO's patch compares functions by random words, with equal structure
   required for rare values inside the changed units. Only the sign-off's
   and the equivalence checker's proofs show the patch right. The checker

@@ -1111,11 +1111,13 @@ Step  Script                 Work
                              held, and the nets of every cell that it adds, sizes or moves
                              are routed again. Antennas are checked.
 9     main flow              Metal fill, final stage, GDS and views are built on the ECO's
-                             folders.
+                             folders; the ECO adds Metal2 fill squares on eight more grids
+                             in the gaps of the main fill.
 ====  =====================  ==============================================================
 
-Release 1.4's layout is that of commit 92808bd (trial T20 of run 035,
-signed off in run 036). The sizing of the copies, the refill's decap and
+Release 1.4's layout is that of commit 085ee71 (trial T22 of run 039: the
+layout of trial T20 of run 035, signed off in run 036, with the denser
+Metal2 fill). The sizing of the copies, the refill's decap and
 the non-default rule came from the trials of run 035: the copies' registers
 had arrived up to 0.26 ns early, the refill had put eight-site filler
 cells where decap fitted, and the coupling of new wires beside the net of

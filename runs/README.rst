@@ -54,6 +54,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 038  56b5fcb  release        +0.939    0.0       +0.118  246 (9)   0    2,015,580    037-clean-checkout.rst
 039  085ee71  sign-off (5)   +0.939    0.0       +0.118  246 (9)   0    2,015,580    039-eco-metal2-fill.rst
 040  5f83ce5  probes (12)    n/a       n/a       n/a     246 (9)   n/a  n/a          040-eco-congestion-probes.rst
+041  57da247  make signoff   +0.939    0.0       +0.118  246 (9)   0    2,015,580    041-clean-checkout.rst
+042  57da247  release        +0.939    0.0       +0.118  246 (9)   0    2,015,580    041-clean-checkout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -87,4 +89,6 @@ final DEF equals run 036's; release 1.3's level in run 037 passed with the
 figures of run 030. Run 039 is T20 with a denser Metal2 fill (trial T22),
 with the kit's density rules run on it. (12) three probes of the ECO's
 incremental global route on copies of T22's build, one of them on the
-start with no edit; no layout was built.
+start with no edit; no layout was built. Runs 041 and 042 are the ECO
+level from a clean checkout of commit 57da247, whose final DEF equals run
+039's; release 1.3's level in run 041 passed with the figures of run 030.
