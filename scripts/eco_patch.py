@@ -501,6 +501,7 @@ class Patch:
         self.strict = False
         self.copying = False
         self.by_signature = defaultdict(list)
+        self.added_names = set()
         for net in list(old.driver) + list(CONSTANT_NETS):
             if net in old.driver or net in CONSTANT_NETS:
                 self.by_signature[old_sim.value(net)].append(net)
@@ -657,9 +658,22 @@ class Patch:
             made = self.made[new_net]
             # a tie serves at most the fanout limit, since the router leaves
             # a constant's fanout as it is
-            if signature not in (0, self.old_sim.mask) or made in CONSTANT_NETS or \
-                    self.load_count(made) < self.max_fanout:
+            if made in CONSTANT_NETS or self.load_count(made) < self.max_fanout:
                 return made
+            if signature not in (0, self.old_sim.mask):
+                # A full net of the start takes no more loads where another
+                # start net of the same function has room: its driver may
+                # be one that the repairs leave alone, as the scan enable
+                # tree's are, and a load on a net with room costs no
+                # buffer. A full new net is buffered by the repairs.
+                driver = self.old.driver.get(made)
+                if driver is None or driver[0] == "<port>" or driver[0] in self.added_names:
+                    return made
+                other = self.existing(signature, near, new_net)
+                if other is None or other in CONSTANT_NETS or self.load_count(other) >= self.max_fanout:
+                    return made
+                self.made[new_net] = other
+                return other
         found = self.existing(signature, near, new_net)
         if found is not None:
             self.made[new_net] = found
@@ -681,6 +695,7 @@ class Patch:
         name = self.new_name("cell")
         net = self.new_name("net")
         self.added.append((name, cell_name))
+        self.added_names.add(name)
         self.added_nets.append(net)
         self.old.insts[name] = (cell_name, {})
         self.old.driver[net] = (name, pin)
