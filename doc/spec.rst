@@ -756,11 +756,28 @@ flat synthesis merges logic that is equal in every strip. Without them one
 56-bit pattern was built once and run across the die, and the first trial
 layout failed setup by 8.8 ns.
 
+Both words are formed from shared terms. At most one stripe is selected
+at a time, so the stripes of index bits [2:0] and those of index bits
+[5:3] never both set a bit of the word: bit ``i`` is a low term of
+``i[2:0]``, which also carries the value, exclusive-or a high term of
+``i[5:3]``. Each strip forms 8 low and 7 high terms for each word, each
+term read by at most 8 bits, so that a word costs one exclusive-or gate a
+bit and its terms need no fanout buffers. The terms are kept as nets
+through synthesis, which would otherwise rebuild each bit from the four
+register bits.
+
 The expected word now takes part of the compare cycle, so the unit finds
 the lowest failing bit by a tree of pairs, in place of the priority chain
 of release 1.3. A priority chain failed setup by 2.6 ns on the trial
-layout. The registers of each compare unit are given in the following
-table, and all of them are clocked by its own clock gate.
+layout. The tree's leaves take a bit's mismatch only while ``check`` is
+high; with no failure the tree gives bit 63, and the controller reads the
+lowest failing bit only with a failure, so the result is the same.
+Synthesis does not keep the gate on each leaf: in the netlist of release
+1.4, ``check`` reaches 84 gates of the five trees, so only the parts of
+each tree above them stand still while the capture register follows the
+pixel path's reads. The registers of each
+compare unit are given in the following table, and all of them are clocked
+by its own clock gate.
 
 ========================  ====  ==========================================
 Register                  Bits  Content
@@ -1048,7 +1065,10 @@ that differ are copied from the new synthesis, on nets of the layout that
 already carry an equal function wherever one exists. A hold delay chain
 ahead of a macro pin is kept, with its input taken to the new function,
 an input port is taken only where no buffered net carries it, and a tie
-takes at most eight loads. New registers are
+takes at most eight loads. A start net that already has eight loads takes
+no more where another start net of the same function has room, since the
+repairs leave some start drivers as they are (the scan enable tree's) and
+a load on a net with room needs no buffer. New registers are
 the scan twins of the new synthesis's flops, and a removed register closes
 its scan chain behind it. A macro input pin keeps its net, and the logic
 ahead of that net changes, because the observation registers take the nets

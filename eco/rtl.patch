@@ -437,33 +437,50 @@ diff -ruN a/rtl/sre_line_strip.sv b/rtl/sre_line_strip.sv
    output logic        test_fail,
    output logic [5:0]  test_fail_bit
  );
-@@ -150,12 +150,22 @@
+@@ -150,12 +150,38 @@
      end
    end
  
 -  // The test writes the even bits of a word with one value and the odd
 -  // bits with another, and leaves bits [63:56] at zero as the pixel path does
+-  logic [55:0] test_word;
 +  // The test word is formed beside the macro from the compare unit's copy
 +  // of the broadcast value and background. Background 0 is solid, and
 +  // background k from 1 to 6 sets bit i of the word to bit k-1 of i. The
 +  // value inverts the word, and bits [63:56] stay at zero as the pixel path
 +  // leaves them.
++  //
++  // At most one stripe is selected, so the stripes of index bits [2:0] and
++  // those of index bits [5:3] never both set a bit: bit i is the low term of
++  // i[2:0], which carries the value, exclusive-or the high term of i[5:3].
++  // The eight low and seven high terms are shared, each by at most eight
++  // bits of the word.
 +  logic        test_value;
 +  logic [2:0]  test_background;
 +  logic [5:0]  test_stripe;
-   logic [55:0] test_word;
- 
++  (* keep *) logic [7:0]  test_low;
++  (* keep *) logic [6:0]  test_high;
++  (* keep *) logic [55:0] test_word;
++
 +  for (genvar k = 0; k < 6; k++) begin : g_test_stripe
 +    assign test_stripe[k] = test_background == 3'(k + 1);
 +  end
 +
++  for (genvar j = 0; j < 8; j++) begin : g_test_low
++    assign test_low[j] = test_value ^ (|(test_stripe[2:0] & 3'(j)));
++  end
++
++  for (genvar j = 0; j < 7; j++) begin : g_test_high
++    assign test_high[j] = |(test_stripe[5:3] & 3'(j));
++  end
+ 
    for (genvar i = 0; i < 56; i++) begin : g_test_word
 -    assign test_word[i] = (i % 2 == 0) ? data_even : data_odd;
-+    assign test_word[i] = test_value ^ (|(test_stripe & 6'(i)));
++    assign test_word[i] = test_low[i % 8] ^ test_high[i / 8];
    end
  
    sre_sram_1024x64 u_sram (
-@@ -200,16 +210,20 @@
+@@ -200,16 +226,20 @@
    end
  
    sre_mbist_compare u_compare (
@@ -845,7 +862,7 @@ diff -ruN a/rtl/sre_mbist.sv b/rtl/sre_mbist.sv
 diff -ruN a/rtl/sre_mbist_compare.sv b/rtl/sre_mbist_compare.sv
 --- a/rtl/sre_mbist_compare.sv
 +++ b/rtl/sre_mbist_compare.sv
-@@ -9,38 +9,87 @@
+@@ -9,45 +9,109 @@
  
    input  logic        test_select,
    input  logic        check,
@@ -891,16 +908,28 @@ diff -ruN a/rtl/sre_mbist_compare.sv b/rtl/sre_mbist_compare.sv
 +    end
 +  end
 +
-+  // Expected word, formed as the strip forms the test word
++  // Expected word, formed as the strip forms the test word: the low term
++  // of index bits [2:0], which carries the value, exclusive-or the high term
++  // of index bits [5:3], since at most one stripe is selected
 +  logic [5:0]  expect_stripe;
++  (* keep *) logic [7:0]  expect_low;
++  (* keep *) logic [6:0]  expect_high;
 +  logic [55:0] expected;
 +
 +  for (genvar k = 0; k < 6; k++) begin : g_expect_stripe
 +    assign expect_stripe[k] = expected_background == 3'(k + 1);
 +  end
 +
++  for (genvar j = 0; j < 8; j++) begin : g_expect_low
++    assign expect_low[j] = expected_value ^ (|(expect_stripe[2:0] & 3'(j)));
++  end
++
++  for (genvar j = 0; j < 7; j++) begin : g_expect_high
++    assign expect_high[j] = |(expect_stripe[5:3] & 3'(j));
++  end
++
 +  for (genvar i = 0; i < 56; i++) begin : g_expected
-+    assign expected[i] = expected_value ^ (|(expect_stripe & 6'(i)));
++    assign expected[i] = expect_low[i % 8] ^ expect_high[i / 8];
 +  end
 +
    // Compare against the expected word
@@ -915,12 +944,15 @@ diff -ruN a/rtl/sre_mbist_compare.sv b/rtl/sre_mbist_compare.sv
 +  // chain, which takes the whole cycle after the expected word. Node n of
 +  // the tree has children 2n and 2n+1, and leaf 64+i is bit i. A node keeps
 +  // its lower child's bit number if that child found a failure, else its
-+  // upper child's with the bit of its level set.
++  // upper child's with the bit of its level set. The leaves take a mismatch
++  // only on a checked read, so that the tree stands still while the
++  // capture register follows the pixel path's reads; with no failure the
++  // tree gives bit 63, and the result is read only with a failure.
 +  logic [127:1] found;
 +  logic [5:0]   found_bit [128];
 +
 +  for (genvar i = 0; i < 64; i++) begin : g_leaf
-+    assign found[64 + i]     = (i < 56) ? mismatch[i % 56] : 1'b0;
++    assign found[64 + i]     = (i < 56) ? (check & mismatch[i % 56]) : 1'b0;
 +    assign found_bit[64 + i] = '0;
    end
  
@@ -950,6 +982,14 @@ diff -ruN a/rtl/sre_mbist_compare.sv b/rtl/sre_mbist_compare.sv
  
    always_ff @(posedge compare_clock or negedge reset_n) begin
      if (!reset_n) begin
+       fail     <= 1'b0;
+       fail_bit <= '0;
+     end else begin
+-      fail     <= check & (|mismatch);
++      fail     <= found[1];
+       fail_bit <= lowest;
+     end
+   end
 diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
 --- a/rtl/tallapoosa_sre.sv
 +++ b/rtl/tallapoosa_sre.sv
