@@ -229,7 +229,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    task automatic test_mbist();
      start_up();
      mbist_idle();
-@@ -3340,6 +3469,17 @@
+@@ -3340,6 +3469,18 @@
      mbist_reset(RESET_CORE);
      mbist_reset(RESET_REGISTER);
      mbist_reset(RESET_BOTH);
@@ -237,6 +237,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
 +    // single failing bits across the compare trees, at d = 0
 +    configure(CTRL_ENABLE, 0, 0, 0);
 +    mbist_held(0, 41);
++    mbist_held(1, 5);
 +    mbist_held(1, 9);
 +    mbist_held(1, 20);
 +    mbist_held(1, 50);
@@ -247,12 +248,12 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    endtask
  
    // =========================================================================
-@@ -3448,7 +3588,7 @@
+@@ -3448,7 +3589,7 @@
        "golden":    begin watchdog_cycles = 34000;  test_golden();         end
        "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
        "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
 -      "mbist":     begin watchdog_cycles = 120000; test_mbist();          end
-+      "mbist":     begin watchdog_cycles = 520000; test_mbist();          end
++      "mbist":     begin watchdog_cycles = 540000; test_mbist();          end
        default:     bench_fault({"unknown test ", test_name});
      endcase
      finish_run();
