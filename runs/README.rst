@@ -56,6 +56,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 040  5f83ce5  probes (12)    n/a       n/a       n/a     246 (9)   n/a  n/a          040-eco-congestion-probes.rst
 041  57da247  make signoff   +0.939    0.0       +0.118  246 (9)   0    2,015,580    041-clean-checkout.rst
 042  57da247  release        +0.939    0.0       +0.118  246 (9)   0    2,015,580    041-clean-checkout.rst
+043  various  layout (13)    +0.868    0.0       +0.120  36 (9)    0    n/a          043-eco-fourth-round.rst
+044  41c7003  sign-off (5)   +0.868    0.0       +0.120  36 (9)    0    2,012,011    044-eco-record.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -91,4 +93,7 @@ with the kit's density rules run on it. (12) three probes of the ECO's
 incremental global route on copies of T22's build, one of them on the
 start with no edit; no layout was built. Runs 041 and 042 are the ECO
 level from a clean checkout of commit 57da247, whose final DEF equals run
-039's; release 1.3's level in run 041 passed with the figures of run 030.
+039's; release 1.3's level in run 041 passed with the figures of run 030. (13) trial ECOs T25 to T28 on release 1.3's routed database, judged by
+the sign-off's power, slack and electrical checks alone; the figures are
+the sign-off's on T28, the layout of commit 41c7003, which run 044 signed
+off.
