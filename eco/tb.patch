@@ -229,7 +229,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    task automatic test_mbist();
      start_up();
      mbist_idle();
-@@ -3340,6 +3469,18 @@
+@@ -3340,6 +3469,19 @@
      mbist_reset(RESET_CORE);
      mbist_reset(RESET_REGISTER);
      mbist_reset(RESET_BOTH);
@@ -244,16 +244,17 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
 +    mbist_held(2, 51);
 +    mbist_held(3, 6);
 +    mbist_held(4, 9);
++    mbist_held(4, 46);
 +    mbist_read_skip();
    endtask
  
    // =========================================================================
-@@ -3448,7 +3589,7 @@
+@@ -3448,7 +3590,7 @@
        "golden":    begin watchdog_cycles = 34000;  test_golden();         end
        "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
        "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
 -      "mbist":     begin watchdog_cycles = 120000; test_mbist();          end
-+      "mbist":     begin watchdog_cycles = 540000; test_mbist();          end
++      "mbist":     begin watchdog_cycles = 560000; test_mbist();          end
        default:     bench_fault({"unknown test ", test_name});
      endcase
      finish_run();
