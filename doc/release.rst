@@ -10,8 +10,8 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-commit 57da247, with its layout from commit 085ee71 (trial T22, the layout
-of trial T20 of run 035 with a denser Metal2 fill, signed off in run 039). It replaces the memory test of release 1.3 with a
+commit 3e63d8c, with its layout from commit 41c7003 (trial T28 of run
+043, signed off in run 044). It replaces the memory test of release 1.3 with a
 word-oriented test, March C- on a solid background followed by six stripe
 elements, which also finds the coupling faults between two bits of one
 word (specification, section 11.2). The change was made as an ECO on the
@@ -19,15 +19,14 @@ routed layout of release 1.3, and every cell of that layout that the patch
 keeps stays in its place (specification, section 13). The pins, the
 outline and the pixel path are those of release 1.3. The level
 ``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
-ECO level is not signed off: its sign-off (run 039) passes 29 checks and
+ECO level is not signed off: its sign-off (run 044) passes 29 checks and
 leaves the goals on power and placed cells open, and on its layout the
 project's congestion check of the incremental global route fails. The
 kit's density rules fail on TopMetal2 alone, the chip's layer, as on
-release 1.3.
-A clean checkout of commit 57da247 rebuilt both levels' final DEFs byte
-for byte and signed release 1.3's level off (run 041); the ECO level's
-sign-off there left the two goals open, and its release run failed on
-them alone (run 042).
+release 1.3. ``make signoff`` and the release run from a clean checkout
+of commit 3e63d8c were running when this text was written. A clean
+checkout of the previous release commit 57da247, whose layout was trial
+T22, rebuilt both levels' final DEFs byte for byte (runs 041 and 042).
 
 1.1 Changes
 -----------
@@ -101,14 +100,25 @@ layout                            (800, 400) at 24.94% with the main flow's fill
                                   kit's rule M2Fil.h failed (runs 036 and 039).
 ``make eco-power-diff``           It splits the ECO's workload power into removed, added and
                                   kept cells, each by role, for the goal's cause.
+words from shared terms           Each strip built each bit of its two 56-bit words from the
+                                  register bits, with its own inverters and fanout trees;
+                                  8 low and 7 high terms a word, each of at most 8 loads,
+                                  took the patch from 1,408 to 989 net cells (run 043).
+compare tree's leaves gated by    Parts of the trees then stand still on the pixel path's
+``check``                         reads (run 043).
+full start nets pass loads on     The patch had hung up to 102 loads on one start net and
+                                  one load too many on a scan enable buffer, which the
+                                  repairs leave alone (run 043).
+bench cases on bits 5 of macro 1  Two mutants of the trees' gate, each on one leaf, survived
+and 46 of macro 4                 a draw (runs 043 and 044).
 ================================  ==========================================================
 
 1.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following table, release
-1.3 from runs 025 and 026 and release 1.4 from runs 035, 036, 039 and
-041, whose layouts differ only in the Metal2 fill. The power
+1.3 from runs 025 and 026 and release 1.4 from run 044 and the power,
+density and project checks on its layout. The power
 with the SRAMs at their schedule comes from ``make power-schedule`` on the
 same layouts. Power is that of the workload ``+test=workload +seed=1`` at
 the typical corner unless the row names another case.
@@ -116,39 +126,39 @@ the typical corner unless the row names another case.
 ==========================================  ==================  ===================
 Figure                                      1.3                 1.4
 ==========================================  ==================  ===================
-cells added (patch, copies, repairs)        n/a                 3,944
+cells added (patch, copies, repairs)        n/a                 3,567
 of them, registers                          n/a                 63
-cells removed by the patch                  n/a                 2,022
+cells removed by the patch                  n/a                 2,150
 cells of release 1.3 moved or resized       n/a                 0
-nets routed again (sign-off's count)        n/a                 8,086
-start nets changed by the router alone (3)  n/a                 779
-placed cells (no filler, decap or fill)     36,451              38,373 (open)
-hold buffers                                963                 1,001
-setup slack, func, slow                     +1.422 ns           +0.939 ns
-setup slack, shift, slow                    +28.764 ns          +28.679 ns
-hold slack, func and shift, fast            +0.111 ns           +0.118 ns
-hold slack, func, slow                      +0.333 ns           +0.367 ns
-setup slack, func, slow, with fill (1)      +1.346 ns           +0.772 ns
-hold slack, fast, with fill (1)             +0.111 ns           +0.111 ns
+nets routed again (sign-off's count)        n/a                 7,699
+start nets changed by the router alone (3)  n/a                 733
+placed cells (no filler, decap or fill)     36,451              37,868 (open)
+hold buffers                                963                 996
+setup slack, func, slow                     +1.422 ns           +0.868 ns
+setup slack, shift, slow (5)                +28.764 ns          +27.679 ns
+hold slack, func and shift, fast            +0.111 ns           +0.120 ns
+hold slack, func, slow                      +0.333 ns           +0.360 ns
+setup slack, func, slow, with fill (1)      +1.346 ns           +0.545 ns
+hold slack, fast, with fill (1)             +0.111 ns           +0.112 ns
 memory test length                          20,484 cycles,      108,548 cycles,
                                             198.9 us            1.054 ms
 fault classes between words                 those of March C-   those of March C-
 coupling faults within a word found         3,108 of 30,800     30,800 of 30,800
 by the model
-workload power, sign-off engine             43.99 mW            45.08 mW (open)
-workload power, SRAMs at their schedule     57.90 mW            58.98 mW
-memory test power, sign-off engine          50.04 mW            58.83 mW
-memory test power, SRAMs at their schedule  60.93 mW            69.73 mW
-scan shift charge a cycle (2)               0.518 nC            0.558 nC
-static drop, VDD, workload                  0.074%              0.074%
-static drop, VDD, memory test               0.073%              0.074%
-static drop, VDD, scan shift (2)            0.168%              0.175%
-Metal2 to Metal4 gcells over 90%            0.004%              0.0203% (open)
-global routing overflow                     0                   246 tracks (open)
-decap                                       4.69 nF             4.68 nF
-decap asked by the scan shift               4.32 nF             4.65 nF
-clock skew, project's check, slow           0.257 ns            0.273 ns
-lowest Metal2 window with fill (4)          25.67%              25.36%
+workload power, sign-off engine             43.99 mW            44.80 mW (open)
+workload power, SRAMs at their schedule     57.90 mW            58.70 mW
+memory test power, sign-off engine          50.04 mW            57.80 mW
+memory test power, SRAMs at their schedule  60.93 mW            68.69 mW
+scan shift charge a cycle (2)               0.518 nC            0.553 nC
+static drop, VDD, workload                  0.074%              0.072%
+static drop, VDD, memory test               0.073%              0.072%
+static drop, VDD, scan shift (2)            0.168%              0.172%
+Metal2 to Metal4 gcells over 90%            0.004%              0.0115% (open)
+global routing overflow                     0                   36 tracks (open)
+decap                                       4.69 nF             4.70 nF
+decap asked by the scan shift               4.32 nF             4.61 nF
+clock skew, project's check, slow           0.257 ns            0.258 ns
+lowest Metal2 window with fill (4)          25.67%              25.44%
 ==========================================  ==================  ===================
 
 (1) From the flow's extraction with the fill (``make check-fill-timing``),
@@ -156,13 +166,14 @@ and (2) from the scan shift run at the typical corner (``make
 shift-power``), whose drop is the router's solver, fed at the same pins.
 (3) From ``make eco-route-diff``, which leaves out the nets that the ECO
 gave to the router. (4) From ``make check-fill`` on each GDS, the window
-of 800 um at (800, 400), for which the kit asks at least 25%.
+of 800 um at (800, 400), for which the kit asks at least 25%. (5) The
+mode's least slack, which is the recovery to a reset pin in both releases.
 
 The goals of release 1.4 are 44.43 mW of workload power on the engine's
 figure, no moved cell of release 1.3 and 37,751 placed cells
 (specification, section 13.3). The decap must still meet the rule of the
 specification, section 10.1, which the scan shift set at 4.32 nF in
-release 1.3 and sets at 4.65 nF on the ECO layout.
+release 1.3 and sets at 4.61 nF on the ECO layout.
 
 1.3 Known weaknesses
 --------------------
@@ -180,28 +191,29 @@ The following weaknesses are known at release 1.4, each with its reason.
 * The power engine prices the SRAMs below the line store's schedule, and
   the power goal is judged on its figure. The chip should budget the
   figure at the schedule (integration notes, section 4.1).
-* The scan shift's decap rule passes with little room: 4.68 nF placed
-  against 4.65 nF asked (10.1 times the switched capacitance), after the
+* The scan shift's decap rule passes with little room: 4.70 nF placed
+  against 4.61 nF asked (10.2 times the switched capacitance), after the
   refill was made to put decap first and the start's leftover filler was
   opened for decap.
 * The clock copies are sized by the placement's wire estimate, which on
   one trial put their registers 0.10 to 0.13 ns later on the routed wires
-  than estimated (run 035, T16). The skew over all registers is 0.273 ns
-  against the project's 0.29 ns, 17 ps of room.
+  than estimated (run 035, T16). The skew over all registers is 0.258 ns
+  against the project's 0.29 ns, 32 ps of room, and the worst clock slew
+  145.49 ps against 150 ps.
 * Seven start clock nets take the clock tree's non-default rule and are
   routed again, so their wires differ from release 1.3's, and the router
-  changed the wires of 779 further start nets on its own (``make
+  changed the wires of 733 further start nets on its own (``make
   eco-route-diff``).
 * The compare units of strips L1 and L2 crowd one window, so the
-  incremental global route overflows there, although detailed routing
-  closes. Measured the same way, release 1.3's routed rows with no edit
+  incremental global route overflows there by 36 tracks, although
+  detailed routing closes. Measured the same way, release 1.3's routed rows with no edit
   have no overflow but 16 crowded gcells (0.0108%, against the bar of
   0.010%) below the pin edge of the northern macros (``make
   eco-congestion-start``, run 040).
-* The Metal2 window of 800 um at (800, 400) holds 25.36% with its fill
-  against the kit's 25%, 0.36 points of room, after the ECO added Metal2
+* The Metal2 window of 800 um at (800, 400) holds 25.44% with its fill
+  against the kit's 25%, 0.44 points of room, after the ECO added Metal2
   squares on eight more grids; with the main flow's fill alone it held
-  24.94% (run 036).
+  24.94% on an earlier ECO layout (run 036).
 * The ECO's patch compares functions by random words, with equal structure
   required for rare values inside the changed units. Only the sign-off's
   and the equivalence checker's proofs show the patch right. The checker
@@ -210,12 +222,17 @@ The following weaknesses are known at release 1.4, each with its reason.
   since no single proof of the RTL against the layout ended.
 * The bench's cases on held words change ``test_mode`` while the clocks
   run, which the interface document calls static, and assume the order of
-  samples in a word. Eight single-bit cases reach a few paths of the
-  compare trees, so other mutants of the trees may survive later draws.
+  samples in a word. Nine single-bit cases reach nine of the 280 leaves of
+  the compare trees, so mutants of other leaves, such as a leaf's gate by
+  ``check`` stuck at 0, may survive later draws.
+* Synthesis runs flat, so a small change of the patched RTL moves cells
+  all over the patch (run 043). The trees' gate by ``check`` stands on 84
+  gates, not on each leaf. The recovery slack to a reset pin of a u_trail1
+  word register fell from +3.364 to +2.730 ns in the functional mode, for
+  a cause not traced (run 044).
 * The reasons of the mutant table in the specification, section 12, were
   given for the RTL of release 1.3, and its row for the compare units' bit
-  number names the priority chain that the ECO replaces. One survivor of
-  the draw of seed 3 is left with a reason read from the RTL.
+  number names the priority chain that the ECO replaces.
 * The weaknesses of release 1.3 stand: the scan observation shown only in
   RTL, timing with the fill from the flow's extraction, the IR explanation
   of release 1.1, the RTL check's random compare points, the reset
@@ -227,10 +244,9 @@ The following weaknesses are known at release 1.4, each with its reason.
 
 The following items were not checked for release 1.4.
 
-* The mutant draws of seeds 2 and 3 on the ECO level's RTL ran once,
-  before run 032 (specification, section 12), and not again: the patched
-  RTL and bench have not changed since, and the draws do not read the
-  layout.
+* The mutant draws of seeds 2 and 3 ran on the RTL and bench of commit
+  41c7003 and, for seed 3, again with the case of commit 3e63d8c (runs 043
+  and 044); seed 2 was not run again with that case.
 * Dynamic supply droop, the drop with the chip's grid, scan fault coverage
   and ATPG patterns, as in release 1.3.
 

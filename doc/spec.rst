@@ -1007,14 +1007,18 @@ a word that the bench planned, in a macro and bit that it predicts, so the
 bench sees the compare trees and the word that a strip's last read
 loaded. Through a read-skip case it also catches the ``fetch_a`` mutant of
 strip L2, whose row above holds for release 1.3's bench. The mutant check
-of the ECO level's RTL catches 29 of 30 and 18 of 20 in the default draw,
-29 and 19 in the draw of seed 2 and 28 and 19 in that of seed 3. Its
-survivors are rows of the table (``word_b``, ``read_address``,
-``request_data``, ``lead_arrived``, ``pair_age``, the copy gate's clock
-and ``window_busy``), and in the draw of seed 3 ``active`` stuck at 1 in
-``active & reading`` of the line store, which no output shows because
-``reading`` is high only while ``active`` is. That reason was read from the
-RTL, not from this document. The fault runs of ``make mbist-faults`` also
+of the ECO level's RTL of release 1.4 catches 29 of 30 and 18 of 20 in
+the default draw (run 044), and 29 of 30 and 19 of 20 in the draws of
+seeds 2 and 3. Its survivors are rows of the table (``word_b``,
+``read_address``, ``request_data``, ``lead_arrived``, ``pair_age``, the
+copy gate's clock and ``window_busy``). Two draws had each left one leaf
+of a compare tree's gate by ``check`` stuck at 0 unseen: bit 5 of macro 1
+in the default draw on the RTL of trial T25, and bit 46 of macro 4 in the
+draw of seed 3. The bench now holds a failing word on each of those bits.
+On the ECO RTL of release 1.4's earlier layouts, the draw of seed 3 also
+left ``active`` stuck at 1 in ``active & reading`` of the line store,
+which no output shows because ``reading`` is high only while ``active``
+is; that reason was read from the RTL, not from this document. The fault runs of ``make mbist-faults`` also
 run on the ECO level's patched RTL, with coupling faults within a word on
 chosen pairs of bits, and each case there checks the background that
 MBIST_FAIL records as well as the macro, bit and address.
@@ -1135,9 +1139,10 @@ Step  Script                 Work
                              in the gaps of the main fill.
 ====  =====================  ==============================================================
 
-Release 1.4's layout is that of commit 085ee71 (trial T22 of run 039: the
-layout of trial T20 of run 035, signed off in run 036, with the denser
-Metal2 fill). The sizing of the copies, the refill's decap and
+Release 1.4's layout is that of commit 41c7003 (trial T28 of run 043,
+signed off in run 044): the words formed from shared terms and the patch
+passing the loads of full start nets on, on top of the steps above. The
+sizing of the copies, the refill's decap and
 the non-default rule came from the trials of run 035: the copies' registers
 had arrived up to 0.26 ns early, the refill had put eight-site filler
 cells where decap fitted, and the coupling of new wires beside the net of

@@ -48,6 +48,13 @@ LVS clean. The clock slew's worst pin is 145.49 ps at the typical corner
 30 and 18 of 20 in the default draw, 29 of 30 and 19 of 20 in the draw of
 seed 2 (``--only mutants --seed 2``).
 
+The draw of seed 3 caught 28 of 30 and 19 of 20: besides two rows of the
+specification's mutant table, ``check`` stuck at 0 on leaf 46 of u_lead2's
+compare tree survived, since no held-word case failed that bit in macro 4.
+Commit 3e63d8c adds that case. With it (``--only bench,mutants``), the
+draw of seed 3 catches 29 of 30 and 19 of 20 and the default draw still 29
+of 30 and 18 of 20, with the bench's figures unchanged.
+
 The recovery slack in the shift mode, the figure that the sign-off keeps
 for that mode, is +27.679 ns (+28.679), and in the functional mode
 +2.730 ns (+3.364), both now to the reset pin of a word register of
@@ -92,6 +99,14 @@ the fast one (limit 0.29 ns). The timing with the fill, from the flow's
 extraction, is setup +0.545 ns at the slow corner (without the fill
 +0.627 ns, at u_lead2's macro pin ``A_DIN[35]``) and hold +0.112 ns at the
 fast corner.
+
+Power with the memory test running (``make eco-test-power``): 57.798 mW,
+static drop 0.072% on VDD and 0.026% on VSS. With the SRAMs priced at their
+schedule (``make eco-power-schedule``): 58.702 mW on the workload and
+68.694 mW with the memory test. ``make eco-route-diff``: 1,248 start nets
+changed as the ECO asked, 733 changed by the router alone, 32,688
+unchanged. ``make eco-power-diff`` splits the ECO's +0.807 mW into -0.416
+mW of removed cells, +0.929 mW of added ones and +0.293 mW on kept cells.
 
 ``make eco-equiv`` proved the patched RTL against the ECO's synthesis and
 that synthesis against the layout (exit 0 after 16 s). ``make
