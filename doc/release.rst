@@ -23,10 +23,10 @@ ECO level is not signed off: its sign-off (run 044) passes 29 checks and
 leaves the goals on power and placed cells open, and on its layout the
 project's congestion check of the incremental global route fails. The
 kit's density rules fail on TopMetal2 alone, the chip's layer, as on
-release 1.3. ``make signoff`` and the release run from a clean checkout
-of commit 3e63d8c were running when this text was written. A clean
-checkout of the previous release commit 57da247, whose layout was trial
-T22, rebuilt both levels' final DEFs byte for byte (runs 041 and 042).
+release 1.3. A clean checkout of commit 3e63d8c rebuilt both levels'
+final DEFs byte for byte and signed release 1.3's level off (run 045); the
+ECO level's sign-off there left the two goals open, and its release run
+failed on them alone (run 046).
 
 1.1 Changes
 -----------
@@ -227,9 +227,10 @@ The following weaknesses are known at release 1.4, each with its reason.
   ``check`` stuck at 0, may survive later draws.
 * Synthesis runs flat, so a small change of the patched RTL moves cells
   all over the patch (run 043). The trees' gate by ``check`` stands on 84
-  gates, not on each leaf. The recovery slack to a reset pin of a u_trail1
-  word register fell from +3.364 to +2.730 ns in the functional mode, for
-  a cause not traced (run 044).
+  gates, not on each leaf. The least recovery slack in the functional mode
+  fell from +3.364 to +2.730 ns, to a reset pin of a u_trail1 word
+  register, whose reset path keeps release 1.3's loads but has two nets
+  that the router changed on its own (run 044).
 * The reasons of the mutant table in the specification, section 12, were
   given for the RTL of release 1.3, and its row for the compare units' bit
   number names the priority chain that the ECO replaces.

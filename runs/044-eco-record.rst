@@ -58,10 +58,11 @@ of 30 and 18 of 20, with the bench's figures unchanged.
 The recovery slack in the shift mode, the figure that the sign-off keeps
 for that mode, is +27.679 ns (+28.679), and in the functional mode
 +2.730 ns (+3.364), both now to the reset pin of a word register of
-u_trail1. The cause was not traced; a likely one is that the patch now
-hangs the reset pins of new registers on start reset nets with room near
-them, rather than on one full net that the repairs buffered, which adds
-wire to those nets.
+u_trail1. The last eight nets of that reset path, the buffered nets
+ahead of the register, have the loads they had in release 1.3, and two of them
+(``net4454`` and ``net4502``) are in ``make eco-route-diff``'s list of
+start nets that the router changed on its own, which is the likely cause;
+their wires were not compared with release 1.3's.
 
 Density
 -------

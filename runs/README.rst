@@ -58,6 +58,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 042  57da247  release        +0.939    0.0       +0.118  246 (9)   0    2,015,580    041-clean-checkout.rst
 043  various  layout (13)    +0.868    0.0       +0.120  36 (9)    0    n/a          043-eco-fourth-round.rst
 044  41c7003  sign-off (5)   +0.868    0.0       +0.120  36 (9)    0    2,012,011    044-eco-record.rst
+045  3e63d8c  make signoff   +0.868    0.0       +0.120  36 (9)    0    2,012,011    045-clean-checkout.rst
+046  3e63d8c  release        +0.868    0.0       +0.120  36 (9)    0    2,012,011    045-clean-checkout.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -96,4 +98,6 @@ level from a clean checkout of commit 57da247, whose final DEF equals run
 039's; release 1.3's level in run 041 passed with the figures of run 030. (13) trial ECOs T25 to T28 on release 1.3's routed database, judged by
 the sign-off's power, slack and electrical checks alone; the figures are
 the sign-off's on T28, the layout of commit 41c7003, which run 044 signed
-off.
+off. Runs 045 and 046 are the ECO level from a clean checkout of commit
+3e63d8c, whose final DEF equals run 044's; release 1.3's level in run 045
+passed with the figures of run 030.
