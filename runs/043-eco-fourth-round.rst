@@ -8,7 +8,8 @@
 Run 043 is a fourth attempt on the goals on workload power and placed
 cells and on the congestion of the incremental global route, which had
 stayed open after three attempts each (runs 031 and 035). It holds trials
-T25 to T28 on copies of the build of commit 57da247 (run 041). Each trial
+T25 to T29, T25 to T28 on copies of the build of commit 57da247 (run 041)
+and T29 on that of run 045. Each trial
 rebuilt the ECO's synthesis, patch and layout (``make eco-patch`` and
 ``make eco-layout``, 8 threads, 3 to 5 minutes a layout) and was judged by
 the sign-off's power, slack and electrical checks alone (``signoff run
@@ -132,3 +133,16 @@ The ECO's incremental global route on T27 left 28 gcell edges 31 tracks
 over the adjusted capacity, against 195 edges and 246 tracks on T22, and
 18 crowded gcells (0.0122%), 16 of them in the gcell row below the
 northern macros' pins that the start alone crowds (run 040).
+
+Probe T29
+---------
+
+After run 046, trial T29 rebuilt T28's layout from the clean checkout's
+build with the ECO's setup margins at 0.5 ns before routing and 0.9 ns on
+the extracted wires, in place of 0.8 and 1.2 ns (``make eco-layout``, 3
+min 14 s, not finished or signed off). It placed 37,851 cells, 17 fewer
+than T28, and its incremental global route left the same 36 tracks. The
+setup repair is thus not where the cells go: on T28 the patch adds 989 net
+cells, the slew, fanout and load repairs 254, the clock and scan enable
+copies 50, the setup repair 90 and the hold repair 34. The margins were
+left as they are.

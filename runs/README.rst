@@ -95,8 +95,10 @@ with the kit's density rules run on it. (12) three probes of the ECO's
 incremental global route on copies of T22's build, one of them on the
 start with no edit; no layout was built. Runs 041 and 042 are the ECO
 level from a clean checkout of commit 57da247, whose final DEF equals run
-039's; release 1.3's level in run 041 passed with the figures of run 030. (13) trial ECOs T25 to T28 on release 1.3's routed database, judged by
-the sign-off's power, slack and electrical checks alone; the figures are
+039's; release 1.3's level in run 041 passed with the figures of run 030.
+(13) trial ECOs T25 to T29 on release 1.3's routed database, judged by
+the sign-off's power, slack and electrical checks alone (T29 by its cell
+count alone); the figures are
 the sign-off's on T28, the layout of commit 41c7003, which run 044 signed
 off. Runs 045 and 046 are the ECO level from a clean checkout of commit
 3e63d8c, whose final DEF equals run 044's; release 1.3's level in run 045
