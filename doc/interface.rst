@@ -79,8 +79,25 @@ most 100 ps in either direction. Chip integration must hold the skew between
 the two clock ports to this figure, because the block times the two clocks
 as one synchronous pair and allows for exactly this skew in its constraints.
 
-Both resets are asserted asynchronously and are released synchronously
-inside the block. The table gives the minimum length of each reset.
+The constraints of both modes hold these port budgets, each counted from
+the clock's mean arrival at the block's registers. Every minimum delay is
+0 ns.
+
+=====================================================  ===========  ==============
+Ports                                                  Clock        Delay, maximum
+=====================================================  ===========  ==============
+``pix_*`` inputs                                       ``clk``      3.9 ns input
+AXI4-Lite inputs                                       ``axi_clk``  9.7 ns input
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``     ``clk``      4.9 ns input
+``axi_rst_n``                                          ``axi_clk``  4.9 ns input
+``out_*``, ``scan_out``                                ``clk``      4.9 ns output
+AXI4-Lite outputs, ``irq``                             ``axi_clk``  9.7 ns output
+=====================================================  ===========  ==============
+
+Each reset reaches its port within its budget after a rising edge of its
+own clock. Inside the block its assertion clears the registers at once, and
+its release is synchronized. The table gives the minimum length of each
+reset.
 
 ===============  ==============================  ===========================
 Reset            Minimum low time                Clears
@@ -110,12 +127,12 @@ its two-stage synchronizer and one register, 3 ``clk`` cycles, and a ready
 raised on the ``axi_clk`` edge before that still takes its transfer on the
 next ``axi_clk`` edge. A transfer accepted before the readies fall completes
 normally. A read whose data is sampled within 4 ``clk`` cycles after
-``rst_n`` is asserted may return STATUS and COMMIT[0] as they were before
-the reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
+``rst_n`` is asserted may return STATUS, COMMIT[0], MBIST and MBIST_FAIL
+as they were before the reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
 ``axi_rst_n`` is asserted. A register reset asserted within 8 ``clk``
 cycles before a line start may or may not reach that line pair, which then
-takes either the earlier or the reset values of CTRL, CONFIG, the commit
-request and the shadow sets. A transfer that
+takes either all the earlier or all the reset values of CTRL, CONFIG, the
+commit request and the shadow sets. A transfer that
 ``axi_rst_n`` catches between its acceptance and its effect edge is lost,
 with no response and no effect. With ``test_mode`` high the
 synchronizers are bypassed, so each reset acts and is released with its
@@ -147,7 +164,9 @@ cycle, so both channels transfer on the same edge. Address and data must
 therefore both be offered, in either order, before the write is taken. The
 write takes effect at the ``axi_clk`` edge that raises ``s_axi_bvalid``,
 which is the second edge after the transfer. Only one write is outstanding.
-A STATUS clear acts on the next ``clk`` edge after that.
+A STATUS clear acts on the next ``clk`` edge after that. A request offered
+while the slave may take it is transferred on the second ``axi_clk`` edge
+after the first edge at which it is offered (for a write, both valids).
 
 3.3 Reads
 ---------
@@ -156,7 +175,9 @@ The slave accepts a read when ``s_axi_arvalid`` is high, no read response
 is waiting, and neither reset is active, and raises ``s_axi_arready`` for
 one cycle. ``s_axi_rdata`` is sampled from the registers at the edge that
 raises ``s_axi_rvalid``, the second edge after the transfer. ``s_axi_rdata``
-is zero with SLVERR.
+is zero with SLVERR. A request offered while the slave may take it is
+transferred on the second ``axi_clk`` edge after the first edge at which
+it is offered.
 
 3.4 Responses
 -------------
@@ -171,7 +192,8 @@ raises it late.
 ----------------------
 
 The table gives the outcome wherever two requests meet on one register or
-resource.
+resource. Each case is judged by the state just before the write's effect
+edge.
 
 ===============================================  ======================================================
 Case                                             Outcome
@@ -259,7 +281,8 @@ Bit    Name            Set when
 
 ``irq`` is a register on ``axi_clk``. It is high in the cycle after any of
 STATUS[8:0] is set while CTRL.IRQ_ENABLE is 1, and stays high until the
-bits are cleared or IRQ_ENABLE is cleared.
+bits are cleared or IRQ_ENABLE is cleared. A change of IRQ_ENABLE shows on
+``irq`` at the next ``axi_clk`` edge after the write's effect edge.
 
 5 Commit
 ========
@@ -330,8 +353,8 @@ MACRO  Strip  Lines held
 4      L2     leading n-5, n-6
 =====  =====  ===========================
 
-The core treats every cycle in which BUSY is 1 as a framing-error
-detection that sets no STATUS bit (specification, section 5.2). No line
+The core treats every cycle from E + 1 to F, in which BUSY is 1, as a
+framing-error detection that sets no STATUS bit (specification, section 5.2). No line
 pair opens, the pixel inputs are not checked, and the history count reads
 0. The output register still shows on edge E the pair that it loaded
 there, and from edge E + 1 ``out_valid``, ``out_sol`` and ``out_data`` stay
@@ -353,6 +376,7 @@ START while pixel lines stream                   The test starts at edge E even 
 START while BUSY is 1                            OKAY. The write is ignored and the running test
                                                  goes on unchanged.
 START on the ``clk`` edge at which BUSY falls    Ignored, as while BUSY is 1. A new START is needed.
+START taking effect while ``rst_n`` is low       Ignored, and no test runs.
 COMMIT write during a test                       OKAY. The commit stays pending until the first line
                                                  start after the test, or the next ``clk`` edge if
                                                  the core is disabled (section 5).

@@ -41,7 +41,8 @@ is no backpressure.
 In this document a cycle is named by the ``clk`` cycle in which an input is
 at its port. Every input is in the input register (stage S0) one cycle
 later. ``P_T`` and ``P_L`` are the cycles in which the trailing and the
-leading ``sol`` are at their ports.
+leading ``sol`` are at their ports. Edge k is the ``clk`` edge at the end
+of cycle k.
 
 2.2 Line pairs and configuration
 --------------------------------
@@ -161,9 +162,9 @@ line the latency is::
 
     L = 4 + P - max over the live arrays X of (P_X - s_X)
 
-The first pairs of a line with a shift above 1, and the last pair of a
-line with a shift of 0, take up to one cycle more because their newest
-sample is an edge copy. Over every legal skew, shift and delay the largest
+The first pairs of a line with a shift above 1 take no longer than this,
+and the last pair of a line with a shift of 0 can take one cycle more,
+because its newest sample, X[2047], is an edge copy. Over every legal skew, shift and delay the largest
 latency is 8 cycles (for example ``d`` = 0, leading ``sol`` 4 cycles before
 trailing, ``s_T`` = 4, ``s_L`` = 0), against the limit of 10, so two stages
 are spare.
@@ -222,8 +223,8 @@ On detection the core does the following:
   at a port cycle after ``D``, which opens a new pair;
 * the pair open at ``D`` never counts as complete.
 
-The STATUS bit and the cleared history count are visible to a read from
-cycle ``D + 1``.
+The STATUS bit and the cleared history count are visible to a read
+sampled on edge ``D + 1`` or later.
 
 Because a long line is visible only at its 2,049th sample, most of its
 output has already left the block when the error is detected.
@@ -233,7 +234,9 @@ output has already left the block when the error is detected.
 
 The reset behaviour and minimum lengths are given in the interface
 document, section 2. After a core reset, the core is disabled until it
-opens a pair with ENABLE set, and the history count is 0. A core reset
+opens a pair with ENABLE set, and the history count is 0. A ``sol`` at its
+port from the second cycle after the first cycle with ``rst_n`` high is
+taken. An earlier one is ignored. A core reset
 released in the middle of a line ignores the rest of that line without an
 error, because the checks arm only at the next ``sol``.
 
