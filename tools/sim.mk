@@ -4,9 +4,11 @@
 
 SIMULATOR := poppy sim
 
-SIM_DIR   := $(BUILD)/sim
+SIM_DIR    ?= $(BUILD)/sim
+SIM_TB_DIR ?= tb
+SIM_DESIGN ?= design.json
 SRAM_MODEL_DIR := $(KIT)/sg13g2_sram/verilog
-SIM_FILES := tb/sre_tb_pkg.sv tb/tallapoosa_sre_tb.sv $(RTL_FILES) \
+SIM_FILES := $(SIM_TB_DIR)/sre_tb_pkg.sv $(SIM_TB_DIR)/tallapoosa_sre_tb.sv $(RTL_FILES) \
              $(SRAM_MODEL_DIR)/$(SRAM_MASTER).v \
              $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              tests/models/sg13g2_slgcp_1.v
@@ -17,7 +19,7 @@ RANDOM_START_TOKEN := +verilator+rand+reset+2
 RANDOM_START       := --two-state-module $(TOP) --two-state=random:
 
 # Runs as design.json lists them
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: sim
 
