@@ -422,7 +422,7 @@ signoff: gds views
 	@for step in own-checks test-power power-schedule check-start-digest eco-views check-eco-frozen; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
 	signoff run $(ECO_SIGNOFF_CONFIG) || echo "sign-off of $(TOP)_eco1" >> $(SIGNOFF_FAILED)
-	@for step in eco-own-checks eco-equiv eco-test-power eco-shift-power eco-power-schedule eco-route-diff; do \
+	@for step in eco-own-checks eco-equiv eco-sim eco-test-power eco-shift-power eco-power-schedule eco-route-diff; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step" >> $(SIGNOFF_FAILED); done
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: both levels signed off and every project check passed"

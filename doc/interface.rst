@@ -300,7 +300,9 @@ marks a commit pending in the core, which is copied at the next line start
 and does not block shadow writes. A commit request that is pending when
 ``rst_n`` is asserted, or made while the core is in reset, is taken into
 that reload, so COMMIT[0] reads 0 and shadow writes are accepted and enter
-the reload. A line start always lies more than 80
+the reload. A copy made while the core is disabled does not end the reload
+of a core reset. The first line start after the reset copies the shadow
+sets as they stand. A line start always lies more than 80
 cycles after the last pair of the previous output line has left the
 multipliers and at least 2 cycles before the first pair of its own line
 reaches them, so every output line is filtered by one complete kernel.

@@ -998,6 +998,26 @@ sre_line_strip.sv:139 ``fetch_a``       ``use_a`` stuck at 1 in strip L2, so  No
                                                                               that the read loads. It costs power only.
                                                                               ``make read-use`` flags 3,570 unused reads in the
                                                                               geometry run.
+sre_control.sv:105 ``pair_open``        stuck at 0, or its bound of age 4     No input shows it, by a reason read from the RTL and not
+                                        inverted so that it covers ages 5 to  proved. A pair opens only at age 0, so ``pair_open``
+                                        7 (ECO level)                         decides only whether a second ``sol`` of an array that
+                                                                              has arrived counts again, and whether a pair opened while
+                                                                              ENABLE is 0 starts its window once ENABLE is set in its
+                                                                              join window. The first is an EARLY error, whose detection
+                                                                              drops the pair before any of it reaches the output. The
+                                                                              second produces no output, since the ignored pair set
+                                                                              the history count to 0; the bench's case of an ENABLE
+                                                                              write in a join window shows the output exact after it.
+tallapoosa_sre.sv:90                    stuck at 0, or its term of the next   ``make eco-sim`` fails on it in 11 of 12 runs: in four
+``core_reset_held``                     cycle stuck at 0, so a register       states the request and its acknowledge stay unknown from
+                                        reset never sets the commit request   power-up. In two states they end equal either way, so
+                                        to 0 (ECO level)                      the sign-off's mutant check, which runs in two states,
+                                                                              cannot show it.
+sre_reset_sync.sv:41                    ``sync_stages[0]`` stuck at 0, so a   No input shows it. The request that such a reset leaves
+``sync_reset_next_n``                   register reset sets the request to 0  on the core reset's last edge is copied on the next edge
+                                        up to the core reset's last edge      by the core, which is disabled after its reset, while
+                                        (ECO level)                           the readies are still low, and the reload stays owed to
+                                                                              the first line start.
 ======================================  ====================================  ==========================================================
 
 The table was drawn on the RTL of release 1.3. In release 1.4 the compare
@@ -1040,6 +1060,21 @@ locked RTL and testbench are copied and patched (``eco/rtl.patch`` and
 The level ``tallapoosa_sre`` rebuilds release 1.3, and its final DEF must
 match release 1.3's digest (``make check-start-digest``) before the ECO
 level ``tallapoosa_sre_eco1`` is built from it.
+
+The patch also changes the commit path and the opening of a pair:
+
+* A register reset loads the commit request from the core's acknowledge,
+  except on an edge where the core loads the acknowledge with the request,
+  where the request keeps its value, and on an edge after which the core
+  stays in its synchronous reset, where the request is set to 0 and the
+  next ``clk`` edge loads the acknowledge with it. The core's synchronizer
+  gives the register file its synchronous reset of the next cycle for
+  this. So no reset makes a request.
+* The reload that a core reset marks ends only at a line start. A copy
+  made while the core is disabled leaves it pending (interface document,
+  section 5).
+* A pair opens only at pair age 0, so a ``sol`` in the fifth cycle, that
+  of the SKEW check, opens none (section 2.2).
 
 The start of the ECO is release 1.3's final DEF, copied read-only into a
 folder that no stage of the ECO writes. The sign-off's frozen check
@@ -1090,7 +1125,11 @@ read data bits 0 and 1 and five bits of the first failure and the compare
 units' lowest failing bit. The input cones of those registers, of the same
 registers of every compare unit, and of the first failure's bit and macro
 are copied whole from the new synthesis, down to nets of equal structure
-(``ECO_COPY`` in ``eco/eco.mk``).
+(``ECO_COPY`` in ``eco/eco.mk``). So are those of the registers whose
+functions the pair opening changes only at pair age 5: the history count,
+which the patch's own check found wrong, and the line-done flags and the
+framing errors, which the sign-off's equivalence found wrong on a trial
+layout (run 047).
 
 The lanes keep their gates. Their RTL is unchanged, yet the new synthesis
 restructured 848 of the 948 lane register cones. The sign-off's

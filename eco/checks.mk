@@ -153,3 +153,16 @@ eco-route-diff:
 	@for file in $(ECO_ROUTE_DIFF_FILES); do test -f $$file || { echo "eco route diff: no $$file"; exit 1; }; done
 	@mkdir -p $(ECO_CHECKS)
 	@python3 scripts/eco_route_diff.py $(ECO_ROUTE_DIFF_FILES) --output $(ECO_CHECKS)/route_diff.txt
+
+# ---------------------------------------------------------------------------
+# Four-state bench runs
+# ---------------------------------------------------------------------------
+
+# Every bench run of the ECO level on its patched RTL and bench in four
+# states, as make sim runs release 1.3's. The sign-off's bench and mutant
+# checks run in two states, which cannot show a register left unknown.
+.PHONY: eco-sim
+
+eco-sim: $(ECO_SRC)/patched.stamp
+	@$(MAKE) --no-print-directory sim RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb \
+	  SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO)/sim

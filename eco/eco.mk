@@ -88,10 +88,16 @@ ECO_CHANGED := u_mbist.* u_line_store.*.u_compare.* u_line_store.*.u_macro
 # from the start's only in values that random words did not reach, and the
 # sign-off's equivalence and RTL checks showed seven of them wrong after
 # the random compare of a trial (run 028). The same logic of the other
-# compare units, and the first failure's bit and macro, are listed too.
+# compare units, and the first failure's bit and macro, are listed too. The
+# registers that a sol in the fifth cycle of a pair reaches differ only at
+# that age: the patch's own check found the history count wrong after the
+# random compare, and the sign-off's equivalence the line-done flags and
+# the framing errors on a trial layout (run 047).
 ECO_COPY := u_axi_regs.s_axi_rdata[0] u_axi_regs.s_axi_rdata[1] \
             $(foreach strip,trail0 trail1 lead0 lead1 lead2,$(foreach bit,0 1 2 3 4 5,u_line_store.u_$(strip).u_compare.fail_bit[$(bit)])) \
-            $(foreach bit,0 1 2 3 4 5,u_mbist.first_bit[$(bit)]) $(foreach bit,0 1 2,u_mbist.first_macro[$(bit)])
+            $(foreach bit,0 1 2 3 4 5,u_mbist.first_bit[$(bit)]) $(foreach bit,0 1 2,u_mbist.first_macro[$(bit)]) \
+            $(foreach bit,0 1 2,u_control.history_count[$(bit)]) u_control.trail_done u_control.lead_done \
+            u_input.error_detected $(foreach array,0 1,$(foreach bit,1 2,u_input.g_array[$(array)].errors[$(bit)]))
 
 # The scan enable and test mode stay free in the compare. Held at 0 they
 # made the macro enables' scan gating look redundant, and a patch of run

@@ -108,7 +108,26 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
      end
      if (mbist_busy && k == mbist_end_edge) begin
        mbist_busy = 1'b0;
-@@ -1033,6 +1055,8 @@
+@@ -997,10 +1019,16 @@
+       detect(errors, c + 2);
+   endfunction
+ 
+-  // COMMIT while the core is disabled copies on the next clk edge.
++  // COMMIT while the core is disabled copies on the next clk edge. That
++  // copy does not end the reload of a core reset, which the first line
++  // start after the reset makes (interface, section 5).
+   function automatic void disabled_copy(int k);
+-    if (rst_n && k - 1 > core_ignore_until && !core_enabled && reg_commit && !event_commit_clear)
++    bit reload;
++    if (rst_n && k - 1 > core_ignore_until && !core_enabled && reg_commit && !event_commit_clear) begin
++      reload = reset_commit;
+       copy_shadows(k + 1, 1'b1);
++      reset_commit = reload;
++    end
+   endfunction
+ 
+   function automatic void model_core_reset(int k);
+@@ -1033,6 +1061,8 @@
      mbist_end_edge   = -NEVER;
      mbist_hold_from  = NEVER;
      mbist_hold_until = -NEVER;
@@ -117,7 +136,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    endfunction
  
    // =========================================================================
-@@ -3333,6 +3357,111 @@
+@@ -3333,6 +3363,111 @@
      read_check(ADDR_MBIST_FAIL);
    endtask
  
@@ -229,7 +248,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    task automatic test_mbist();
      start_up();
      mbist_idle();
-@@ -3340,6 +3469,19 @@
+@@ -3340,6 +3475,165 @@
      mbist_reset(RESET_CORE);
      mbist_reset(RESET_REGISTER);
      mbist_reset(RESET_BOTH);
@@ -246,10 +265,165 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
 +    mbist_held(4, 9);
 +    mbist_held(4, 46);
 +    mbist_read_skip();
++  endtask
++
++  // =========================================================================
++  // Test: the reload of a core reset, and a sol in the fifth cycle
++  // =========================================================================
++  // Both resets, then one COMMIT that the disabled core copies at once, so
++  // that the request and its acknowledge have each changed once.
++  task automatic commit_once_disabled();
++    at_both_resets();
++    for (int s = 0; s < COEFF_SETS; s++)
++      random_kernel(s);
++    load_kernels();
++    write_ok(ADDR_COMMIT, 1);
++    wait_cycle(cycle + 24);
++    read_check(ADDR_COMMIT);
++  endtask
++
++  // CONFIG, a new kernel in every shadow set and CTRL.ENABLE with no
++  // COMMIT, then 5 pairs at the shortest period at d = 0. The first output
++  // line shows the shadow sets copied at the first line start.
++  task automatic reload_lines(input string what);
++    int t0;
++    int skew;
++    int checked_from;
++    write_ok(ADDR_CONFIG, config_value(0, int'($urandom_range(4)), int'($urandom_range(4))));
++    for (int s = 0; s < COEFF_SETS; s++)
++      random_kernel(s);
++    load_kernels();
++    write_ok(ADDR_CTRL, CTRL_ENABLE);
++    read_check(ADDR_COMMIT);
++    skew = random_skew();
++    t0 = cycle + 100;
++    for (int n = 0; n < 5; n++)
++      plan_pair(t0 + n * MIN_PERIOD, t0 + n * MIN_PERIOD + skew,
++                int'($urandom_range(7)), int'($urandom_range(7)));
++    checked_from = pairs_checked;
++    wait_cycle(t0 + 4 * MIN_PERIOD + LINE + 100);
++    if (pairs_checked < checked_from + LINE)
++      fail($sformatf("%s: %0d pairs of the first output line checked, expected %0d",
++                     what, pairs_checked - checked_from, LINE));
++    note($sformatf("reload after %s checked on the first output line", what));
++  endtask
++
++  // Both resets at their shortest, the register reset asserted lag cycles
++  // after the core reset, so that the core reset is released while the
++  // register reset is still held. parity 1 asserts rst_n in a cycle that
++  // ends on an axi_clk edge.
++  task automatic reload_after_resets(input int parity, input int lag);
++    int    at;
++    string what;
++    commit_once_disabled();
++    at = cycle + 20;
++    if (at % 2 != parity)
++      at++;
++    core_reset(at, 4);
++    axi_reset(at + lag, 8);
++    wait_cycle(at + lag + 8 + HOLD + 20);
++    what = $sformatf("both resets, rst_n from cycle %0d (%s axi_clk edge at its end), axi_rst_n %0d cycles later",
++                     at, at % 2 == 0 ? "no" : "an", lag);
++    reload_lines(what);
++  endtask
++
++  // A COMMIT write handed over in the first cycles of a core reset whose
++  // effect edge follows the core's synchronous reset: the disabled core
++  // copies it, and the first line start still makes the reload.
++  task automatic reload_after_commit_in_reset();
++    int at;
++    commit_once_disabled();
++    at = cycle + 20;
++    if (at % 2 != 0)
++      at++;
++    wait_cycle(at - 20);
++    fork
++      core_reset(at, 4);
++      write_at(at + 6, ADDR_COMMIT, 1);
++    join
++    if (mon_aw_edge + 4 != at + 6)
++      bench_fault($sformatf("COMMIT took effect on edge %0d, aimed at edge %0d", mon_aw_edge + 4, at + 6));
++    wait_cycle(at + 4 + HOLD + 40);
++    read_check(ADDR_COMMIT);
++    reload_lines("a core reset with a COMMIT taking effect after it");
++  endtask
++
++  // A clean pair, then a pair whose other sol arrives in the fifth cycle
++  // with a COMMIT taking effect between: SKEW ends the pair, the request
++  // stays pending and shadow writes are refused until the next line start.
++  task automatic fifth_cycle_sol(input int effect_after);
++    int first;
++    logic [1:0] resp;
++    timeline = cycle + 100 - (MIN_PERIOD + 8);
++    next_pair(0);
++    timeline = timeline + MIN_PERIOD + 8;
++    if (timeline % 2 != 0)
++      timeline++;
++    first = timeline;
++    void'(plan_line(TRAIL, first, int'($urandom_range(7))));
++    void'(plan_line(LEAD, first + JOIN_WINDOW + 1, int'($urandom_range(7))));
++    write_at(line_start_edge(first) + effect_after, ADDR_COMMIT, 1);
++    wait_cycle(first + 40);
++    if (last_error_detection < first)
++      bench_fault("the SKEW of the fifth-cycle sol was not seen by the model");
++    read_check(ADDR_COMMIT);
++    axi_write(coeff_address(int'($urandom_range(COEFF_SETS - 1)), int'($urandom_range(TAPS - 1))),
++              'h0A5, resp);
++    read_check(ADDR_COMMIT);
++    status_check_clear();
++    next_pair(0);
++    wait_cycle(line_start_edge(timeline) + 2 * COPY_GUARD);
++    read_check(ADDR_COMMIT);
++    wait_cycle(timeline + LINE + 100);
++  endtask
++
++  // A pair opened while ENABLE is 0, with the ENABLE write taking effect
++  // in its join window and the other array's sol after it, at d = 1 and a
++  // trailing shift: the pair stays ignored, and output resumes with the
++  // fifth accepted pair after it (specification, section 2.2).
++  task automatic enable_in_join_window();
++    int first;
++    configure(0, 1, 2, int'($urandom_range(4)));
++    timeline = cycle + 100;
++    if (timeline % 2 != 0)
++      timeline++;
++    first = timeline;
++    void'(plan_line(LEAD, first, int'($urandom_range(7))));
++    void'(plan_line(TRAIL, first + 3, int'($urandom_range(7))));
++    write_at(first + 4, ADDR_CTRL, CTRL_ENABLE | CTRL_IRQ_ENABLE);
++    for (int n = 0; n < 6; n++)
++      next_pair(random_skew());
++    wait_cycle(timeline + LINE + 100);
++    read_check(ADDR_STATUS);
++  endtask
++
++  // Run after test_commit, in the same bench run
++  task automatic test_commit_reset();
++    for (int parity = 0; parity < 2; parity++)
++      for (int lag = 0; lag <= 3; lag++)
++        reload_after_resets(parity, lag);
++    reload_after_commit_in_reset();
++
++    for (int s = 0; s < COEFF_SETS; s++)
++      random_kernel(s);
++    load_kernels();
++    configure(CTRL_ENABLE | CTRL_IRQ_ENABLE, 0, int'($urandom_range(4)), int'($urandom_range(4)));
++    fifth_cycle_sol(2);
++    fifth_cycle_sol(4);
++    enable_in_join_window();
    endtask
  
    // =========================================================================
-@@ -3448,7 +3590,7 @@
+@@ -3440,7 +3734,7 @@
+     case (test_name)
+       "workload":  begin watchdog_cycles = 34000;  test_workload();       end
+       "geometry":  begin watchdog_cycles = 46000;  test_geometry();       end
+-      "commit":    begin watchdog_cycles = 32000;  test_commit();         end
++      "commit":    begin watchdog_cycles = 180000; test_commit(); test_commit_reset(); end
+       "fullscale": begin watchdog_cycles = 34000;  test_fullscale();      end
+       "framing":   begin watchdog_cycles = 106000; test_framing();       end
+       "axi":       begin watchdog_cycles = 24000;  test_axi();            end
+@@ -3448,7 +3742,7 @@
        "golden":    begin watchdog_cycles = 34000;  test_golden();         end
        "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
        "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
