@@ -87,9 +87,11 @@ sed -z -E -e 's/,\s*scan_out\s*([,)])/\1/' -e 's/\(\s*scan_out\s*,\s*/(/' \
 ! grep -q -E 'output .*scan_out|[(,]\s*scan_out\s*[,)]' $(1)/in/synthesis.v
 endef
 
-# Synthesis netlist against the layout, register by register from power-up.
-# The ECO clocks new registers from copies of their clock gates, which the
-# registers of the synthesis netlist may take.
+# Synthesis netlist against the layout from power-up, with the registers
+# free (mode settled). The sign-off's own equivalence compares the layout's
+# registers one by one with its synthesis. The ECO clocks new registers
+# from copies of their clock gates, which the registers of the synthesis
+# netlist may take.
 # $(call equiv_layout_job,FOLDER)
 define equiv_layout_job
 mkdir -p $(1)/layout/in && cp $(1)/in/synthesis.v $(1)/in/net.v $(1)/layout/in/ && \
@@ -97,7 +99,7 @@ mkdir -p $(1)/layout/in && cp $(1)/in/synthesis.v $(1)/in/net.v $(1)/layout/in/ 
   echo "  - ['in/synthesis.v']"; \
   echo "  - ['in/net.v']"; \
   $(equiv_keys) \
-  echo "mode: strict"; \
+  echo "mode: settled"; \
   echo "cloned_gates: allow"; \
   echo "golden_x: free"; \
   $(equiv_clocks) \
