@@ -1008,16 +1008,6 @@ sre_control.sv:105 ``pair_open``        stuck at 0, or its bound of age 4     No
                                                                               second produces no output, since the ignored pair set
                                                                               the history count to 0; the bench's case of an ENABLE
                                                                               write in a join window shows the output exact after it.
-tallapoosa_sre.sv:90                    stuck at 0, or its term of the next   ``make eco-sim`` fails on it in 11 of 12 runs: in four
-``core_reset_held``                     cycle stuck at 0, so a register       states the request and its acknowledge stay unknown from
-                                        reset never sets the commit request   power-up. In two states they end equal either way, so
-                                        to 0 (ECO level)                      the sign-off's mutant check, which runs in two states,
-                                                                              cannot show it.
-sre_reset_sync.sv:41                    ``sync_stages[0]`` stuck at 0, so a   No input shows it. The request that such a reset leaves
-``sync_reset_next_n``                   register reset sets the request to 0  on the core reset's last edge is copied on the next edge
-                                        up to the core reset's last edge      by the core, which is disabled after its reset, while
-                                        (ECO level)                           the readies are still low, and the reload stays owed to
-                                                                              the first line start.
 ======================================  ====================================  ==========================================================
 
 The table was drawn on the RTL of release 1.3. In release 1.4 the compare
@@ -1065,11 +1055,13 @@ The patch also changes the commit path and the opening of a pair:
 
 * A register reset loads the commit request from the core's acknowledge,
   except on an edge where the core loads the acknowledge with the request,
-  where the request keeps its value, and on an edge after which the core
-  stays in its synchronous reset, where the request is set to 0 and the
-  next ``clk`` edge loads the acknowledge with it. The core's synchronizer
-  gives the register file its synchronous reset of the next cycle for
-  this. So no reset makes a request.
+  where the request keeps its value, and on an edge of the core's
+  synchronous reset, where the request is set to 0. The core loads the
+  acknowledge with the request on every edge of its synchronous reset and
+  on the first edge after it, and makes no copy on that first edge, so the
+  next ``clk`` edge takes up a request set to 0 on the reset's last edge,
+  and no reset makes a request. A COMMIT taking effect on the last edge of
+  the core's synchronous reset is taken into its reload.
 * The reload that a core reset marks ends only at a line start. A copy
   made while the core is disabled leaves it pending (interface document,
   section 5).

@@ -5,10 +5,10 @@ diff -ruN a/rtl/sre_axi_regs.sv b/rtl/sre_axi_regs.sv
    output logic [COEFF_SETS*90-1:0]  shadow_coeffs,
    output logic                      commit_toggle,
    input  logic                      commit_ack_toggle,
-+  // The core loads commit_ack_toggle on this edge, and the core stays in
-+  // its synchronous reset through this edge and the next
++  // The core loads commit_ack_toggle on this edge; the core's synchronous
++  // reset
 +  input  logic                      commit_ack_load,
-+  input  logic                      core_reset_held,
++  input  logic                      core_sync_reset_n,
    input  logic [8:0]                status_errors,
    input  logic [2:0]                history_count,
    output logic [8:0]                status_clear,
@@ -30,7 +30,7 @@ diff -ruN a/rtl/sre_axi_regs.sv b/rtl/sre_axi_regs.sv
    localparam logic [9:0]  WORD_ID     = 10'h000;
    localparam logic [9:0]  WORD_CTRL   = 10'h001;
    localparam logic [9:0]  WORD_CONFIG = 10'h002;
-@@ -234,13 +239,19 @@
+@@ -234,13 +239,20 @@
      end
    end
  
@@ -39,14 +39,15 @@ diff -ruN a/rtl/sre_axi_regs.sv b/rtl/sre_axi_regs.sv
 -  // a constant breaks the loop and both settle at zero.
 +  // A register reset clears the request and makes none. It loads the
 +  // acknowledge, unless the core loads the acknowledge with this toggle on
-+  // the same edge, where the toggle keeps its value. While the core stays
-+  // in reset through the next clk edge, the toggle is set to zero, and that
-+  // edge loads the acknowledge with it, so both settle at zero.
++  // the same edge, where the toggle keeps its value. On an edge of the
++  // core's synchronous reset the toggle is set to zero: the core loads the
++  // acknowledge with it on its next clk edge, in reset or on the first edge
++  // after it, and takes no copy in between, so both settle at zero.
    // A COMMIT write while one is pending makes no second copy.
    always_ff @(posedge axi_clk) begin
      if (!sync_reset_n) begin
 -      commit_toggle <= commit_ack_toggle & ~core_in_reset;
-+      if (core_reset_held) begin
++      if (!core_sync_reset_n) begin
 +        commit_toggle <= 1'b0;
 +      end else if (!commit_ack_load) begin
 +        commit_toggle <= commit_ack_toggle;
@@ -54,7 +55,7 @@ diff -ruN a/rtl/sre_axi_regs.sv b/rtl/sre_axi_regs.sv
      end else if (write_commit && request_strobe[0] && request_data[0] && !pending) begin
        commit_toggle <= ~commit_toggle;
      end
-@@ -350,8 +361,8 @@
+@@ -350,8 +362,8 @@
        WORD_STATUS: read_value = {13'd0, history_count, 7'd0, status_errors};
        WORD_PARAM:  read_value = 32'(COEFF_SETS);
        WORD_MBIST:  read_value = {19'd0, mbist_fail, 6'd0, mbist_done, mbist_busy};
@@ -68,23 +69,28 @@ diff -ruN a/rtl/sre_axi_regs.sv b/rtl/sre_axi_regs.sv
 diff -ruN a/rtl/sre_coeff_bank.sv b/rtl/sre_coeff_bank.sv
 --- a/rtl/sre_coeff_bank.sv
 +++ b/rtl/sre_coeff_bank.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
    input  logic [COEFF_SETS*90-1:0]   shadow_coeffs,
    input  logic                       commit_toggle,
    output logic                       commit_ack_toggle,
 +  output logic                       commit_ack_load,
++  input  logic                       core_in_reset,
    input  logic                       line_start,
    input  logic                       core_enabled,
    input  logic                       lane_load,
-@@ -29,12 +30,15 @@
+@@ -29,25 +31,32 @@
    logic reset_pending;
    logic copy;
  
 -  assign pending = commit_toggle != commit_ack_toggle;
 -  assign copy    = (pending & (line_start | ~core_enabled)) | (reset_pending & line_start);
++  // The first edge after the synchronous reset (core_in_reset high) loads
++  // the acknowledge as the reset does and makes no copy, so that a request
++  // that a register reset set to zero on the reset's last edge is taken up
++  // here.
 +  assign pending         = commit_toggle != commit_ack_toggle;
-+  assign copy            = (pending & (line_start | ~core_enabled)) | (reset_pending & line_start);
-+  assign commit_ack_load = ~sync_reset_n | copy;
++  assign copy            = ((pending & (line_start | ~core_enabled)) | (reset_pending & line_start)) & ~core_in_reset;
++  assign commit_ack_load = ~sync_reset_n | core_in_reset | copy;
  
    // Read by the register file, so it takes the synchronous reset. Loading
    // the request toggle in reset cancels a commit that the core reset
@@ -93,9 +99,11 @@ diff -ruN a/rtl/sre_coeff_bank.sv b/rtl/sre_coeff_bank.sv
 +  // enable, so that a register reset on the same edge keeps the two
 +  // toggles equal.
    always_ff @(posedge clk) begin
-     if (!sync_reset_n) begin
+-    if (!sync_reset_n) begin
+-      commit_ack_toggle <= commit_toggle;
+-    end else if (copy) begin
++    if (commit_ack_load) begin
        commit_ack_toggle <= commit_toggle;
-@@ -43,11 +47,13 @@
      end
    end
  
@@ -1086,77 +1094,10 @@ diff -ruN a/rtl/sre_mbist_compare.sv b/rtl/sre_mbist_compare.sv
        fail_bit <= lowest;
      end
    end
-diff -ruN a/rtl/sre_reset_sync.sv b/rtl/sre_reset_sync.sv
---- a/rtl/sre_reset_sync.sv
-+++ b/rtl/sre_reset_sync.sv
-@@ -10,7 +10,10 @@
-   // verilator lint_on SYNCASYNCNET
-   input  logic test_mode,
-   output logic reset_n,
--  output logic sync_reset_n
-+  output logic sync_reset_n,
-+  // sync_reset_n of the next cycle; in test mode the port, which
-+  // sync_reset_n follows there
-+  output logic sync_reset_next_n
- );
- 
-   logic [1:0] release_stages;
-@@ -35,5 +38,6 @@
-   // Scan bypass
-   assign reset_n      = test_mode ? reset_in_n : release_stages[1];
-   assign sync_reset_n = test_mode ? reset_in_n : sync_stages[1];
-+  assign sync_reset_next_n = test_mode ? reset_in_n : sync_stages[0];
- 
- endmodule
 diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
 --- a/rtl/tallapoosa_sre.sv
 +++ b/rtl/tallapoosa_sre.sv
-@@ -60,24 +60,34 @@
- 
-   logic core_reset_n;
-   logic core_sync_reset_n;
-+  logic core_sync_reset_next_n;
-   logic axi_reset_n;
-   logic axi_sync_reset_n;
-+  logic core_reset_held;
- 
-   sre_reset_sync u_core_reset (
--    .clk          (clk),
--    .reset_in_n   (rst_n),
--    .test_mode    (test_mode),
--    .reset_n      (core_reset_n),
--    .sync_reset_n (core_sync_reset_n)
-+    .clk               (clk),
-+    .reset_in_n        (rst_n),
-+    .test_mode         (test_mode),
-+    .reset_n           (core_reset_n),
-+    .sync_reset_n      (core_sync_reset_n),
-+    .sync_reset_next_n (core_sync_reset_next_n)
-   );
- 
-+  // verilator lint_off PINCONNECTEMPTY
-   sre_reset_sync u_axi_reset (
--    .clk          (axi_clk),
--    .reset_in_n   (axi_rst_n),
--    .test_mode    (test_mode),
--    .reset_n      (axi_reset_n),
--    .sync_reset_n (axi_sync_reset_n)
-+    .clk               (axi_clk),
-+    .reset_in_n        (axi_rst_n),
-+    .test_mode         (test_mode),
-+    .reset_n           (axi_reset_n),
-+    .sync_reset_n      (axi_sync_reset_n),
-+    .sync_reset_next_n ()
-   );
-+  // verilator lint_on PINCONNECTEMPTY
-+
-+  // The core stays in its synchronous reset through this cycle's edge and
-+  // the next. In test mode both follow the port.
-+  assign core_reset_held = ~core_sync_reset_n & ~core_sync_reset_next_n;
- 
-   // ---------------------------------------------------------------------------
-   // Register file
-@@ -91,6 +101,7 @@
+@@ -91,6 +91,7 @@
    logic [COEFF_SETS*90-1:0] shadow_coeffs;
    logic                     commit_toggle;
    logic                     commit_ack_toggle;
@@ -1164,7 +1105,7 @@ diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
    logic [8:0]               status_errors;
    logic [2:0]               history_count;
    logic [8:0]               status_clear;
-@@ -102,49 +113,53 @@
+@@ -102,49 +103,53 @@
    logic [2:0]               mbist_first_macro;
    logic [5:0]               mbist_first_bit;
    logic [9:0]               mbist_first_address;
@@ -1243,7 +1184,7 @@ diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
 +    .commit_toggle          (commit_toggle),
 +    .commit_ack_toggle      (commit_ack_toggle),
 +    .commit_ack_load        (commit_ack_load),
-+    .core_reset_held        (core_reset_held),
++    .core_sync_reset_n      (core_sync_reset_n),
 +    .status_errors          (status_errors),
 +    .history_count          (history_count),
 +    .status_clear           (status_clear),
@@ -1259,7 +1200,7 @@ diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
    );
  
    // ---------------------------------------------------------------------------
-@@ -290,44 +305,44 @@
+@@ -290,44 +295,44 @@
    logic        test_enable;
    logic        test_write;
    logic [9:0]  test_address;
@@ -1337,7 +1278,7 @@ diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
    );
  
    // ---------------------------------------------------------------------------
-@@ -335,29 +350,30 @@
+@@ -335,29 +340,30 @@
    // ---------------------------------------------------------------------------
  
    sre_mbist u_mbist (
@@ -1391,11 +1332,12 @@ diff -ruN a/rtl/tallapoosa_sre.sv b/rtl/tallapoosa_sre.sv
    );
  
    // ---------------------------------------------------------------------------
-@@ -404,6 +420,7 @@
+@@ -404,6 +410,8 @@
      .shadow_coeffs     (shadow_coeffs),
      .commit_toggle     (commit_toggle),
      .commit_ack_toggle (commit_ack_toggle),
 +    .commit_ack_load   (commit_ack_load),
++    .core_in_reset     (core_in_reset),
      .line_start        (line_start),
      .core_enabled      (core_enabled),
      .lane_load         (lane_load),

@@ -248,7 +248,7 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    task automatic test_mbist();
      start_up();
      mbist_idle();
-@@ -3340,6 +3475,165 @@
+@@ -3340,6 +3475,173 @@
      mbist_reset(RESET_CORE);
      mbist_reset(RESET_REGISTER);
      mbist_reset(RESET_BOTH);
@@ -327,25 +327,32 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
 +    reload_lines(what);
 +  endtask
 +
-+  // A COMMIT write handed over in the first cycles of a core reset whose
-+  // effect edge follows the core's synchronous reset: the disabled core
-+  // copies it, and the first line start still makes the reload.
-+  task automatic reload_after_commit_in_reset();
-+    int at;
++  // A COMMIT write handed over in the first cycles of a core reset, taking
++  // effect on the last edge of the core's synchronous reset (after = 0) or
++  // on the first edge after it (after = 1). The first line start still
++  // makes the reload, whatever the disabled core copied before it.
++  task automatic reload_after_commit_in_reset(input int after);
++    int         at;
++    int         effect;
++    int         offer;
++    logic [1:0] resp;
 +    commit_once_disabled();
 +    at = cycle + 20;
-+    if (at % 2 != 0)
++    if ((at + 6 + after) % 2 != 0)
 +      at++;
++    effect = at + 6 + after;
++    offer = effect - 4 - accept_latency;
++    if (offer % 2 != 0)
++      offer--;
 +    wait_cycle(at - 20);
-+    fork
-+      core_reset(at, 4);
-+      write_at(at + 6, ADDR_COMMIT, 1);
-+    join
-+    if (mon_aw_edge + 4 != at + 6)
-+      bench_fault($sformatf("COMMIT took effect on edge %0d, aimed at edge %0d", mon_aw_edge + 4, at + 6));
++    core_reset(at, 4);
++    wait_cycle(offer);
++    axi_write(ADDR_COMMIT, 1, resp, 15, -1, 0, 0, 1'b1);
++    if (mon_aw_edge + 4 != effect)
++      bench_fault($sformatf("COMMIT took effect on edge %0d, aimed at edge %0d", mon_aw_edge + 4, effect));
 +    wait_cycle(at + 4 + HOLD + 40);
 +    read_check(ADDR_COMMIT);
-+    reload_lines("a core reset with a COMMIT taking effect after it");
++    reload_lines($sformatf("a core reset with a COMMIT taking effect %0d edges after rst_n", 6 + after));
 +  endtask
 +
 +  // A clean pair, then a pair whose other sol arrives in the fifth cycle
@@ -402,7 +409,8 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
 +    for (int parity = 0; parity < 2; parity++)
 +      for (int lag = 0; lag <= 3; lag++)
 +        reload_after_resets(parity, lag);
-+    reload_after_commit_in_reset();
++    reload_after_commit_in_reset(0);
++    reload_after_commit_in_reset(1);
 +
 +    for (int s = 0; s < COEFF_SETS; s++)
 +      random_kernel(s);
@@ -414,16 +422,16 @@ diff -ruN a/tb/tallapoosa_sre_tb.sv b/tb/tallapoosa_sre_tb.sv
    endtask
  
    // =========================================================================
-@@ -3440,7 +3734,7 @@
+@@ -3440,7 +3742,7 @@
      case (test_name)
        "workload":  begin watchdog_cycles = 34000;  test_workload();       end
        "geometry":  begin watchdog_cycles = 46000;  test_geometry();       end
 -      "commit":    begin watchdog_cycles = 32000;  test_commit();         end
-+      "commit":    begin watchdog_cycles = 180000; test_commit(); test_commit_reset(); end
++      "commit":    begin watchdog_cycles = 200000; test_commit(); test_commit_reset(); end
        "fullscale": begin watchdog_cycles = 34000;  test_fullscale();      end
        "framing":   begin watchdog_cycles = 106000; test_framing();       end
        "axi":       begin watchdog_cycles = 24000;  test_axi();            end
-@@ -3448,7 +3742,7 @@
+@@ -3448,7 +3750,7 @@
        "golden":    begin watchdog_cycles = 34000;  test_golden();         end
        "bypass":    begin watchdog_cycles = 20000;  test_mode = 1'b1; test_bypass(); end
        "reset_sweep": begin watchdog_cycles = 320000; test_reset_sweep(); end
