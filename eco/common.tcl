@@ -442,3 +442,15 @@ proc check_start_places {start_insts fatal} {
     error "eco: $moved start cells moved"
   }
 }
+
+# Worst slew at an input pin of the net, over the corners loaded
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}

@@ -747,17 +747,6 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    set slew [get_property $pin slew_max_rise]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
 # Cells under balance, each with the original whose registers set its
 # target: the copies, and the buffers put in front of them
 set balance_original [dict create]
