@@ -13,9 +13,10 @@ time and fill it. Figures name the run that measured them, from the runs
 table. Release 1.4 is the current layout. It is the layout of release 1.3
 (run 025) with the ECO of the word-oriented memory test (specification,
 section 13), built as the level ``tallapoosa_sre_eco1`` and run through the
-sign-off in run 044, which left it open on its goals on power and placed
-cells (``signoff/pending``). The layout of run 044 is trial T28 of run 043,
-whose memory test forms its words from shared terms. The ECO keeps the pins, the outline, the power grid and
+sign-off in run 048, which left it open on its goals on power and placed
+cells (``signoff/pending``). The layout of run 048 is trial T35 of run 047,
+whose memory test forms its words from shared terms and whose commit path
+is mended (interface document, section 5). The ECO keeps the pins, the outline, the power grid and
 every placed cell of release 1.3 other than those it removes, and it adds
 its cells in former decap and filler sites. Figures that no later run has
 measured again are from the earlier layouts, whose pins, grid and antenna
@@ -155,6 +156,8 @@ clk        039         1.501 ns     0.642 ns
 axi_clk    039         1.550 ns     0.623 ns
 clk        044         1.493 ns     0.638 ns
 axi_clk    044         1.549 ns     0.623 ns
+clk        048         1.493 ns     0.638 ns
+axi_clk    048         1.551 ns     0.623 ns
 =========  ==========  ===========  ===========
 
 The arrivals of run 013 are later than those of run 008 because the metal
@@ -165,14 +168,15 @@ layout of release 1.2. Run 025, that of release 1.3, builds its leaves of
 clocks the new registers from copies of their leaves' gates and buffers
 beside the originals, each copy sized, and where needed given a buffer in
 front, so that its registers arrive with its original's (run 035, layout
-T20). The skew of ``clk`` over all its sinks is 0.258 ns at the slow
-corner (0.105 ns fast) on the layout of release 1.4 (run 044), against
+T20). The skew of ``clk`` over all its sinks is 0.263 ns at the slow
+corner (0.106 ns fast) on the layout of release 1.4 (run 048), against
 0.257 ns in release 1.3 and the project's 0.29 ns. Earlier versions of these notes gave rows for runs 029 and 031,
 ECO layouts that no release carries, with the mean over all clock sinks
 from the project's clock check rather than the final stage's figure;
 they are left out. Run 039 is run 036's layout with the denser Metal2
 fill, which the flow's extraction counts: ``axi_clk`` arrives 1 ps later
-at the slow corner. Run 044 is the layout of release 1.4.
+at the slow corner. Run 048 is the layout of release 1.4; one clock net of
+the ECO is split by a buffer there (specification, section 13.3).
 The chip must balance its own tree to the figures of release 1.4, the last
 rows of the table. The budgets
 themselves are given in the interface document, section 2, and in the
@@ -212,6 +216,8 @@ VDD    032         45.0 mW     0.886 mV      0.074%
 VSS    032         45.0 mW     0.596 mV      0.050%
 VDD    044         44.8 mW     0.863 mV      0.072%
 VSS    044         44.8 mW     0.572 mV      0.048%
+VDD    048         44.9 mW     0.856 mV      0.071%
+VSS    048         44.9 mW     0.570 mV      0.048%
 =====  ==========  ==========  ============  ==============
 
 In run 014 the worst VDD drop lies at the west edge near the pixel input
@@ -241,12 +247,12 @@ Case                Release  Sign-off engine   SRAMs at their schedule
 ==================  =======  ================  ========================
 pixel workload      1.3      43.99 mW          57.90 mW
 memory test         1.3      50.04 mW          60.93 mW
-pixel workload      1.4      44.80 mW          58.70 mW
-memory test         1.4      57.80 mW          68.69 mW
+pixel workload      1.4      44.94 mW          58.84 mW
+memory test         1.4      58.08 mW          68.98 mW
 ==================  =======  ================  ========================
 
 The figures of release 1.3 are from the layout of run 025, those of
-release 1.4 from the layout of run 044, measured on it. The scan
+release 1.4 from the layout of run 048, measured on it. The scan
 shift's figure (section 5.1) stands either way, because the macros take no
 access while ``scan_en`` is high.
 
@@ -293,7 +299,7 @@ The test accesses every macro in every cycle, which is more than the pixel
 workload does. The power, charge and static drop of the test and of a
 scan shift of random data at 25 MHz are given in the following table with
 those of the pixel workload, for release 1.3 (run 025) and release 1.4
-(the layout of run 044, measured on it).
+(the layout of run 048, measured on it).
 The power of the workload and of the test is given in section 4.1, and
 the charge rests on the engine's figure. The shift's figures come from
 the project's own target (``make shift-power``), whose drop is that of the
@@ -302,18 +308,18 @@ router's solver, fed at the same pins.
 =================  ===================  ===============  ===============
 Figure             Case                 Release 1.3      Release 1.4
 =================  ===================  ===============  ===============
-power              scan shift           15.5 mW          16.6 mW
+power              scan shift           15.5 mW          16.7 mW
 of it, the SRAMs   pixel workload       20.0 mW          20.0 mW
 of it, the SRAMs   memory test running  41.3 mW          42.4 mW
 of it, the SRAMs   scan shift           0.6 mW, idle     0.6 mW, idle
-charge a cycle     pixel workload       0.356 nC         0.363 nC
-charge a cycle     memory test running  0.405 nC         0.468 nC
-charge a cycle     scan shift           0.518 nC         0.553 nC
-static drop, VDD   pixel workload       0.074%           0.072%
-static drop, VDD   memory test running  0.073%           0.072%
+charge a cycle     pixel workload       0.356 nC         0.364 nC
+charge a cycle     memory test running  0.405 nC         0.470 nC
+charge a cycle     scan shift           0.518 nC         0.557 nC
+static drop, VDD   pixel workload       0.074%           0.071%
+static drop, VDD   memory test running  0.073%           0.071%
 static drop, VDD   scan shift           0.168%           0.172%
 static drop, VSS   pixel workload       0.046%           0.048%
-static drop, VSS   memory test running  0.024%           0.026%
+static drop, VSS   memory test running  0.024%           0.028%
 static drop, VSS   scan shift           0.074%           0.078%
 =================  ===================  ===============  ===============
 
@@ -413,22 +419,22 @@ Metal5) to 5.4 um (Metal1) inside the outline.
 The kit's density rules measure the die, keep-out included, and every
 window of 800 x 800 um at a step of 400 um. The densities over the die
 are given in the following table. Run 010 had plain filler in the rows,
-runs 013, 019 and 044 have the decap cells, run 019 is the layout of
-release 1.2 and run 044 that of release 1.4. The figures of runs 013, 019
-and 044 come from ``make check-fill`` (for run 044, ``make
+runs 013, 019 and 048 have the decap cells, run 019 is the layout of
+release 1.2 and run 048 that of release 1.4. The figures of runs 013, 019
+and 048 come from ``make check-fill`` (for run 048, ``make
 eco-check-fill``) on the final GDS, which lays out its windows as the
 kit's deck does, and those of run 010 from the fill step and the deck.
 
 ==========  ===========  ===========  ===========  ===========  ===============  =======
-Layer       Run 010      Run 013      Run 019      Run 044      Kit's window     Within
+Layer       Run 010      Run 013      Run 019      Run 048      Kit's window     Within
 ==========  ===========  ===========  ===========  ===========  ===============  =======
 Activ       30.51%       35.26%       35.38%       36.14%       35% to 55%       yes
-GatPoly     24.85%       26.28%       26.05%       26.30%       15% or more      yes
+GatPoly     24.85%       26.28%       26.05%       26.28%       15% or more      yes
 Metal1      41.81%       40.29%       40.08%       39.71%       35% to 60%       yes
-Metal2      41.56%       41.56%       40.66%       40.90%       35% to 60%       yes
-Metal3      42.77%       42.77%       41.75%       41.50%       35% to 60%       yes
-Metal4      46.04%       46.04%       45.44%       44.46%       35% to 60%       yes
-Metal5      50.24%       50.24%       49.99%       49.14%       35% to 60%       yes
+Metal2      41.56%       41.56%       40.66%       40.75%       35% to 60%       yes
+Metal3      42.77%       42.77%       41.75%       41.45%       35% to 60%       yes
+Metal4      46.04%       46.04%       45.44%       44.29%       35% to 60%       yes
+Metal5      50.24%       50.24%       49.99%       49.09%       35% to 60%       yes
 TopMetal1   32.11%       32.11%       32.11%       32.11%       25% to 70%       yes
 TopMetal2   0%           0%           0%           0%           25% to 70%       no
 ==========  ===========  ===========  ===========  ===========  ===============  =======
@@ -437,14 +443,14 @@ The lowest window of each layer is given in the following table. The kit
 asks for at least 25% of Activ and of Metal1 to Metal5 in every window.
 
 ==========  ===========  ===========  ===========  =========================
-Layer       Run 013      Run 019      Run 044      Window's lower left (um)
+Layer       Run 013      Run 019      Run 048      Window's lower left (um)
 ==========  ===========  ===========  ===========  =========================
 Activ       27.25%       29.36%       30.97%       (1,739.68, 795.16)
 Metal1      35.20%       33.85%       33.24%       (1,739.68, 795.16)
-Metal2      25.33%       25.44%       25.44%       (800, 400)
-Metal3      26.29%       26.05%       25.82%       (800, 400)
-Metal4      31.08%       31.47%       28.49%       (800, 400)
-Metal5      36.08%       37.11%       34.21%       (800, 400)
+Metal2      25.33%       25.44%       25.25%       (800, 400)
+Metal3      26.29%       26.05%       25.67%       (800, 400)
+Metal4      31.08%       31.47%       28.00%       (800, 400)
+Metal5      36.08%       37.11%       33.82%       (800, 400)
 ==========  ===========  ===========  ===========  =========================
 
 The Activ window at the north-east corner holds the keep-out, which has no
@@ -454,12 +460,13 @@ release 1.4 left fewer Metal2 fill squares from the main flow's fill
 (260,598 over the die on run 039, against 267,656 on release 1.3's
 layout), and its Metal2 window at (800, 400) held 24.94%, under the kit's
 25%, on run 036. The ECO lays more Metal2 squares of the same size and
-spacing in the gaps: on the layout of run 044, 8,160 beside the main
-fill's 261,086, which takes that window to 25.44%, and the kit's rule
-M2Fil.h passes (``make eco-density``, run 044). The LEF's
+spacing in the gaps: on the layout of run 048, 8,263 beside the main
+fill's 261,103, which takes that window to 25.25%, and the kit's rule
+M2Fil.h passes (``make eco-density``, run 048). The LEF's
 obstructions keep the chip's fill out of the block.
 
 TopMetal2 is at 0% because it belongs to the chip, whose grid and fill on
 that layer count in the die's density, so the kit's global TopMetal2 rule
 fails on the block alone. It was the only marker of ``make density`` on
-the GDS of run 015, on that of run 019 and on those of runs 039 and 044.
+the GDS of run 015, on that of run 019 and on those of runs 039, 044 and
+048.

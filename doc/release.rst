@@ -10,23 +10,26 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-commit 3e63d8c, with its layout from commit 41c7003 (trial T28 of run
-043, signed off in run 044). It replaces the memory test of release 1.3 with a
+the commit that records run 048, with its layout from commit d5e3cf9 (trial T35 of run 047,
+signed off in run 048). It replaces the memory test of release 1.3 with a
 word-oriented test, March C- on a solid background followed by six stripe
 elements, which also finds the coupling faults between two bits of one
-word (specification, section 11.2). The change was made as an ECO on the
-routed layout of release 1.3, and every cell of that layout that the patch
-keeps stays in its place (specification, section 13). The pins, the
-outline and the pixel path are those of release 1.3. The level
-``tallapoosa_sre`` rebuilds release 1.3 and is the start of the ECO. The
-ECO level is not signed off: its sign-off (run 044) passes 29 checks and
-leaves the goals on power and placed cells open, and on its layout the
-project's congestion check of the incremental global route fails. The
-kit's density rules fail on TopMetal2 alone, the chip's layer, as on
-release 1.3. A clean checkout of commit 3e63d8c rebuilt both levels'
-final DEFs byte for byte and signed release 1.3's level off (run 045); the
-ECO level's sign-off there left the two goals open, and its release run
-failed on them alone (run 046).
+word (specification, section 11.2), and it mends two faults of the commit
+path that release 1.3 carries: a register reset on the last edge of a
+core reset could leave a commit request and lose the core reset's reload,
+and a ``sol`` in the fifth cycle of a pair opened a new one (interface
+document, section 5). The change was made as an ECO on the routed layout
+of release 1.3, and every cell of that layout that the patch keeps stays
+in its place (specification, section 13). The pins, the outline and the
+pixel path are those of release 1.3. The level ``tallapoosa_sre`` rebuilds
+release 1.3 and is the start of the ECO. The ECO level is not signed off:
+its sign-off (run 048) passes 29 checks and leaves the goals on power and
+placed cells open, and on its layout the project's congestion check of
+the incremental global route fails. The kit's density rules fail on
+TopMetal2 alone, the chip's layer, as on release 1.3. A second clone of
+commit d5e3cf9 with an empty build folder rebuilt the ECO's final DEF byte
+for byte (run 048); no ``make signoff`` from a clean checkout and no
+release run were made on this layout.
 
 1.1 Changes
 -----------
@@ -111,13 +114,33 @@ full start nets pass loads on     The patch had hung up to 102 loads on one star
                                   repairs leave alone (run 043).
 bench cases on bits 5 of macro 1  Two mutants of the trees' gate, each on one leaf, survived
 and 46 of macro 4                 a draw (runs 043 and 044).
+no reset makes a commit request   A register reset on the last edge of the core's
+                                  synchronous reset left the two commit toggles unequal,
+                                  and the disabled core copied the reset shadow sets
+                                  (run 047).
+the reload of a core reset ends   Any copy had ended it, so whole output lines were
+only at a line start              filtered with the wrong kernel after some resets, and a
+                                  COMMIT just after a core reset ended it too (run 047).
+a pair opens only at pair age 0   A ``sol`` in the fifth cycle made a line start, which
+                                  copied a pending commit and sampled the register file
+                                  (run 047).
+bench cases of the commit path    Both resets at their shortest in eight phases, a COMMIT
+                                  on and just after the core reset's last edge, a
+                                  fifth-cycle ``sol`` with a pending COMMIT, and ENABLE set
+                                  in the join window of an ignored pair. Four of the eight
+                                  phases and both cases of each fault fail on the
+                                  unmended RTL (run 047).
+``make eco-sim``                  The sign-off runs the bench in two states, which cannot
+                                  show a commit handshake left unknown (run 047).
+second job of ``make eco-equiv``  In mode strict the checker left 20 scan observation
+with the registers free           registers unpaired on trial T33 (tools README).
 ================================  ==========================================================
 
 1.2 Before and after
 --------------------
 
 The figures of the two releases are given in the following table, release
-1.3 from runs 025 and 026 and release 1.4 from run 044 and the power,
+1.3 from runs 025 and 026 and release 1.4 from run 048 and the power,
 density and project checks on its layout. The power
 with the SRAMs at their schedule comes from ``make power-schedule`` on the
 same layouts. Power is that of the workload ``+test=workload +seed=1`` at
@@ -126,39 +149,39 @@ the typical corner unless the row names another case.
 ==========================================  ==================  ===================
 Figure                                      1.3                 1.4
 ==========================================  ==================  ===================
-cells added (patch, copies, repairs)        n/a                 3,567
+cells added (patch, copies, repairs)        n/a                 3,964
 of them, registers                          n/a                 63
-cells removed by the patch                  n/a                 2,150
+cells removed by the patch                  n/a                 2,215
 cells of release 1.3 moved or resized       n/a                 0
-nets routed again (sign-off's count)        n/a                 7,699
-start nets changed by the router alone (3)  n/a                 733
-placed cells (no filler, decap or fill)     36,451              37,868 (open)
-hold buffers                                963                 996
-setup slack, func, slow                     +1.422 ns           +0.868 ns
-setup slack, shift, slow (5)                +28.764 ns          +27.679 ns
-hold slack, func and shift, fast            +0.111 ns           +0.120 ns
-hold slack, func, slow                      +0.333 ns           +0.360 ns
-setup slack, func, slow, with fill (1)      +1.346 ns           +0.545 ns
-hold slack, fast, with fill (1)             +0.111 ns           +0.112 ns
+nets routed again (sign-off's count)        n/a                 8,398
+start nets changed by the router alone (3)  n/a                 871
+placed cells (no filler, decap or fill)     36,451              38,200 (open)
+hold buffers                                963                 998
+setup slack, func, slow                     +1.422 ns           +1.216 ns
+setup slack, shift, slow (5)                +28.764 ns          +27.669 ns
+hold slack, func and shift, fast            +0.111 ns           +0.123 ns
+hold slack, func, slow                      +0.333 ns           +0.361 ns
+setup slack, func, slow, with fill (1)      +1.346 ns           +0.948 ns
+hold slack, fast, with fill (1)             +0.111 ns           +0.110 ns
 memory test length                          20,484 cycles,      108,548 cycles,
                                             198.9 us            1.054 ms
 fault classes between words                 those of March C-   those of March C-
 coupling faults within a word found         3,108 of 30,800     30,800 of 30,800
 by the model
-workload power, sign-off engine             43.99 mW            44.80 mW (open)
-workload power, SRAMs at their schedule     57.90 mW            58.70 mW
-memory test power, sign-off engine          50.04 mW            57.80 mW
-memory test power, SRAMs at their schedule  60.93 mW            68.69 mW
-scan shift charge a cycle (2)               0.518 nC            0.553 nC
-static drop, VDD, workload                  0.074%              0.072%
-static drop, VDD, memory test               0.073%              0.072%
+workload power, sign-off engine             43.99 mW            44.94 mW (open)
+workload power, SRAMs at their schedule     57.90 mW            58.84 mW
+memory test power, sign-off engine          50.04 mW            58.08 mW
+memory test power, SRAMs at their schedule  60.93 mW            68.98 mW
+scan shift charge a cycle (2)               0.518 nC            0.557 nC
+static drop, VDD, workload                  0.074%              0.071%
+static drop, VDD, memory test               0.073%              0.071%
 static drop, VDD, scan shift (2)            0.168%              0.172%
-Metal2 to Metal4 gcells over 90%            0.004%              0.0115% (open)
-global routing overflow                     0                   36 tracks (open)
-decap                                       4.69 nF             4.70 nF
-decap asked by the scan shift               4.32 nF             4.61 nF
-clock skew, project's check, slow           0.257 ns            0.258 ns
-lowest Metal2 window with fill (4)          25.67%              25.44%
+Metal2 to Metal4 gcells over 90%            0.004%              0.0135% (open)
+global routing overflow                     0                   151 tracks (open)
+decap                                       4.69 nF             4.69 nF
+decap asked by the scan shift               4.32 nF             4.64 nF
+clock skew, project's check, slow           0.257 ns            0.263 ns
+lowest Metal2 window with fill (4)          25.67%              25.25%
 ==========================================  ==================  ===================
 
 (1) From the flow's extraction with the fill (``make check-fill-timing``),
@@ -173,7 +196,7 @@ The goals of release 1.4 are 44.43 mW of workload power on the engine's
 figure, no moved cell of release 1.3 and 37,751 placed cells
 (specification, section 13.3). The decap must still meet the rule of the
 specification, section 10.1, which the scan shift set at 4.32 nF in
-release 1.3 and sets at 4.61 nF on the ECO layout.
+release 1.3 and sets at 4.64 nF on the ECO layout.
 
 1.3 Known weaknesses
 --------------------
@@ -191,27 +214,30 @@ The following weaknesses are known at release 1.4, each with its reason.
 * The power engine prices the SRAMs below the line store's schedule, and
   the power goal is judged on its figure. The chip should budget the
   figure at the schedule (integration notes, section 4.1).
-* The scan shift's decap rule passes with little room: 4.70 nF placed
-  against 4.61 nF asked (10.2 times the switched capacitance), after the
+* The scan shift's decap rule passes with little room: 4.69 nF placed
+  against 4.64 nF asked (10.1 times the switched capacitance), after the
   refill was made to put decap first and the start's leftover filler was
-  opened for decap.
+  opened for decap. The shift's charge moves with the patch: on trial T33
+  the rule failed, 4.83 nF asked (run 047).
 * The clock copies are sized by the placement's wire estimate, which on
   one trial put their registers 0.10 to 0.13 ns later on the routed wires
-  than estimated (run 035, T16). The skew over all registers is 0.258 ns
-  against the project's 0.29 ns, 32 ps of room, and the worst clock slew
-  145.49 ps against 150 ps.
+  than estimated (run 035, T16). The skew over all registers is 0.263 ns
+  against the project's 0.29 ns, 27 ps of room, and the worst clock slew
+  145.42 ps against 150 ps. The net of one clock gate copy is split by a
+  buffer after routing, so its four registers take the clock one buffer
+  later than the copy's sizing had set (run 047).
 * Seven start clock nets take the clock tree's non-default rule and are
   routed again, so their wires differ from release 1.3's, and the router
-  changed the wires of 733 further start nets on its own (``make
+  changed the wires of 871 further start nets on its own (``make
   eco-route-diff``).
 * The compare units of strips L1 and L2 crowd one window, so the
-  incremental global route overflows there by 36 tracks, although
+  incremental global route overflows there by 151 tracks, although
   detailed routing closes. Measured the same way, release 1.3's routed rows with no edit
   have no overflow but 16 crowded gcells (0.0108%, against the bar of
   0.010%) below the pin edge of the northern macros (``make
   eco-congestion-start``, run 040).
-* The Metal2 window of 800 um at (800, 400) holds 25.44% with its fill
-  against the kit's 25%, 0.44 points of room, after the ECO added Metal2
+* The Metal2 window of 800 um at (800, 400) holds 25.25% with its fill
+  against the kit's 25%, 0.25 points of room, after the ECO added Metal2
   squares on eight more grids; with the main flow's fill alone it held
   24.94% on an earlier ECO layout (run 036).
 * The ECO's patch compares functions by random words, with equal structure
@@ -226,11 +252,18 @@ The following weaknesses are known at release 1.4, each with its reason.
   the compare trees, so mutants of other leaves, such as a leaf's gate by
   ``check`` stuck at 0, may survive later draws.
 * Synthesis runs flat, so a small change of the patched RTL moves cells
-  all over the patch (run 043). The trees' gate by ``check`` stands on 84
-  gates, not on each leaf. The least recovery slack in the functional mode
-  fell from +3.364 to +2.730 ns, to a reset pin of a u_trail1 word
-  register, whose reset path keeps release 1.3's loads but has two nets
-  that the router changed on its own (run 044).
+  all over the patch (runs 043 and 047). The trees' gate by ``check``
+  stands on 84 gates, not on each leaf. The least recovery slack in the
+  functional mode fell from +3.364 ns in release 1.3 to +2.760 ns, to a
+  reset pin of a u_trail1 word register.
+* Where a register reset overlaps a core reset, the commit toggles differ
+  for one cycle between the register reset's edge that sets the request to
+  0 and the core's next edge, which is in its reset or the first edge
+  after it; the core makes no copy then and the readies are low. A COMMIT
+  taking effect on the core reset's last edge is taken into its reload.
+* The reason of the ``pair_open`` survivors of the mutant check, which the
+  fifth-cycle mend left with little to decide, was read from the RTL and
+  is not proved.
 * The reasons of the mutant table in the specification, section 12, were
   given for the RTL of release 1.3, and its row for the compare units' bit
   number names the priority chain that the ECO replaces.
@@ -245,9 +278,12 @@ The following weaknesses are known at release 1.4, each with its reason.
 
 The following items were not checked for release 1.4.
 
+* ``make signoff`` from a clean checkout and ``signoff run --release`` on
+  the layout of run 048; they last ran on commit 3e63d8c, with the layout
+  of run 044 (runs 045 and 046). A second clone rebuilt the ECO's final
+  DEF byte for byte (run 048).
 * The mutant draws of seeds 2 and 3 ran on the RTL and bench of commit
-  41c7003 and, for seed 3, again with the case of commit 3e63d8c (runs 043
-  and 044); seed 2 was not run again with that case.
+  153bb0c, which the layout's commit d5e3cf9 keeps (run 047).
 * Dynamic supply droop, the drop with the chip's grid, scan fault coverage
   and ATPG patterns, as in release 1.3.
 

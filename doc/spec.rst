@@ -1020,11 +1020,12 @@ a word that the bench planned, in a macro and bit that it predicts, so the
 bench sees the compare trees and the word that a strip's last read
 loaded. Through a read-skip case it also catches the ``fetch_a`` mutant of
 strip L2, whose row above holds for release 1.3's bench. The mutant check
-of the ECO level's RTL of release 1.4 catches 29 of 30 and 18 of 20 in
-the default draw (run 044), and 29 of 30 and 19 of 20 in the draws of
-seeds 2 and 3. Its survivors are rows of the table (``word_b``,
-``read_address``, ``request_data``, ``lead_arrived``, ``pair_age``, the
-copy gate's clock and ``window_busy``). Two draws had each left one leaf
+of the ECO level's RTL of release 1.4 catches 28 of 30 and 18 of 20 in
+the default draw (run 048), 28 of 30 and 19 of 20 in the draw of seed 2
+and 29 of 30 and 19 of 20 in that of seed 3 (run 047). Its survivors are
+rows of the table (``word_b``, ``read_address``, ``request_data``,
+``lead_arrived``, ``pair_age``, the copy gate's clock, ``window_busy`` and
+``pair_open``). Two draws had each left one leaf
 of a compare tree's gate by ``check`` stuck at 0 unseen: bit 5 of macro 1
 in the default draw on the RTL of trial T25, and bit 46 of macro 4 in the
 draw of seed 3. The bench now holds a failing word on each of those bits.
@@ -1168,14 +1169,19 @@ Step  Script                 Work
                              of 0.07 ns and 1.2 ns of setup margin, with every start cell
                              held, and the nets of every cell that it adds, sizes or moves
                              are routed again. Antennas are checked.
-9     main flow              Metal fill, final stage, GDS and views are built on the ECO's
+9     ``eco/route.tcl``      Each clock net that an ECO cell drives, with two loads or more
+                             and a load slew over 0.20 ns at the slow corner on the
+                             extracted wires, is split by an ``sg13g2_buf_4`` at the middle
+                             of its loads, and the changed nets are routed again.
+10    main flow              Metal fill, final stage, GDS and views are built on the ECO's
                              folders; the ECO adds Metal2 fill squares on eight more grids
                              in the gaps of the main fill.
 ====  =====================  ==============================================================
 
-Release 1.4's layout is that of commit 41c7003 (trial T28 of run 043,
-signed off in run 044): the words formed from shared terms and the patch
-passing the loads of full start nets on, on top of the steps above. The
+Release 1.4's layout is that of commit d5e3cf9 (trial T35 of run 047,
+signed off in run 048): the mended commit path and the split of one clock
+gate copy's net (step 9), on top of the words formed from shared terms and
+the patch passing the loads of full start nets on (trial T28 of run 043). The
 sizing of the copies, the refill's decap and
 the non-default rule came from the trials of run 035: the copies' registers
 had arrived up to 0.26 ns early, the refill had put eight-site filler

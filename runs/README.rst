@@ -60,6 +60,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um
 044  41c7003  sign-off (5)   +0.868    0.0       +0.120  36 (9)    0    2,012,011    044-eco-record.rst
 045  3e63d8c  make signoff   +0.868    0.0       +0.120  36 (9)    0    2,012,011    045-clean-checkout.rst
 046  3e63d8c  release        +0.868    0.0       +0.120  36 (9)    0    2,012,011    045-clean-checkout.rst
+047  various  layout (14)    +1.216    0.0       +0.123  151 (9)   0    n/a          047-eco-commit-path.rst
+048  d5e3cf9  sign-off (5)   +1.216    0.0       +0.123  151 (9)   0    2,014,847    048-eco-record.rst
 ===  =======  =============  ========  ========  ======  ========  ===  ===========  =======================
 
 (1) standard-cell area after synthesis, ``COEFF_SETS`` = 8. The other areas
@@ -103,3 +105,10 @@ the sign-off's on T28, the layout of commit 41c7003, which run 044 signed
 off. Runs 045 and 046 are the ECO level from a clean checkout of commit
 3e63d8c, whose final DEF equals run 044's; release 1.3's level in run 045
 passed with the figures of run 030.
+(14) trial ECOs T30 to T35 of the mended commit path on release 1.3's
+routed database, rebuilt from an empty build folder, judged by the
+sign-off's equivalence, crossing, power, slack, electrical and clock
+checks; T33 and T34 also had a sign-off with ``--record``, which failed
+on the crossing check and on the clock slew limit. The figures are the
+sign-off's on T35, the layout of commit d5e3cf9, which run 048 signed
+off.
