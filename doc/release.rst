@@ -10,7 +10,7 @@ Tallapoosa-SRE release notes
 =============
 
 Release 1.4 of Tallapoosa-SRE is the ECO level ``tallapoosa_sre_eco1`` at
-the commit that records run 048, with its layout from commit d5e3cf9 (trial T35 of run 047,
+commit 89816f9, with its layout from commit d5e3cf9 (trial T35 of run 047,
 signed off in run 048). It replaces the memory test of release 1.3 with a
 word-oriented test, March C- on a solid background followed by six stripe
 elements, which also finds the coupling faults between two bits of one
