@@ -132,8 +132,9 @@ bench cases of the commit path    Both resets at their shortest in eight phases,
                                   unmended RTL (run 047).
 ``make eco-sim``                  The sign-off runs the bench in two states, which cannot
                                   show a commit handshake left unknown (run 047).
-second job of ``make eco-equiv``  In mode strict the checker left 20 scan observation
-with the registers free           registers unpaired on trial T33 (tools README).
+second job of ``make eco-equiv``  Register by register, the checker left 20 scan
+with the registers free           observation registers unpaired on trial T33 (tools
+                                  README).
 ================================  ==========================================================
 
 1.2 Before and after

@@ -102,8 +102,8 @@ Trials
   its own clock and nothing else, and feeds u_axi_regs.commit_toggle,
   u_core_reset.sync_stages[1]``. The goals were open at 44.87 mW and
   38,103 cells. The project's checks on it: ``make eco-equiv``'s second
-  job, then register by register, ended ``INCONCLUSIVE (exit 2):
-  unmatched-registers`` on 20 scan observation registers and passes with
+  job, then register by register, ended without a proof, since the
+  checker could not pair 20 scan observation registers, and passes with
   the registers free (tools README, section 3.5); ``make eco-shift-power``
   failed its decap rule (4.83 nF asked, 4.69 nF placed).
 * T34 (commit 153bb0c): the register reset sets the request to 0 on an
